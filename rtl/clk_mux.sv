@@ -1,0 +1,29 @@
+// -----------------------------------------------------------------------------
+// clk_mux.sv    Static clock select from kit cells
+// -----------------------------------------------------------------------------
+
+module clk_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  logic sel_n;
+
+  // The kit has no 2:1 mux cell. Kit instances keep their names through flat
+  // synthesis, so the clock constraints can name u_mux/Y as the tree root.
+  INVx2_ASAP7_75t_R u_sel_inv (
+    .A (sel),
+    .Y (sel_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk0),
+    .A2 (sel_n),
+    .B1 (clk1),
+    .B2 (sel),
+    .Y  (clk_out)
+  );
+
+endmodule
