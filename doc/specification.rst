@@ -1,0 +1,773 @@
+#######################
+Dorab-DDC specification
+#######################
+
+Dorab-DDC is the data correction engine of one DDR5-8800 channel. A channel
+is two 40-bit subchannels, each of ten x4 devices, and every 80-byte burst of
+a subchannel holds eight interleaved Reed-Solomon codewords over GF(2^8), one
+byte per device. In the normal (old) format each subchannel is corrected on
+its own by RS(10,8), which corrects one device. After a device fails,
+firmware starts a migration over APB. A sequencer then rewrites the channel
+pair by pair as lockstep codewords of eight RS(20,16) codewords that span
+both subchannels, which correct the failed device as an erasure plus one more
+device. Mesh traffic continues during the migration, and every request is
+decoded in the format that the migration cursor gives its address.
+
+The block sits between the two subchannel controllers (west) and the mesh
+stop (east) of one channel, on a 1.1 GHz memory clock (mclk, 909 ps), in
+ASAP7. The processor has twelve channels and one instance per channel. The
+ports, registers and every outcome seen at them are given in the interface
+document, which this specification does not repeat.
+
+
+==========
+1 Overview
+==========
+
+The main figures of the block are given in the following table.
+
+=============================== ===============================================
+Item                            Value
+=============================== ===============================================
+Level                           ``dorab_ddc``, flat
+Process                         ASAP7, routing on M1 to M7
+Size                            About 50,000 cells and eight 256x64 SRAMs
+Clocks                          mclk 909 ps, pclk 10 ns, tclk 10 ns
+Old-format read rate            One 64-byte line per mclk cycle (full DRAM
+                                rate of both subchannels)
+Lockstep decode rate            One lockstep codeword per ceil(8 / LANES)
+                                cycles, four with two lanes
+Read latency limits             6 cycles (old format), 14 cycles (lockstep)
+Requests in flight              32 trackers, 64 reads per subchannel link
+Migration rate                  One pair every four cycles at most
+Outline                         4:1 strip, about 78 by 311 um
+=============================== ===============================================
+
+The block is built as one flat level. A hierarchy was not chosen because the
+1,280-bit west bus and the lockstep codec would cross every partition
+boundary at 909 ps. A flat run of this size is planned at about two hours to
+GDS on eight threads.
+
+
+========================
+2 Codes and data formats
+========================
+
+2.1 Field and codes
+-------------------
+
+The field is GF(2^8) with the polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D)
+and primitive element alpha = 2. Position i of a codeword has locator
+alpha^i. Syndrome S_j of a received word r is the sum of r_i alpha^(i j).
+
+The following table gives both formats. Link beats, symbols and line bytes
+are placed at the ports as the interface document, section 3, gives.
+
+=================== ================================ ==========================
+Item                Old format, per subchannel       Lockstep format, per pair
+=================== ================================ ==========================
+Code                RS(10,8), syndromes S0, S1       RS(20,16), syndromes S0
+                                                     to S3
+Positions           Device d is position d           Device d of subchannel s
+                                                     is position 10s + d
+Data positions      0 to 7                           0 to 7 and 10 to 17
+Check positions     8, 9                             8, 9, 18, 19
+Line byte 8k + d    Symbol k of device d (d < 8)     The same, in the
+                                                     subchannel of the line's
+                                                     half
+Corrects            One device error, or the failed  The failed device as an
+                    device as an erasure             erasure plus one more
+                                                     device error
+=================== ================================ ==========================
+
+Both codes are systematic. The check symbols are computed so that every
+syndrome of the codeword is 0. A line's data bytes therefore stay on the same
+devices in both formats and only the check devices change.
+
+In the pair buffer a half is kept as two rows of 32 bytes. Row r (0 or 1) is
+line bytes 32r to 32r + 31, which are codewords 4r to 4r + 3, and row byte
+8(k - 4r) + d is symbol k of device d.
+
+2.2 Poison pattern
+------------------
+
+A half that cannot be decoded is written back poisoned. Every one of its
+pair's eight RS(20,16) codewords is encoded from the pair's data as usual,
+and the pattern P(s) is then added to the check positions 8, 9, 18 and 19.
+P(s) has the syndromes (0, 0, 0, s), and P(s) = s P(1). The values are given
+in the following table.
+
+=================== ============ ======== ======== ======== ========
+Halves poisoned     s            Pos. 8   Pos. 9   Pos. 18  Pos. 19
+=================== ============ ======== ======== ======== ========
+Half 0              1            0x64     0xA1     0x50     0x95
+Half 1              alpha        0xC8     0x5F     0xA0     0x37
+Both                alpha^2      0x8D     0xBE     0x5D     0x6E
+=================== ============ ======== ======== ======== ========
+
+No error pattern of three symbols or fewer has the syndromes (0, 0, 0, s), so
+a poisoned codeword stays uncorrectable with the erasure and one further
+device error, and the value of s tells which half is poisoned. The data of
+the other half stays readable.
+
+The plan inverted two check symbols of the whole pair. This was changed for
+two failing cases (design review, S1 and S2). Whole-pair poison lost the good
+line of the pair, and a read-modify-write onto the pair was refused, so
+neither line could be written again before a channel reset. A second bad
+device could also cancel the inverted symbols. With device 3 of subchannel 0
+failed and check device 8 stuck at 0, the lockstep decoder saw the erasure
+plus one error at position 9, corrected it and returned lost data as good.
+
+
+================
+3 Decoding rules
+================
+
+3.1 Old format
+--------------
+
+Each RS(10,8) codeword is decoded from S0 and S1 by the rules below. The
+erasure applies when FAIL_DEV.VALID is 1 and FAIL_DEV names a device of this
+subchannel, at device f.
+
+================== ==================================== ======================
+Erasure            Syndromes                            Result
+================== ==================================== ======================
+None               S0 = S1 = 0                          Good
+None               S0, S1 nonzero, S1 / S0 = alpha^j,   r_j is corrected by
+                   j from 0 to 9                        adding S0
+None               Any other                            Uncorrectable
+At f               S0 = S1 = 0                          Good
+At f               S1 = alpha^f S0                      r_f is corrected by
+                                                        adding S0
+At f               Any other                            Uncorrectable
+================== ==================================== ======================
+
+With the erasure in use, a second error is reported, where plain
+single-error decoding could miscorrect it. A line is uncorrectable when any
+of its eight codewords is.
+
+3.2 Lockstep format
+-------------------
+
+The erasure is always at f = FAIL_DEV.DEV, because MODE 1 and 2 need
+FAIL_DEV.VALID. The decoder forms S0 to S3 and the Forney syndromes
+T_k = S_(k+1) + alpha^f S_k for k = 0, 1, 2, and decides as follows.
+
+=============================================== ===============================
+Forney syndromes                                Result
+=============================================== ===============================
+T0 = T1 = T2 = 0                                Erasure only. r_f is corrected
+                                                by adding S0
+T0 = T1 = 0, T2 = s nonzero                     Poison pattern. s = 1 marks
+                                                half 0 poisoned, s = alpha half
+                                                1, s = alpha^2 both, any other
+                                                s both halves uncorrectable.
+                                                An unmarked half is good after
+                                                r_f is corrected by adding S0.
+T0 nonzero, T1 = alpha^j T0, T2 = alpha^j T1,   One error plus the erasure.
+j from 0 to 19, j not f                         e = T0 / (alpha^j + alpha^f),
+                                                r_j is corrected by adding e and
+                                                r_f by adding S0 + e
+Any other                                       Both halves uncorrectable
+=============================================== ===============================
+
+A half is uncorrectable or poisoned when any of the eight codewords marks it.
+A poisoned half is reported to the mesh stop exactly as an uncorrectable one.
+The reference model follows these rules symbol for symbol (reference model
+document, section 2).
+
+
+=======
+4 Units
+=======
+
+The block is made of the units below. LANES, the number of RS(20,16) decode
+lanes, is a parameter of ``dorab_ddc`` and ``ls_codec`` (2 or 3), chosen after
+the first synthesis to come nearest 50,000 cells. A third lane is real
+throughput, because the gather feeds the lanes codeword by codeword across
+the beat boundary. The encode side always has two lanes, matched to the pair
+buffer. The cell counts are the plan's estimates.
+
+================ =============================== ============================= ========
+Unit             Modules                         Function                      Cells
+================ =============================== ============================= ========
+Subchannel ports ``sc_port`` x2,                 Command, write-data and       5,000
+                 ``registered_fifo``             read-data channels, skid
+                                                 buffers, expected-tag FIFO of
+                                                 64 entries
+RS(10,8) codecs  ``rs10_dec`` x8, ``rs10_enc``   Four decoders and four        8,500
+                 x8                              encoders per port, one link
+                                                 beat a cycle
+Lockstep codec   ``ls_codec``, ``ls_gather``,    One half register per port,   17,500
+                 ``ls_erasure``,                 error-and-erasure decode,     (2 lanes),
+                 ``ls_dec_lane`` x LANES,        encode with poison            23,500
+                 ``ls_encoder``,                                               (3 lanes)
+                 ``ls_enc_lane`` x2
+Pair buffer      ``pair_buf``, ``sram_256x64``   Two banks of four SRAMs, a    3,500
+                 x8                              staging row per bank,
+                                                 arbitration
+Mesh port        ``mesh_port``, ``resp_mux``     Request and write-line        4,000
+                                                 intake in order, read return,
+                                                 write completion
+Sequencer        ``seq``, ``trk_table``,         32 request trackers with pair 7,000
+                 ``mig_engine``, ``cmd_sched``   compare, cursor, migration,
+                                                 command issue
+Registers        ``apb_bridge``, ``ddc_regs``    APB3 slave on pclk, register  1,500
+                                                 file on mclk, interrupt
+Wrappers         ``clk_gate``, ``clk_mux``,      ICG, test clock mux,          500
+                 ``sync2``, ``rst_sync``,        synchronizers, reset
+                 ``sram_256x64``                 synchronizers, SRAM
+================ =============================== ============================= ========
+
+The pair buffer has two banks. Bank s holds half s of every pair and is four
+``fakeram_256x64`` macros side by side (256 bits). Slot p (0 to 127) of half s
+is bank s rows 2p and 2p + 1. Slots 0 to 31 belong to the request trackers
+and slots 64 to 127 to the migration engine, which holds at most 64 reserved
+pairs (sequencer document, section 2). Each bank allows one access a cycle
+and reads into its own staging row, so the encoder starts once both rows are
+present.
+
+The units are described in the codec, data path and sequencer documents.
+
+
+===========
+5 Pipelines
+===========
+
+5.1 Old-format read
+-------------------
+
+Each port decodes its own reads. The following table counts the stages from
+edge t, the edge that takes beat 1 of the burst into the port register. Beat
+0 has gone through the same stages one or more cycles earlier.
+
+====== =========================================== ============================
+Edge   Stage                                       Unit
+====== =========================================== ============================
+t      Port register                               ``sc_port``
+t + 1  Syndromes of four codewords                 ``rs10_dec``, stage 1
+t + 2  Locate and correct                          ``rs10_dec``, stage 2
+t + 3  Line assembled from both beats              ``sc_port``
+t + 4  Response register, ms_rd_valid high         ``resp_mux``
+====== =========================================== ============================
+
+The latency is 4 cycles against the specification's limit of 6. Both ports
+can finish a line in the same cycle, so each keeps a one-line holding
+register in front of the response mux, and ms_rd carries one line a cycle.
+
+5.2 Lockstep read
+-----------------
+
+Lockstep reads need both halves. The controllers return reads in command
+order, and lockstep reads are issued to both ports in the same order, so the
+two halves of the oldest lockstep read meet in order. ``ls_gather`` keeps one
+half register (640 bits) per port. The earlier half moves into it and frees
+its port, and a port stalls only when a second lockstep half arrives before
+the first has paired. The lanes take codewords 0 to 7 in order, LANES a
+cycle, fed straight from the half registers, starting once link beat 0 of
+both halves is in. Each lane has five stages: syndromes, Forney syndromes,
+error location, error value and correction.
+
+The following table counts the stages with two lanes from edge t, the edge
+that takes beat 1 of the later half into the port register, with beat 0 of
+both halves taken at t - 1 or earlier.
+
+=========== ========================================= =========================
+Edge        Stage                                     Codewords
+=========== ========================================= =========================
+t           Port register                             ---
+t + 1       Half register, lane stage 1               0, 1 enter the lanes
+t + 2       Lane stage 1                              2, 3 enter
+t + 3       Lane stage 1                              4, 5 enter
+t + 4       Lane stage 1                              6, 7 enter
+t + 8       Lane stage 5                              6, 7 leave
+t + 9       Pair assembly, codec output valid         ---
+t + 10      Response register, ms_rd_valid high       ---
+=========== ========================================= =========================
+
+The latency is 10 cycles against the specification's limit of 14, and the
+codec document gives the stages of the RTL. With three lanes the last
+codewords enter one cycle earlier, and the latency is 9 cycles.
+
+5.3 Writes, read-modify-write and migration
+-------------------------------------------
+
+ms_wd is taken strictly in the order of the writes on ms_req. The oldest
+write either issues with its line, encoded on the fly by the four RS(10,8)
+encoders of its port and sent as two link beats, or parks its line in its
+tracker's slot. A line parks when its request is lockstep, locked, or waits
+behind an older request to the same pair.
+
+A read-modify-write reads the pair in lockstep, writes the decoded partner
+half into its slot, encodes both halves through the two encode lanes and
+writes both subchannels. Migration reads a pair in the old format from both
+subchannels, decodes each half into its migration slot, and when both are in,
+encodes the pair and writes both subchannels. Write-backs are read from the
+pair buffer by one buffer write unit, whose latency is fixed (sequencer
+document, section 7.2).
+
+A pair costs two writes and two reads in each bank, so migration and
+read-modify-write move at most one pair every four cycles.
+
+5.4 Throughput
+--------------
+
+Each port returns one line every two cycles (two link beats), so both ports
+together return one line a cycle. Reads release their tracker when their
+commands issue, and the expected-tag FIFO of each port records the mesh tag
+and kind of every read in flight. Reads in flight are therefore bounded by
+the FIFO and not by the 32 trackers. At half a line a cycle per port, 64
+entries cover 128 cycles from command issue to the last beat, which holds one
+line a cycle at a DRAM round trip of up to about 120 cycles. The bench
+measures the rate with a controller round trip of at least 60 cycles.
+
+Lockstep reads finish one pair every ceil(8 / LANES) cycles, which is four
+cycles with two lanes.
+
+5.5 Clock gating
+----------------
+
+Every pipeline register group has its own clock gate (``clk_gate``). The
+enable of every gate is ORed with the reset, so that gated registers reset
+too.
+
+
+========================
+6 Migration and ordering
+========================
+
+6.1 Pointers
+------------
+
+The sequencer keeps two pointers. CURSOR is the first pair whose lockstep
+write-back has not yet been taken by both controllers. ISSUE is the next pair
+that the migration engine will reserve. In MODE MIGRATE pairs below CURSOR
+are lockstep, pairs at or above ISSUE are old format, and pairs in between
+are locked. The interface document, section 4.1, gives the class that a
+request takes from them.
+
+6.2 Ordering rules
+------------------
+
+The rules are these:
+
+* The migration engine reserves pair P by moving ISSUE past it when it
+  selects P. Requests to P allocated to a tracker before the reservation keep
+  the old format and issue before the engine's reads of P. Requests allocated
+  at the reserving edge or later wait until P's write-back has been taken and
+  then run in lockstep, so new traffic can never starve the engine.
+* Requests to one pair issue in arrival order. A tracker blocks every later
+  request to its pair while it is valid.
+* A read frees its tracker when its commands issue, an old-format write when
+  its command and both beats have been taken, and a read-modify-write when
+  both controllers have taken its write-back. A read-modify-write therefore
+  holds its pair until then.
+* ms_wd is taken strictly in ms_req write order, and only the oldest write
+  is ever matched with the line on ms_wd.
+* Migration write-backs are issued and taken in pair order on each port.
+* The controllers must keep commands to one address in order and return
+  read data in command order (integration notes, section 1).
+
+These rules close the faults found in the plan's review: reads that held
+trackers until their return (design review, R2), a migration starved by
+traffic to the pair at ISSUE (R3) and write lines taken out of order (R4).
+
+6.3 Tag check
+-------------
+
+Every returned burst is checked against the oldest read in flight on its
+port, and the interface document, section 7.3, gives the outcomes. When the
+failed read is a migration read of pair Q, pair Q and every later reserved
+pair are discarded unwritten, their reads are drained, ISSUE returns to Q and
+the requests waiting on those pairs are released in the old format. Memory
+stays intact.
+
+This rule replaces the plan's, which answered the head uncorrectable and
+stopped the migration without saying what became of the reserved pairs
+(design review, S5). If the engine then drained, the failed pair was written
+back poisoned although its DRAM contents were intact. If it stopped without
+writing back, the pair stayed between CURSOR and ISSUE, its waiting requests
+never ran and the migration never counted as drained, so firmware could not
+rewrite MODE or CURSOR. Write-backs in pair order are what make the discard
+of every later pair safe.
+
+6.4 Poisoned pairs
+------------------
+
+Migration writes a half that is uncorrectable in the old format back
+poisoned, that half only, and records the pair in ERR_PAIR. A
+read-modify-write stores its own half as good and writes the partner half
+poisoned only if it was uncorrectable or poisoned, and the write completes
+with status 0. This replaces the plan's rule that a read-modify-write onto an
+uncorrectable pair left memory unchanged and completed with an error
+(design review, S1).
+
+6.5 Model checking
+------------------
+
+The ordering protocol is a main job of the block, so it was model-checked in
+Murphi (rumur) before the sequencer RTL was written. One model covers the
+messages (trackers, migration, write data order, both controllers, two pairs,
+two trackers) and one the tracker table and command scheduler cycle by cycle.
+They check ownership, data, order and deadlock. The models, what they leave
+out and their results are given in the sequencer document, section 10, and
+each counterexample is a testbench case.
+
+
+========
+7 Clocks
+========
+
+The block has the three clocks given in the following table.
+
+======= ======== ======================================= ======================
+Clock   Period   Source                                  Use
+======= ======== ======================================= ======================
+mclk    909 ps   Memory PLL, shared with the controllers Everything but the
+                 (DDR5-8800 over eight), enters mid-west APB side
+pclk    10 ns    Management fabric, asynchronous to mclk APB slave, interrupt
+tclk    10 ns    Test controller, north end              Both trees in shift
+                                                         and capture
+======= ======== ======================================= ======================
+
+A clock mux wrapper (``clk_mux``) at each root selects tclk when test_mode is
+1. The registers live in the mclk domain and are reached through
+``apb_bridge``, a four-phase request and acknowledge handshake. The pclk side
+holds address, data and direction stable while the request is high, and the
+mclk side holds read data and error stable while the acknowledge is high.
+Those buses are qualified crossings. The request, the acknowledge, the mclk
+side's ready state and the interrupt cross through two-flop synchronizers
+(``sync2``).
+
+In func mode the crossings carry a maximum delay of one mclk period (909 ps)
+without clock latency, with no hold check, and no clock groups are used. In
+capture every path is timed on tclk, pclk to mclk included, with no exception
+between the domains.
+
+
+========
+8 Resets
+========
+
+8.1 Reset synchronizers
+-----------------------
+
+Each domain has its own active-low reset pin (mrst_n, prst_n) and a reset
+synchronizer wrapper (``rst_sync``). Two flops with asynchronous clear give
+rst_async_n, which asserts at once and releases on the clock. Two further
+flops without clear give rst_n, the synchronous reset of every other flop,
+which both asserts and releases on the clock. Port ready and valid outputs
+are forced low while either is asserted, so they fall as soon as the pin
+falls. In test mode both outputs follow the pin. The synchronizer flops stay
+out of the scan chains. Every other flop uses rst_n synchronously, so every
+one of them can be a scan flop.
+
+The plan drove the synchronously reset flops straight from the asynchronously
+asserted output. This was changed for a failing case (design review, S4).
+prst_n falling just before the pclk edge that raises an APB request reached
+some flops of that edge in time and others too late. The request was set while
+some address or data bits were cleared, and it stayed high for about eleven
+mclk cycles, so the mclk side wrote a wrong value or a wrong register. Neither
+zero-delay simulation nor static timing shows this, because both treat the
+flops as reset together. With the clocked assertion every flop of a domain
+leaves or enters reset on the same edge, and the request is also forced low
+through rst_async_n at once.
+
+8.2 Channel and APB resets
+--------------------------
+
+mrst_n is the channel reset. It also resets both controllers and this
+channel's mesh-stop trackers, and memory contents are not kept across it. It
+clears all mclk state, configuration included, so the block comes up in MODE
+NORMAL with CURSOR 0, and ms_req_ready stays low until firmware sets
+CTRL.ENABLE. prst_n alone resets only the pclk side of ``apb_bridge``, and
+traffic and configuration are unaffected.
+
+The pclk side sees the state of the mclk side through a synchronizer whose
+reset value means "mclk side not ready". While it sees the mclk side not
+ready, it ends any access in flight or newly started with PSLVERR. After its
+own reset the mclk side ignores its request synchronizer for three mclk cycles
+and then takes a request only after it has seen the request low once. The
+three cycles were added for a failing case (design review, S6). The request
+synchronizer is itself reset to 0, so after a minimum-length mrst_n it showed
+a false low for two cycles, which met the "seen low once" rule, and then the
+request of a write that had already ended with PSLVERR. The write then took
+effect although firmware was told that it failed.
+
+8.3 Minimum lengths
+-------------------
+
+The minimum lengths cover every clock, pipeline and handshake that a reset
+must clear, and the interface document, section 8, gives them with the port
+behaviour. mrst_n must be low for at least 16 mclk cycles and two pclk
+periods, with both clocks running. The 16 cycles cover the two clocked stages
+of the synchronizer and the clock-gate latches with margin. The two pclk
+periods let the pclk side's two-flop synchronizer see the mclk side not ready
+at least once, so every access in flight ends. prst_n must be low for at
+least two pclk periods with pclk running, which covers its own synchronizer.
+
+MODE, CURSOR, FAIL_DEV and PAIR_COUNT can be written only while the migration
+is stopped and drained. This, the channel-wide reach of mrst_n and the
+disabled ms_req after reset close design review finding R7.
+
+
+================
+9 Modes and test
+================
+
+9.1 Operating modes
+-------------------
+
+MODE selects the format of the channel: NORMAL (every pair old format),
+MIGRATE (the migration runs or is stopped part way) and LOCKSTEP (every pair
+lockstep). The migration moves MODE from MIGRATE to LOCKSTEP when it
+completes. The interface document, section 5.5, gives the programming
+sequence.
+
+9.2 Test modes
+--------------
+
+The following table gives the three timing modes.
+
+========= ========== ======== =================================================
+Mode      test_mode  scan_en  Clocks
+========= ========== ======== =================================================
+func      0          0        mclk and pclk
+shift     1          1        tclk on both trees
+capture   1          0        tclk on both trees, every path timed
+========= ========== ======== =================================================
+
+The flow's own SDC leaves test_mode and scan_en free, so that shift and
+capture paths are repaired, and the sign-off modes hold them by case analysis.
+This closes design review finding R11, in which scan_en held at 1 passed no
+clock edge through the clock gates and left shift hold unrepaired.
+
+Scan has 24 chains, balanced in length and stitched by location within one
+clock tree each. The flow replaces the flops with SDFH scan flops, which have
+only an inverted output, so the chains invert. Clock gates use the ICG cell
+with its test enable tied to scan_en. Every chain is flushed in a simulation
+of the netlist.
+
+
+============
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a 4:1 strip, height four times width, sized so that standard
+cells and macros fill 52% of the core. The following table derives it from
+the planned cell area, which the first synthesis replaces.
+
+=============================== ===============================================
+Item                            Value
+=============================== ===============================================
+Standard cells (planned)        7,000 um2
+SRAMs, 8 x 16.72 x 42.0 um      5,618 um2
+Core at 52% utilization         about 24,300 um2
+Core, 4:1                       78 um wide, 311 um high
+=============================== ===============================================
+
+10.2 Placement
+--------------
+
+The data flow runs west to east across the strip. sc0 logic fills the south
+half and sc1 logic the north half, each port's RS(10,8) codecs beside its
+pins. The lockstep codec sits at mid-height near the mclk entry, where both
+halves meet. The response mux and the write-data fan-out sit at mid-height on
+the east side, beside the mesh-stop pins.
+
+Bank 0 of the pair buffer sits at the south end and bank 1 at the north end,
+each as two columns of two SRAMs flush with the east edge, pins facing west
+(R0), with a routing channel of about 5 um between the columns. A bank is
+about 38 um wide and 84 um high. Each bank is then next to the port whose
+half it stores, and the pair path to the central codec is registered at both
+ends. The APB, scan and test logic sits at the north end.
+
+The first cut is a hypothesis, judged at global placement and global route
+from the congestion map, the worst paths and the layout picture. The physical
+design document gives the floorplan as built.
+
+10.3 Pins
+---------
+
+The pins are placed by edge as the following table gives. Side pins are on M4
+(horizontal, 48 nm pitch) and end pins on M5.
+
+============== ============================================ ======= ===========
+Edge           Ports                                        Pins    Tracks per
+                                                                    pin
+============== ============================================ ======= ===========
+West, south    sc0_*                                        692     4.7
+West, north    sc1_*                                        692     4.7
+West, middle   mclk, mrst_n                                 2       ---
+East, middle   ms_*, between the SRAM banks (about 139 um)  1,089   2.7
+North          apb_*, pclk, prst_n, tclk, test_mode,        135     12
+               scan_en, scan_in, scan_out
+============== ============================================ ======= ===========
+
+10.4 Routing and power grid
+---------------------------
+
+Signals route on M2 to M7, M1 holds cell pins and rails, and nothing routes
+above M7. The grid uses M1 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins. M5 straps cross each SRAM so that its M4 supply pins are
+reached. Static IR drop is judged against 3% per rail, with the supply fed at
+the block's M7 pins and 3 mW for each SRAM. That 3% is this block's share of
+the drop (integration notes, section 4).
+
+
+=============
+11 Clock tree
+=============
+
+mclk feeds a designed tree: a spine on M7 north and south from the mid-west
+root, branches on M6 and clustered leaves, with double width and spacing on
+the trunk. The tree uses LVT buffers and clock gates, because an RVT tree of
+this span was estimated at about 367 ps of insertion (design review, R13).
+SRAM clock pins hang on the register tree, and the registers that drive SRAM
+inputs sit on the SRAM's own leaf. In capture, tclk reaches the mclk mux over
+a routed trunk, and the pclk tree is balanced to the mclk tree there rather
+than buffering pclk-to-mclk paths.
+
+The targets of the mclk tree are given in the following table. The project's
+own script measures each of them at every corner on the routed layout.
+
+============================================ ==================================
+Target                                       Value
+============================================ ==================================
+Skew                                         At most 80 ps
+Mean arrival at the port registers, SS       330 to 350 ps
+Mean arrival at the port registers, TT, FF   Measured and given to integration
+Port-path registers                          Within 25 ps of the mean at every
+                                             corner (sign-off allows 45 ps)
+Clock-pin slew                               Within the SDC's limit where it
+                                             sets one, at every corner and mode
+============================================ ==================================
+
+The insertion target is two-sided (design review, S3). The plan only capped
+it at 350 ps and measured the port budgets from the block's own mean arrival.
+With a tree of 250 ps every block check passed, but on chip the controllers
+launch at 350 ps, so read data allowed 365 ps arrived up to 100 ps late, and
+the block's outputs launched 100 ps early against a minimum output delay of
+0 and could break hold at the controllers. Within the window the block's
+clock can be up to 20 ps early against the controllers, which the west-link
+budgets must allow for. The integration notes give the figures at the other
+corners so that the controllers can be matched.
+
+
+=================
+12 Cells and hold
+=================
+
+Cells are RVT first, with LVT and SLVT for repair, and SLVT stays at most 35%
+of cells. Hold buffers and delay cells stay within 8% of standard-cell area,
+and hold repair may use the HB delay cells that the platform bars by default.
+
+The hold budget of each sink is given in the following table, as a share of
+the 560 um2 that 8% of the planned 7,000 um2 allows. The estimates are the
+plan's, and the hold-buffer report of each full run replaces them.
+
+================================= ============================ ===============
+Sink                              Cause                        Budget
+================================= ============================ ===============
+West inputs                       20 ps minimum input delay    90 um2
+                                  against the controllers'
+                                  short launch
+SRAM inputs                       50 ps of hold at every       60 um2
+                                  corner, launched from the
+                                  SRAM's own leaf
+Scan hops                         Short flop-to-flop hops at   220 um2
+                                  FF
+Capture crossings and             pclk to mclk and             80 um2
+configuration                     configuration fan-out at FF
+Functional paths                  Everything else              110 um2
+Total                                                          560 um2
+================================= ============================ ===============
+
+Without the SRAM's own leaf, the SRAM inputs alone were estimated at 130 to
+220 um2, and the named sinks at 6.9 to 8.1% of cell area before functional
+hold (design review, R14).
+
+
+=================
+13 Timing budgets
+=================
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% on-chip variation, a setup
+uncertainty of 27 ps and a hold uncertainty of 8 ps. Hold must be clean at
+SS, TT and FF in func, shift and capture. The SRAM has a typical-corner view
+only, so its own delays carry 10% derating, and figures that rest on it are
+estimates.
+
+The logic budget of a stage is derived in the following table.
+
+=========================================== ========== ========== ===========
+Item                                        In region  Across     ICG enable
+                                                       strip
+=========================================== ========== ========== ===========
+Period                                      909 ps     909 ps     909 ps
+Setup uncertainty                           -27        -27        -27
+Scan-flop clock to output                   -106       -106       -106
+Setup                                       -33        -33        -55
+Skew and clock derating                     ---        -115       -115
+Data derating, 5%                           -35        -30        -29
+Logic                                       about 700  about 600  about 580
+=========================================== ========== ========== ===========
+
+Placed timing at SS with scan flops, clock gates and derating in must come
+within 45 ps of the period before the flow goes on. The plan's first budget
+of 720 ps ignored the scan flop and the skew across the strip (design
+review, R15).
+
+The port budgets are given in the following table, all measured from the mean
+clock arrival at the registers. Every input has a minimum delay of 20 ps and
+every output a minimum delay of 0.
+
+=============== ============= ============= ====================================
+Ports           Input, max    Output, max   Left inside the block
+=============== ============= ============= ====================================
+sc0_*, sc1_*    365 ps        365 ps        544 ps to the first or from the
+                                            last register
+ms_*            455 ps        455 ps        454 ps
+apb_*           5 ns          5 ns          5 ns, on pclk
+=============== ============= ============= ====================================
+
+Every port is registered at the block's edge, with no logic from an input to
+an output in one cycle, because 455 ps in and 455 ps out exceed the period.
+
+
+===========
+14 Sign-off
+===========
+
+The level is ``dorab_ddc``, with the specification's limits in
+signoff/dorab_ddc.limits.toml, modes func, shift and capture, and clocks
+mclk, pclk and tclk. The testbench's workload run prints the figures of the
+interface document, section 4.3. The goals are given in the following table.
+
+===================================== ===================================== =========
+Goal                                  Bound                                 Checked by
+===================================== ===================================== =========
+bench_old_read_lines_per_cycle        at least 1.0                          signoff
+bench_lockstep_cycles_per_codeword    at most 4.0                           signoff
+bench_old_read_latency                at most 6 cycles                      signoff
+bench_lockstep_read_latency           at most 14 cycles                     signoff
+Cells                                 100,000, twice the planned 50,000     signoff
+Utilization at start                  52%                                   own
+mclk skew                             at most 80 ps                         own
+Mean arrival at port registers, SS    330 to 350 ps                         own
+Port-path registers                   within 25 ps of the mean              own
+SLVT share                            at most 35% of cells                  own
+Hold buffers and delay cells          at most 8% of standard-cell area      own
+Clock-tree slew                       within the SDC's limit                own
+Scan                                  24 chains, every chain flushed        own
+Static IR drop                        3% per rail                           signoff
+===================================== ===================================== =========
+
+"own" marks the project's own scripts. A CI script also holds the placed
+design to the floorplan and scan targets: utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers. The verification document
+gives the tests and runs.
