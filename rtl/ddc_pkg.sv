@@ -21,6 +21,14 @@ package ddc_pkg;
   localparam logic [1:0] MODE_MIGRATE  = 2'd1;
   localparam logic [1:0] MODE_LOCKSTEP = 2'd2;
 
+  // Lockstep read bookkeeping carried with a half through the codec
+  typedef struct packed {
+    logic       rmw;
+    logic       half;
+    logic [7:0] mtag;
+    logic [6:0] slot;
+  } ls_meta_t;
+
   // ---------------------------------------------------------------------------
   // GF(2^8), x^8 + x^4 + x^3 + x^2 + 1
   // ---------------------------------------------------------------------------
@@ -80,6 +88,76 @@ package ddc_pkg;
       end
     end
     cws_to_beat = beat;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // GF(2^8) codec helpers
+  // ---------------------------------------------------------------------------
+  // Sums are written as reductions of masked vectors, so synthesis builds
+  // balanced XOR trees rather than chains.
+
+  // Two-operand multiplier for logic: carry-less product, then reduction
+  function automatic logic [7:0] gf_mul_tree(input logic [7:0] a, input logic [7:0] b);
+    logic [14:0] wide;
+    logic [7:0]  pair;
+    logic [55:0] fold;
+    logic [6:0]  fold_bits;
+    logic [7:0]  power;
+    logic [7:0]  product;
+
+    for (int n = 0; n < 15; n++) begin
+      for (int i = 0; i < 8; i++)
+        pair[i] = (n >= i && n - i < 8) ? b[(n - i) & 7] : 1'b0;
+      wide[n] = ^(a & pair);
+    end
+
+    power = 8'h1D;
+    for (int n = 0; n < 7; n++) begin
+      fold[8 * n +: 8] = power;
+      power = {power[6:0], 1'b0} ^ (power[7] ? 8'h1D : 8'h00);
+    end
+
+    for (int t = 0; t < 8; t++) begin
+      for (int n = 0; n < 7; n++)
+        fold_bits[n] = fold[8 * n + t];
+      product[t] = wide[t] ^ (^(wide[14:8] & fold_bits));
+    end
+    gf_mul_tree = product;
+  endfunction
+
+  // Multiply-by-constant matrix: bits [8t+7:8t] select the input bits of product bit t
+  function automatic logic [63:0] gf_scale_matrix(input logic [7:0] c);
+    logic [7:0]  column;
+    logic [63:0] matrix;
+    column = c;
+    for (int b = 0; b < 8; b++) begin
+      for (int t = 0; t < 8; t++)
+        matrix[8 * t + b] = column[t];
+      column = {column[6:0], 1'b0} ^ (column[7] ? 8'h1D : 8'h00);
+    end
+    gf_scale_matrix = matrix;
+  endfunction
+
+  // x times a constant, given as its gf_scale_matrix
+  function automatic logic [7:0] gf_scale(input logic [7:0] x, input logic [63:0] matrix);
+    logic [7:0] product;
+    for (int t = 0; t < 8; t++)
+      product[t] = ^(x & matrix[8 * t +: 8]);
+    gf_scale = product;
+  endfunction
+
+  // Inverse as a^254 (0 gives 0), for constants
+  function automatic logic [7:0] gf_inv(input logic [7:0] a);
+    logic [7:0] result;
+    logic [7:0] square;
+    result = 8'h01;
+    square = a;
+    for (int i = 0; i < 8; i++) begin
+      if (i != 0)
+        result = gf_mul(result, square);
+      square = gf_mul(square, square);
+    end
+    gf_inv = result;
   endfunction
 
 endpackage
