@@ -1,0 +1,318 @@
+##########################
+Dorab-DDC physical design
+##########################
+
+``dorab_ddc`` is built flat in ASAP7 as a 4:1 strip with the subchannel links
+on its west long edge, the mesh-stop links on its east edge and APB, test and
+scan at its north end. Eight fakeram_256x64 macros stand in two banks at the
+ends of the strip, flush with the east edge. The flow is a set of Tcl scripts
+run by make, from Yosys synthesis through the floorplan, the scan chains and
+placement. This document gives the floorplan, pins, power grid, clock plan and
+budgets as built, and the checks that hold the layout to them.
+
+
+=========
+1 Outline
+=========
+
+The outline is sized from the synthesized netlist so that standard cells and
+macros fill 52% of the core, with the height four times the width. The scan
+flops replace their plain twins right after the floorplan, so the outline
+counts them already. The following table gives the derivation for the
+netlist of run 02 (LANES = 2).
+
+================================================= ==========================
+Item                                              Value
+================================================= ==========================
+Standard cells, synthesized                       16,251.0 um2
+Scan flops, 26,546 x (0.3645 - 0.2916) um2        1,935.2 um2
+SRAMs, 8 x 16.72 x 42.0 um                        5,617.9 um2
+Core at 52%                                       45,777 um2
+Core width, sqrt(core / 4)                        107.028 um
+Core height, 4 x width                            429.840 um
+Core as built                                     46,005 um2
+Die, with 2.16 um around the core                 111.348 x 434.160 um
+================================================= ==========================
+
+The floorplan script derives the outline again from every new netlist. The
+plan's 78 by 311 um assumed 7,000 um2 of standard cells, and the synthesized
+netlist holds 2.3 times that. The width is rounded up to the 0.054 um
+placement site, and the height up to a multiple of 2.16 um, which is eight
+rows and 45 M4 tracks, so that the SRAMs at both ends of the core sit on rows
+and their M4 pins on tracks. The floorplan check holds the utilization at the floorplan to 52% within 1.5
+points, and the core to a height of four times its width within 0.05.
+
+
+===========
+2 Floorplan
+===========
+
+2.1 SRAM banks
+--------------
+
+The pair buffer's two banks stand at the ends of the strip, each as two
+columns of two SRAMs flush with the east edge of the core, so that each bank
+lies next to the subchannel port whose half it stores. The SRAMs are placed
+in R0, which faces their pins west, towards the logic. The floorplan script
+finds them by their master and takes the bank from the instance name.
+
+======= ================= =================================== ====================
+Bank    Half              Position                            Columns
+======= ================= =================================== ====================
+0       0 (subchannel 0)  South end, on the core's south edge West column, 5 um
+                                                              channel, east column
+1       1 (subchannel 1)  North end, on the core's north edge The same
+======= ================= =================================== ====================
+
+A bank is 38.44 um wide (two SRAMs of 16.72 um and a 5 um channel) and 84 um
+high. Rows are cut 2 um around each SRAM, and the row pieces left in the
+channel are dropped, so the channel carries only the wires that reach the
+east column's pins on M5 and M6.
+
+2.2 Logic regions
+-----------------
+
+The data flow runs west to east. Placement is left to the timing-driven
+placer inside the rows, which puts each subchannel port's RS(10,8) codecs
+beside its pins, the lockstep codec near the middle where both halves meet,
+and the response mux beside the mesh-stop pins. No fence or region is used.
+
+2.3 Taps and rows
+-----------------
+
+TAPCELL_ASAP7_75t_R is placed at both ends of every row and every 25 um
+between them in a checkerboard, which keeps every cell within the 30 um that
+the kit allows, rows beside the SRAMs included.
+
+
+======
+3 Pins
+======
+
+Pins are placed by interface on the edges in the following table, by
+constraint regions, and ordered by the placed cells after the first
+placement. Side pins are on M4 and north pins on M5, at least two tracks
+apart.
+
+============ ============================================= ===============================
+Edge         Ports                                         Region
+============ ============================================= ===============================
+West         sc0_*                                         South half, up to 4 um below
+                                                           the middle
+West         mclk, mrst_n                                  Within 3 um of the middle
+West         sc1_*                                         North half, from 4 um above the
+                                                           middle
+East         ms_*                                          Between the banks, 3 um clear
+                                                           of each
+North        apb_*, scan_in, scan_out, test_mode, scan_en, Whole edge
+             pclk, prst_n, tclk
+============ ============================================= ===============================
+
+The supply pins are the M7 straps of the grid (section 4).
+
+
+============
+4 Power grid
+============
+
+The grid is built by pdngen with the layers in the following table. VDD and
+VSS alternate on every layer. The M7 straps are the block's supply pins, and
+the chip grid feeds them from above.
+
+======= ============= ========== ========== ========== ============================
+Layer   Use           Width      Spacing    Pitch      Note
+======= ============= ========== ========== ========== ============================
+M1      Rails         0.018 um   ---        0.54 um    On every row boundary
+M2      Rails         0.018 um   ---        0.54 um    Doubles M1, as in the
+                                                       platform grid
+M5      Straps        0.12 um    0.072 um   5.4 um     Vertical, over the SRAMs too
+M6      Straps        0.288 um   0.096 um   5.4 um     Horizontal
+M7      Straps, pins  0.544 um   0.256 um   10.8 um    Vertical
+======= ============= ========== ========== ========== ============================
+
+The M5 straps run over the SRAMs, whose M1 to M4 are blocked, and drop onto
+their M4 supply pins through a macro grid that connects M4 to M5 only. The
+vias between M6 and M7 are given a cut pitch of 0.08 um, because pdngen's
+default spaces V6 cuts 34 nm apart and the kit's rules want 45 nm. Nothing is
+drawn above M7.
+
+Static IR drop is judged by sign-off against 3% per rail with the supply fed
+at the M7 pins, 3 mW for each SRAM and the testbench's workload for the logic.
+
+
+============
+5 Clock plan
+============
+
+5.1 mclk tree
+-------------
+
+mclk enters at the middle of the west edge, where its clock mux
+(u_mclk_mux) selects tclk in test mode. The tree is planned as a spine on M7
+north and south from that root, branches on M6 and clustered leaves, in LVT
+buffers with double width and spacing on the trunk, because an RVT tree over
+a strip of this length estimates above the 350 ps insertion target. Every
+clock gate is an ICGx1_ASAP7_75t_R whose test enable is scan_en. The SRAM
+clock pins hang on the register tree, and the registers that drive SRAM
+inputs sit on the SRAM's own leaf, which keeps the SRAM input hold repair
+small.
+
+The targets of the tree are given in the following table.
+
+============================================ ==================================
+Target                                       Value
+============================================ ==================================
+Skew at SS                                   At most 80 ps
+Mean arrival at the port registers, SS       330 to 350 ps
+Port-path registers                          Within 25 ps of the mean at every
+                                             corner (sign-off allows 45 ps)
+Mean arrival at TT and FF                    Measured on the routed layout and
+                                             given in the integration notes
+============================================ ==================================
+
+The insertion target has two sides. The controllers launch and capture at
+about 350 ps, and the port budgets count from the block's own mean arrival,
+so a shorter tree would make read data late and the block's outputs early
+against their 0 ps minimum output delay.
+
+5.2 pclk and tclk
+-----------------
+
+pclk enters at the north end, where its mux (u_pclk_mux) selects tclk in test
+mode, and its tree serves the APB side of the bridge only. tclk also enters
+at the north end and reaches the mclk mux at mid-west over a routed trunk. In
+capture the pclk tree is balanced to the mclk tree, so that pclk-to-mclk
+paths need no hold buffers.
+
+5.3 Modes in the flow
+---------------------
+
+The flow's own constraints create all three clocks with test_mode and scan_en
+free, so that placement, the tree and repair see functional, shift and
+capture paths together. tclk is logically exclusive with mclk and pclk, and
+the mclk and pclk crossings are bounded to one mclk period without hold, as
+in functional mode. The sign-off modes func, shift and capture hold test_mode
+and scan_en by case analysis. After the tree, the constraints are read again
+with ``::clock_tree_built`` set, so that the port delays count from the mean
+clock arrival at the registers.
+
+
+======
+6 Scan
+======
+
+Every flop outside the reset synchronizers is a scan flop, SDFHx1_ASAP7_75t_R,
+which has QN only, so the chains invert at every stage. Synthesis maps flops
+to DFFHQNx1, the twin of SDFHx1, because DFFHQx4 has no scan twin and is
+barred. After the floorplan each DFFHQNx1 is rebuilt as an SDFHx1 on the same
+nets, with SE on scan_en.
+
+After a first, wirelength-driven placement the flops are stitched into 24
+chains from scan_in[i] to scan_out[i]. The largest clock tree's flops are
+taken first and then the others, each from south to north, and cut into 24
+chains of equal length, each a band of the strip visited in a serpentine of
+2 um rows. One chain therefore joins the mclk and pclk trees, once, and that
+hop is timed on tclk like every other. A synchronizer's first stage shifts
+straight into its own second stage, so no chain ends on a first stage. The
+flow writes the chains, in order, to ``build/flow/scan_chains.rpt``.
+
+
+=========
+7 Budgets
+=========
+
+A register-to-register stage at SS is derived in the following table. The
+scan flop's clock to output and setup, the uncertainty and 5% derating leave
+about 700 ps of logic within one region. A path that crosses the strip also
+loses skew and clock derating, and a clock-gate enable path the gate's longer
+setup.
+
+=========================================== ========== ========== ===========
+Item                                        In region  Across     ICG enable
+                                                       strip
+=========================================== ========== ========== ===========
+Period                                      909 ps     909 ps     909 ps
+Setup uncertainty                           -27        -27        -27
+Scan-flop clock to output                   -106       -106       -106
+Setup                                       -33        -33        -55
+Skew and clock derating                     ---        -115       -115
+Data derating, 5%                           -35        -30        -29
+Logic                                       about 700  about 600  about 580
+=========================================== ========== ========== ===========
+
+Placed timing at SS with ideal clocks, scan flops, clock gates, derating and
+the 27 ps uncertainty in must come within 45 ps of the period before the flow
+goes on to the clock tree.
+
+The port budgets count from the mean clock arrival at the port registers.
+Inputs are driven by BUFx2_ASAP7_75t_R and outputs drive 5 fF. The following
+table gives them with what remains inside the block.
+
+=============== ============= ============= ============ ======================
+Ports           Input, max    Output, max   Minimum      Left inside the block
+=============== ============= ============= ============ ======================
+sc0_*, sc1_*    365 ps        365 ps        20 ps in,    544 ps
+                                            0 ps out
+ms_*            455 ps        455 ps        20 ps in,    454 ps
+                                            0 ps out
+apb_*           5 ns          5 ns          20 ps in,    5 ns on pclk
+                                            0 ps out
+Every port,     50% of tclk   50% of tclk   0 ps         5 ns on tclk
+shift and
+capture
+=============== ============= ============= ============ ======================
+
+
+==================
+8 Flow and checks
+==================
+
+8.1 Stages
+----------
+
+Each stage reads the database of the one before it and writes its own in
+``build/flow``. make reruns a stage only when the content of one of its
+inputs changes, scripts and constraints included, so an edit reruns the flow
+from the stage that it touches.
+
+============ ========================= ==================== ======================
+Stage        Script                    Database             What it does
+============ ========================= ==================== ======================
+synth        flow/synth.tcl            synth.v              Yosys with slang, flat,
+                                                            RVT at SS
+floorplan    flow/floorplan.tcl        floorplan.odb        Outline, scan flops,
+                                                            SRAMs, taps, pins, grid
+scan         flow/scan.tcl             scan.odb             First placement, pin
+                                                            order, chains
+global       flow/global_place.tcl     global.odb           Port buffers, timed
+                                                            placement, repair
+placed       flow/detail_place.tcl     placed.odb           Legal placement,
+                                                            placed timing
+============ ========================= ==================== ======================
+
+The global and placed stages stop the flow on a constraint that names nothing,
+an unconstrained endpoint or unclocked register, a macro that is not fixed,
+inside the core, on the grid, apart from the others and in R0, and a supply
+pin off its net. The placed stage also checks each supply net in one piece.
+
+8.2 Floorplan check
+-------------------
+
+``scripts/check_floorplan.tcl`` (``make check-floorplan``) holds the flow's
+settings and the placed design to the targets of this document: the
+utilization at the floorplan, the outline's ratio, the banks' positions,
+columns, channel and orientation, the keep-out around the SRAMs, the side of
+every pin by interface, the layers of the pins and the grid, and the 24
+chains, traced from scan_in to scan_out through any buffers, balanced within
+two flops and holding every scan flop and no reset-synchronizer flop. It
+exits non-zero on any miss. The database names can be given in
+``FLOORPLAN_DB`` and ``PLACED_DB``.
+
+The check was seen to fail on a deliberately spoiled copy of the placed
+database of run 02, in which one SRAM of bank 0 was turned to MY, pin
+``sc0_rd_data[5]`` was moved to the north edge and the SI pin of one scan flop
+was disconnected. It reported eight misses and exited with 1: the SRAM's
+orientation, a third column and 2,823 cells inside bank 0's keep-out (both
+from the mirrored SRAM), the sc0 pin off its edge, chain 18 broken after 805
+flops, the chain count, the chain balance and 301 scan flops off the chains.
+On the unspoiled database every target passed.

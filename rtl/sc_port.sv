@@ -1,0 +1,555 @@
+// -----------------------------------------------------------------------------
+// sc_port.sv    Subchannel port: commands, write data, read data
+// -----------------------------------------------------------------------------
+
+module sc_port
+  import ddc_pkg::*;
+  import ctrl_pkg::*;
+#(
+  parameter logic PORT = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         link_en,
+  input  logic         test_en,
+
+  // West link
+  output logic         sc_cmd_valid,
+  input  logic         sc_cmd_ready,
+  output logic         sc_cmd_write,
+  output logic [30:0]  sc_cmd_addr,
+  output logic [6:0]   sc_cmd_tag,
+  output logic         sc_wd_valid,
+  input  logic         sc_wd_ready,
+  output logic [319:0] sc_wd_data,
+  input  logic         sc_rd_valid,
+  output logic         sc_rd_ready,
+  input  logic [6:0]   sc_rd_tag,
+  input  logic [319:0] sc_rd_data,
+
+  // Erasure of the old-format decoders
+  input  logic         erase_en,
+  input  logic [3:0]   erase_pos,
+
+  // Commands from the scheduler
+  input  logic         cmd_push,
+  input  logic         cmd_write,
+  input  logic [30:0]  cmd_pair,
+  input  logic [6:0]   cmd_slot,
+  input  logic [1:0]   cmd_kind,
+  input  logic         cmd_half,
+  input  logic [7:0]   cmd_mtag,
+  output logic         cmd_pop,
+  output logic         tag_pop,
+
+  // Write data
+  input  logic         wd_push,
+  input  logic [1:0]   wd_source,
+  input  logic [255:0] wd_mesh_row,
+  input  logic [255:0] wd_bank_row,
+  input  logic [319:0] wd_ls_beat,
+  output logic         wd_pop,
+  output logic         wr_done,
+  output logic [6:0]   wr_done_slot,
+
+  // Old-format lines to the response mux
+  output logic         line_valid,
+  output logic [7:0]   line_mtag,
+  output logic         line_bad,
+  output logic [30:0]  line_pair,
+  output logic [511:0] line_data,
+  input  logic         line_take,
+
+  // Migration halves to the pair buffer
+  output logic         mig_valid,
+  output logic         mig_row_sel,
+  output mig_event_t   mig_info,
+  output logic [255:0] mig_row,
+  input  logic         mig_take,
+
+  // Lockstep halves to the codec
+  output logic         ls_valid,
+  input  logic         ls_ready,
+  output logic [319:0] ls_beat,
+  output logic         ls_last,
+  output logic         ls_bad,
+  output ls_meta_t     ls_meta,
+  output logic [30:0]  ls_pair,
+
+  // Events
+  output logic         mig_fail,
+  output logic [30:0]  mig_fail_pair,
+  output logic [2:0]   ev_corr,
+  output logic         ev_proto_err
+);
+
+  // ===========================================================================
+  // Command channel
+  // ===========================================================================
+  logic        cmd_head_valid;
+  logic [38:0] cmd_head;
+  logic        cmd_accept;
+
+  registered_fifo #(
+    .WIDTH (39),
+    .DEPTH (CMD_DEPTH)
+  ) u_cmd_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .push       (cmd_push),
+    .push_data  ({cmd_write, cmd_pair, cmd_slot}),
+    .pop        (cmd_accept),
+    .head_valid (cmd_head_valid),
+    .head_data  (cmd_head),
+    .count      ()
+  );
+
+  assign sc_cmd_valid = cmd_head_valid && link_en;
+  assign sc_cmd_write = cmd_head[38];
+  assign sc_cmd_addr  = cmd_head[37:7];
+  assign sc_cmd_tag   = cmd_head[6:0];
+  assign cmd_accept   = sc_cmd_valid && sc_cmd_ready;
+  assign cmd_pop      = cmd_accept;
+
+  // ===========================================================================
+  // Expected-tag FIFO
+  // ===========================================================================
+  tag_entry_t tag_in;
+  tag_entry_t tag_head;
+  logic       tag_head_valid;
+
+  assign tag_in.kind = cmd_kind;
+  assign tag_in.half = cmd_half;
+  assign tag_in.mtag = cmd_mtag;
+  assign tag_in.slot = cmd_slot;
+  assign tag_in.pair = cmd_pair;
+
+  registered_fifo #(
+    .WIDTH ($bits(tag_entry_t)),
+    .DEPTH (TAG_DEPTH)
+  ) u_tag_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .push       (cmd_push && !cmd_write),
+    .push_data  (tag_in),
+    .pop        (tag_pop),
+    .head_valid (tag_head_valid),
+    .head_data  (tag_head),
+    .count      ()
+  );
+
+  // ===========================================================================
+  // Read channel skid buffer
+  // ===========================================================================
+  // The port register (main) feeds the decoders and the codec directly. The
+  // skid entry takes the beat that arrives while main is held, so that
+  // sc_rd_ready can come straight from a flop.
+  logic         main_valid_q;
+  logic [6:0]   main_tag_q;
+  logic [319:0] main_data_q;
+  logic         skid_valid_q;
+  logic [6:0]   skid_tag_q;
+  logic [319:0] skid_data_q;
+  logic         rd_accept;
+  logic         main_pop;
+  logic         main_free;
+  logic         main_load;
+  logic         skid_load;
+  logic         main_gclk;
+  logic         skid_gclk;
+
+  assign sc_rd_ready = !skid_valid_q && link_en;
+  assign rd_accept   = sc_rd_valid && sc_rd_ready;
+  assign main_free   = !main_valid_q || main_pop;
+  assign main_load   = main_free && (skid_valid_q || rd_accept);
+  assign skid_load   = rd_accept && !(main_free && !skid_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      main_valid_q <= (main_valid_q && !main_pop) || main_load;
+      skid_valid_q <= skid_load || (skid_valid_q && !main_free);
+    end
+  end
+
+  clk_gate u_main_cg (
+    .clk     (clk),
+    .en      (main_load || !rst_n),
+    .test_en (test_en),
+    .gclk    (main_gclk)
+  );
+
+  always_ff @(posedge main_gclk) begin
+    main_tag_q  <= skid_valid_q ? skid_tag_q  : sc_rd_tag;
+    main_data_q <= skid_valid_q ? skid_data_q : sc_rd_data;
+  end
+
+  clk_gate u_skid_cg (
+    .clk     (clk),
+    .en      (skid_load || !rst_n),
+    .test_en (test_en),
+    .gclk    (skid_gclk)
+  );
+
+  always_ff @(posedge skid_gclk) begin
+    skid_tag_q  <= sc_rd_tag;
+    skid_data_q <= sc_rd_data;
+  end
+
+  // ===========================================================================
+  // Tag check and dispatch
+  // ===========================================================================
+  logic       beat_q;
+  logic       head_failed_q;
+  logic       tag_match;
+  logic       mismatch;
+  logic       beat_bad;
+  logic       head_lockstep;
+  logic       drop;
+  logic       line_room;
+  logic       decode_launch;
+  logic       ls_fire;
+  logic       beat_done;
+  logic       line_free;
+  logic [1:0] line_count_q;
+
+  assign tag_match     = (main_tag_q == tag_head.slot);
+  assign mismatch      = main_valid_q && tag_head_valid && !tag_match;
+  assign beat_bad      = mismatch || (beat_q && head_failed_q);
+  assign head_lockstep = tag_head.kind[1];
+  assign drop          = main_valid_q && !tag_head_valid;
+
+  // Beat 0 needs a free line slot, counting the one the head frees now
+  assign line_room     = beat_q || (line_count_q != 2'd2) || line_free;
+  assign decode_launch = main_valid_q && tag_head_valid && !head_lockstep && line_room;
+  assign ls_valid      = main_valid_q && tag_head_valid && head_lockstep;
+  assign ls_fire       = ls_valid && ls_ready;
+  assign beat_done     = decode_launch || ls_fire;
+  assign main_pop      = drop || beat_done;
+  assign tag_pop       = beat_done && beat_q;
+  assign ev_proto_err  = (beat_done && mismatch) || drop;
+
+  // A failed migration burst starts the discard at once
+  assign mig_fail      = tag_pop && (tag_head.kind == RD_MIG) && (mismatch || head_failed_q);
+  assign mig_fail_pair = tag_head.pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_q        <= 1'b0;
+      head_failed_q <= 1'b0;
+    end else if (beat_done) begin
+      beat_q        <= !beat_q;
+      head_failed_q <= !beat_q && mismatch;
+    end
+  end
+
+  // ===========================================================================
+  // Lockstep halves
+  // ===========================================================================
+  assign ls_beat      = main_data_q;
+  assign ls_last      = beat_q;
+  assign ls_bad       = beat_bad;
+  assign ls_meta.rmw  = (tag_head.kind == RD_RMW);
+  assign ls_meta.half = tag_head.half;
+  assign ls_meta.mtag = tag_head.mtag;
+  assign ls_meta.slot = tag_head.slot;
+  assign ls_pair      = tag_head.pair;
+
+  // ===========================================================================
+  // Old-format decode
+  // ===========================================================================
+  wire  [3:0]   dec_valid;
+  wire  [255:0] dec_row;
+  wire  [3:0]   dec_corrected;
+  wire  [3:0]   dec_uncorrectable;
+
+  for (genvar k = 0; k < 4; k++) begin : g_dec
+    logic [79:0] codeword;
+    logic        valid;
+    logic [63:0] data;
+    logic        corrected;
+    logic        uncorrectable;
+
+    assign codeword = beat_to_cw(main_data_q, k);
+
+    rs10_dec u_dec (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .test_en           (test_en),
+      .in_valid          (decode_launch),
+      .in_cw             (codeword),
+      .erase_en          (erase_en),
+      .erase_pos         (erase_pos),
+      .out_valid         (valid),
+      .out_data          (data),
+      .out_corrected     (corrected),
+      .out_uncorrectable (uncorrectable)
+    );
+
+    assign dec_valid[k]         = valid;
+    assign dec_row[64*k +: 64]  = data;
+    assign dec_corrected[k]     = corrected;
+    assign dec_uncorrectable[k] = uncorrectable;
+  end
+
+  // Beat index and tag result ride beside the two decoder stages
+  logic [1:0] stage_valid_q;
+  logic [1:0] stage_beat_q;
+  logic [1:0] stage_fail_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid_q <= 2'b00;
+      stage_beat_q  <= 2'b00;
+      stage_fail_q  <= 2'b00;
+    end else begin
+      stage_valid_q <= {stage_valid_q[0], decode_launch};
+      stage_beat_q  <= {stage_beat_q[0], beat_q};
+      stage_fail_q  <= {stage_fail_q[0], beat_bad};
+    end
+  end
+
+  logic land;
+  logic land_beat;
+  logic land_fail;
+
+  assign land      = stage_valid_q[1];
+  assign land_beat = stage_beat_q[1];
+  assign land_fail = stage_fail_q[1];
+
+  // ===========================================================================
+  // Line slots
+  // ===========================================================================
+  // Two slots of one line each. A slot is taken when beat 0 is launched and
+  // filled row by row as the beats land two cycles later.
+  logic         alloc_q;
+  logic         fill_q;
+  logic         head_q;
+  logic [1:0]   done_q;
+  logic [1:0]   bad_q;
+  logic [1:0]   fail_q;
+  wire  [1:0]        slot_mig_q;
+  wire  [1:0][7:0]   slot_mtag_q;
+  wire  [1:0][6:0]   slot_tag_q;
+  wire  [1:0][30:0]  slot_pair_q;
+  wire  [1:0][255:0] row0_q;
+  wire  [1:0][255:0] row1_q;
+  logic         alloc;
+  logic         mig_row_q;
+
+  assign alloc = decode_launch && !beat_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_q      <= 1'b0;
+      fill_q       <= 1'b0;
+      head_q       <= 1'b0;
+      line_count_q <= 2'd0;
+      done_q       <= 2'b00;
+      bad_q        <= 2'b00;
+      fail_q       <= 2'b00;
+      mig_row_q    <= 1'b0;
+    end else begin
+      line_count_q <= line_count_q + alloc - line_free;
+      if (alloc) begin
+        alloc_q <= !alloc_q;
+      end
+      if (land) begin
+        bad_q[fill_q]  <= (land_beat && bad_q[fill_q]) || (!land_fail && |dec_uncorrectable);
+        fail_q[fill_q] <= (land_beat && fail_q[fill_q]) || land_fail;
+      end
+      if (land && land_beat) begin
+        done_q[fill_q] <= 1'b1;
+        fill_q         <= !fill_q;
+      end
+      if (line_free) begin
+        done_q[head_q] <= 1'b0;
+        head_q         <= !head_q;
+        mig_row_q      <= 1'b0;
+      end else if (mig_valid && mig_take) begin
+        mig_row_q <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic         meta_gclk;
+    logic         row0_gclk;
+    logic         row1_gclk;
+    logic         mig_q;
+    logic [7:0]   mtag_q;
+    logic [6:0]   tag_q;
+    logic [30:0]  pair_q;
+    logic [255:0] first_q;
+    logic [255:0] second_q;
+
+    clk_gate u_meta_cg (
+      .clk     (clk),
+      .en      ((alloc && alloc_q == 1'(i)) || !rst_n),
+      .test_en (test_en),
+      .gclk    (meta_gclk)
+    );
+
+    always_ff @(posedge meta_gclk) begin
+      mig_q  <= (tag_head.kind == RD_MIG);
+      mtag_q <= tag_head.mtag;
+      tag_q  <= tag_head.slot;
+      pair_q <= tag_head.pair;
+    end
+
+    clk_gate u_row0_cg (
+      .clk     (clk),
+      .en      ((land && !land_beat && fill_q == 1'(i)) || !rst_n),
+      .test_en (test_en),
+      .gclk    (row0_gclk)
+    );
+
+    always_ff @(posedge row0_gclk) begin
+      first_q <= dec_row;
+    end
+
+    clk_gate u_row1_cg (
+      .clk     (clk),
+      .en      ((land && land_beat && fill_q == 1'(i)) || !rst_n),
+      .test_en (test_en),
+      .gclk    (row1_gclk)
+    );
+
+    always_ff @(posedge row1_gclk) begin
+      second_q <= dec_row;
+    end
+
+    assign slot_mig_q[i]  = mig_q;
+    assign slot_mtag_q[i] = mtag_q;
+    assign slot_tag_q[i]  = tag_q;
+    assign slot_pair_q[i] = pair_q;
+    assign row0_q[i]      = first_q;
+    assign row1_q[i]      = second_q;
+  end
+
+  // Head slot
+  logic head_done;
+  logic head_mig;
+
+  assign head_done  = done_q[head_q];
+  assign head_mig   = slot_mig_q[head_q];
+
+  assign line_valid = head_done && !head_mig;
+  assign line_mtag  = slot_mtag_q[head_q];
+  assign line_bad   = bad_q[head_q] || fail_q[head_q];
+  assign line_pair  = slot_pair_q[head_q];
+  assign line_data  = {row1_q[head_q], row0_q[head_q]};
+
+  assign mig_valid     = head_done && head_mig;
+  assign mig_row_sel   = mig_row_q;
+  assign mig_info.slot = slot_tag_q[head_q];
+  assign mig_info.half = PORT;
+  assign mig_info.pair = slot_pair_q[head_q];
+  assign mig_info.bad  = bad_q[head_q];
+  assign mig_info.fail = fail_q[head_q];
+  assign mig_row       = mig_row_q ? line_data[511:256] : line_data[255:0];
+
+  // A failed migration half is dropped by a single take
+  assign line_free = (line_valid && line_take)
+                  || (mig_valid && mig_take && (fail_q[head_q] || mig_row_q));
+
+  // Corrected codewords of every beat whose tag matched
+  assign ev_corr = (land && !land_fail) ? 3'(dec_corrected[0]) + 3'(dec_corrected[1])
+                                          + 3'(dec_corrected[2]) + 3'(dec_corrected[3])
+                                        : 3'd0;
+
+  // ===========================================================================
+  // Write-data channel
+  // ===========================================================================
+  logic [255:0] encode_row;
+  logic [63:0]  checks;
+  logic [319:0] wd_beat;
+  logic         wd_head_valid;
+  logic         wd_accept;
+
+  assign encode_row = (wd_source == WD_BANK) ? wd_bank_row : wd_mesh_row;
+
+  for (genvar k = 0; k < 4; k++) begin : g_enc
+    rs10_enc u_enc (
+      .data  (encode_row[64*k +: 64]),
+      .check (checks[16*k +: 16])
+    );
+  end
+
+  assign wd_beat = (wd_source == WD_LS) ? wd_ls_beat : row_to_beat(encode_row, checks);
+
+  registered_fifo #(
+    .WIDTH (320),
+    .DEPTH (WD_DEPTH)
+  ) u_wd_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .push       (wd_push),
+    .push_data  (wd_beat),
+    .pop        (wd_accept),
+    .head_valid (wd_head_valid),
+    .head_data  (sc_wd_data),
+    .count      ()
+  );
+
+  assign sc_wd_valid = wd_head_valid && link_en;
+  assign wd_accept   = sc_wd_valid && sc_wd_ready;
+  assign wd_pop      = wd_accept;
+
+  // ===========================================================================
+  // Write completion
+  // ===========================================================================
+  // A write is done once its command and both of its beats are accepted. The
+  // link may take either first, so both are counted against the oldest write.
+  logic       wd_beat_q;
+  logic [3:0] cmd_done_q;
+  logic [3:0] data_done_q;
+  logic       write_head_valid;
+  logic       cmd_write_accept;
+  logic       data_write_accept;
+
+  assign cmd_write_accept  = cmd_accept && sc_cmd_write;
+  assign data_write_accept = wd_accept && wd_beat_q;
+  assign wr_done           = write_head_valid && (cmd_done_q != '0) && (data_done_q != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wd_beat_q   <= 1'b0;
+      cmd_done_q  <= '0;
+      data_done_q <= '0;
+    end else begin
+      if (wd_accept) begin
+        wd_beat_q <= !wd_beat_q;
+      end
+      cmd_done_q  <= cmd_done_q + cmd_write_accept - wr_done;
+      data_done_q <= data_done_q + data_write_accept - wr_done;
+    end
+  end
+
+  registered_fifo #(
+    .WIDTH (7),
+    .DEPTH (8)
+  ) u_write_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
+    .push       (cmd_push && cmd_write),
+    .push_data  (cmd_slot),
+    .pop        (wr_done),
+    .head_valid (write_head_valid),
+    .head_data  (wr_done_slot),
+    .count      ()
+  );
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  decoder_in_step: assert property (@(posedge clk) disable iff (!rst_n) dec_valid[0] == land);
+  ls_ready_held:   assert property (@(posedge clk) disable iff (!rst_n) !(ls_fire && !ls_valid));
+
+endmodule

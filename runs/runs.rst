@@ -1,0 +1,17 @@
+####
+Runs
+####
+
+Every run of the flow that decided something is listed in the following
+table, with its record. Slack is setup at SS with 5% derating and 27 ps of
+uncertainty, in ps for the worst path and ns for the total, and hold is the
+worst hold slack at FF. Before the clock tree, clocks are ideal. Overflow is
+global placement's, and area is the standard cells' with the utilization of
+the core.
+
+=== ================================== ============ ========= ========== ======= ========= ===== =========================
+Run Record                             Stage        WNS (ps)  TNS (ns)   Hold    Overflow  DRC   Area
+=== ================================== ============ ========= ========== ======= ========= ===== =========================
+01  `Lockstep lanes <01_lanes.rst>`_   synthesis    ---       ---        ---     ---       ---   17,218 um2 (LANES = 2),
+                                                                                                 17,810 um2 (LANES = 3)
+=== ================================== ============ ========= ========== ======= ========= ===== =========================

@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------------------
+# dorab_ddc.toml    Sign-off configuration of dorab_ddc
+# ------------------------------------------------------------------------------
+
+include = "signoff/dorab_ddc.limits.toml"
+design  = "design.json"
+
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros and test logic
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into 24 chains after the floorplan, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Handshake bits, the mclk reset state and the interrupt
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.req_q", "u_apb_bridge.ack_q", "u_apb_bridge.m_ready_q", "u_regs.irq_q"]
+reason = "four-phase request and acknowledge, the mclk side's ready state and the interrupt, each through a two-flop synchronizer"
+
+# The APB reset's asynchronous output forces the request low
+[[crossing]]
+scheme = "reset"
+from   = ["u_prst_sync.rst_async_q[1]"]
+to     = ["u_apb_bridge.u_req_sync.meta_q"]
+modes  = ["func"]
+reason = "prst_n forces the APB request low as it asserts, and the mclk side sees the fall through the request synchronizer"
+
+# Buses held by the handshake
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.addr_hold_q", "u_apb_bridge.wdata_hold_q", "u_apb_bridge.write_hold_q",
+          "u_apb_bridge.rdata_hold_q", "u_apb_bridge.err_hold_q"]
+reason = "held stable while the request or acknowledge that qualifies them is high, and taken only after its synchronizer"
+
+# Channel and APB resets, functional mode
+[[crossing]]
+scheme = "reset"
+from   = ["mrst_n", "prst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion at the reset synchronizers, release retimed by them"
+
+# Test modes bypass the reset synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["mrst_n", "prst_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode the pin reset bypasses the synchronizers and is timed as a tclk input"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,127 @@
+// -----------------------------------------------------------------------------
+// apb_master.sv    APB3 master for register access
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module apb_master (
+  input  logic        pclk,
+  input  logic        prst_n,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [11:0] paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+
+  import ddc_tb_pkg::*;
+
+  localparam int OKAY    = 0;
+  localparam int SLVERR  = 1;
+  localparam int ABORTED = 2;
+  localparam int HUNG    = 3;
+
+  bit      hold_in_reset = 1'b0;
+  realtime end_time = 0.0;
+  realtime prst_rise = 0.0;
+  int      accesses = 0;
+
+  initial begin
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = '0;
+    pwdata  = '0;
+  end
+
+  // The master belongs to the management fabric and shares prst_n
+  always @(negedge prst_n)
+    if (!hold_in_reset) begin
+      psel    = 1'b0;
+      penable = 1'b0;
+    end
+
+  // A transfer held through prst_n is dropped when it ends
+  always @(posedge prst_n) begin
+    prst_rise = $realtime;
+    if (hold_in_reset) begin
+      psel    = 1'b0;
+      penable = 1'b0;
+    end
+  end
+
+  // Responses as the edge sees them. A task resuming after the edge would see
+  // the slave's registers already updated, so it reads these copies instead.
+  logic        edge_ready = 1'b0;
+  logic        edge_error = 1'b0;
+  logic [31:0] edge_data = '0;
+
+  always @(posedge pclk) begin
+    edge_ready = pready;
+    edge_error = pslverr;
+    edge_data  = prdata;
+    if (!prst_n && psel && penable && pready)
+      fail("apb_pready high while prst_n is asserted");
+  end
+
+  // Signals change a little after the edge that the task has waited for
+  task automatic drive(input logic select, input logic enable);
+    psel    = select;
+    penable = enable;
+  endtask
+
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output int result);
+    realtime setup_time;
+    int      limit;
+    rdata  = '0;
+    result = ABORTED;
+    @(posedge pclk);
+    #(APB_DRIVE_DELAY);
+    if (!prst_n)
+      return;
+
+    // Setup
+    pwrite = write;
+    paddr  = address;
+    pwdata = wdata;
+    drive(1'b1, 1'b0);
+    @(posedge pclk);
+    #(APB_DRIVE_DELAY);
+    if (!prst_n)
+      return;
+
+    // Access, with wait states
+    setup_time = $realtime;
+    drive(1'b1, 1'b1);
+    for (int wait_state = 0; ; wait_state++) begin
+      @(posedge pclk);
+      #(APB_DRIVE_DELAY);
+      if (!prst_n)
+        return;
+      if (edge_ready)
+        break;
+      if (wait_state > 600) begin
+        drive(1'b0, 1'b0);
+        result = HUNG;
+        return;
+      end
+    end
+
+    // pready within 16 pclk cycles of the setup edge or of the end of prst_n
+    limit = 16;
+    if (prst_rise > setup_time - 160.0)
+      limit = 16 + int'((prst_rise - setup_time + 160.0) / 10.0) + 4;
+    if (($realtime - setup_time) / 10.0 > limit + 0.5)
+      fail($sformatf("APB access to %03h took %0.1f pclk cycles", address, ($realtime - setup_time) / 10.0));
+    rdata    = edge_data;
+    result   = edge_error ? SLVERR : OKAY;
+    end_time = $realtime;
+    accesses++;
+    drive(1'b0, 1'b0);
+  endtask
+
+endmodule

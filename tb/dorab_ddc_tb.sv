@@ -1,0 +1,1533 @@
+// -----------------------------------------------------------------------------
+// dorab_ddc_tb.sv    Self-checking top-level testbench of dorab_ddc
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dorab_ddc_tb;
+
+  import ddc_tb_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  localparam realtime PCLK_HALF_NS = 5.0;
+  localparam realtime TCLK_HALF_NS = 5.0;
+
+  logic    mclk = 1'b0;
+  logic    pclk = 1'b0;
+  logic    tclk = 1'b0;
+  logic    mrst_n = 1'b0;
+  logic    prst_n = 1'b0;
+  real     period_ns = 0.909;
+  int      mclk_high_ps = 454;
+  int      mclk_low_ps = 455;
+  realtime mrst_min_ns = 20.0;
+  realtime prst_min_ns = 20.0;
+  string   test_name = "workload";
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    period_ps    = $rtoi(period_ns * 1000.0 + 0.5);
+    mclk_high_ps = period_ps / 2;
+    mclk_low_ps  = period_ps - mclk_high_ps;
+    // Channel reset minimum: 16 mclk cycles and 2 pclk periods
+    mrst_min_ns  = (16.0 * period_ns > 4.0 * PCLK_HALF_NS) ? 16.0 * period_ns : 4.0 * PCLK_HALF_NS;
+    prst_min_ns  = 4.0 * PCLK_HALF_NS;
+    forever begin
+      #(mclk_low_ps * 1ps);
+      mclk = 1'b1;
+      #(mclk_high_ps * 1ps);
+      mclk = 1'b0;
+    end
+  end
+
+  // pclk starts out of phase so that the crossings see varying alignment
+  initial begin
+    #(1.37ns);
+    forever begin
+      #(PCLK_HALF_NS * 1ns);
+      pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(TCLK_HALF_NS * 1ns);
+      tclk = ~tclk;
+    end
+  end
+
+  always @(posedge mclk)
+    cycle <= cycle + 1;
+
+  // ===========================================================================
+  // Design and models
+  // ===========================================================================
+  logic         sc0_cmd_valid;
+  logic         sc0_cmd_ready;
+  logic         sc0_cmd_write;
+  logic [30:0]  sc0_cmd_addr;
+  logic [6:0]   sc0_cmd_tag;
+  logic         sc0_wd_valid;
+  logic         sc0_wd_ready;
+  logic [319:0] sc0_wd_data;
+  logic         sc0_rd_valid;
+  logic         sc0_rd_ready;
+  logic [6:0]   sc0_rd_tag;
+  logic [319:0] sc0_rd_data;
+  logic         sc1_cmd_valid;
+  logic         sc1_cmd_ready;
+  logic         sc1_cmd_write;
+  logic [30:0]  sc1_cmd_addr;
+  logic [6:0]   sc1_cmd_tag;
+  logic         sc1_wd_valid;
+  logic         sc1_wd_ready;
+  logic [319:0] sc1_wd_data;
+  logic         sc1_rd_valid;
+  logic         sc1_rd_ready;
+  logic [6:0]   sc1_rd_tag;
+  logic [319:0] sc1_rd_data;
+  logic         ms_req_valid;
+  logic         ms_req_ready;
+  logic         ms_req_write;
+  logic [31:0]  ms_req_addr;
+  logic [7:0]   ms_req_tag;
+  logic         ms_wd_valid;
+  logic         ms_wd_ready;
+  logic [511:0] ms_wd_data;
+  logic         ms_rd_valid;
+  logic [7:0]   ms_rd_tag;
+  logic         ms_rd_status;
+  logic [511:0] ms_rd_data;
+  logic         ms_wc_valid;
+  logic [7:0]   ms_wc_tag;
+  logic         ms_wc_status;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+  logic [23:0]  scan_out;
+
+  dorab_ddc dut (
+    .mclk          (mclk),
+    .mrst_n        (mrst_n),
+    .pclk          (pclk),
+    .prst_n        (prst_n),
+    .tclk          (tclk),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (24'd0),
+    .scan_out      (scan_out),
+    .sc0_cmd_valid (sc0_cmd_valid),
+    .sc0_cmd_ready (sc0_cmd_ready),
+    .sc0_cmd_write (sc0_cmd_write),
+    .sc0_cmd_addr  (sc0_cmd_addr),
+    .sc0_cmd_tag   (sc0_cmd_tag),
+    .sc0_wd_valid  (sc0_wd_valid),
+    .sc0_wd_ready  (sc0_wd_ready),
+    .sc0_wd_data   (sc0_wd_data),
+    .sc0_rd_valid  (sc0_rd_valid),
+    .sc0_rd_ready  (sc0_rd_ready),
+    .sc0_rd_tag    (sc0_rd_tag),
+    .sc0_rd_data   (sc0_rd_data),
+    .sc1_cmd_valid (sc1_cmd_valid),
+    .sc1_cmd_ready (sc1_cmd_ready),
+    .sc1_cmd_write (sc1_cmd_write),
+    .sc1_cmd_addr  (sc1_cmd_addr),
+    .sc1_cmd_tag   (sc1_cmd_tag),
+    .sc1_wd_valid  (sc1_wd_valid),
+    .sc1_wd_ready  (sc1_wd_ready),
+    .sc1_wd_data   (sc1_wd_data),
+    .sc1_rd_valid  (sc1_rd_valid),
+    .sc1_rd_ready  (sc1_rd_ready),
+    .sc1_rd_tag    (sc1_rd_tag),
+    .sc1_rd_data   (sc1_rd_data),
+    .ms_req_valid  (ms_req_valid),
+    .ms_req_ready  (ms_req_ready),
+    .ms_req_write  (ms_req_write),
+    .ms_req_addr   (ms_req_addr),
+    .ms_req_tag    (ms_req_tag),
+    .ms_wd_valid   (ms_wd_valid),
+    .ms_wd_ready   (ms_wd_ready),
+    .ms_wd_data    (ms_wd_data),
+    .ms_rd_valid   (ms_rd_valid),
+    .ms_rd_tag     (ms_rd_tag),
+    .ms_rd_status  (ms_rd_status),
+    .ms_rd_data    (ms_rd_data),
+    .ms_wc_valid   (ms_wc_valid),
+    .ms_wc_tag     (ms_wc_tag),
+    .ms_wc_status  (ms_wc_status),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .apb_irq       (apb_irq)
+  );
+
+  sc_ctrl_model #(.SUBCHANNEL(0)) u_sc0 (
+    .mclk      (mclk),
+    .mrst_n    (mrst_n),
+    .cmd_valid (sc0_cmd_valid),
+    .cmd_ready (sc0_cmd_ready),
+    .cmd_write (sc0_cmd_write),
+    .cmd_addr  (sc0_cmd_addr),
+    .cmd_tag   (sc0_cmd_tag),
+    .wd_valid  (sc0_wd_valid),
+    .wd_ready  (sc0_wd_ready),
+    .wd_data   (sc0_wd_data),
+    .rd_valid  (sc0_rd_valid),
+    .rd_ready  (sc0_rd_ready),
+    .rd_tag    (sc0_rd_tag),
+    .rd_data   (sc0_rd_data)
+  );
+
+  sc_ctrl_model #(.SUBCHANNEL(1)) u_sc1 (
+    .mclk      (mclk),
+    .mrst_n    (mrst_n),
+    .cmd_valid (sc1_cmd_valid),
+    .cmd_ready (sc1_cmd_ready),
+    .cmd_write (sc1_cmd_write),
+    .cmd_addr  (sc1_cmd_addr),
+    .cmd_tag   (sc1_cmd_tag),
+    .wd_valid  (sc1_wd_valid),
+    .wd_ready  (sc1_wd_ready),
+    .wd_data   (sc1_wd_data),
+    .rd_valid  (sc1_rd_valid),
+    .rd_ready  (sc1_rd_ready),
+    .rd_tag    (sc1_rd_tag),
+    .rd_data   (sc1_rd_data)
+  );
+
+  mesh_stop_model u_mesh (
+    .mclk         (mclk),
+    .mrst_n       (mrst_n),
+    .ms_req_valid (ms_req_valid),
+    .ms_req_ready (ms_req_ready),
+    .ms_req_write (ms_req_write),
+    .ms_req_addr  (ms_req_addr),
+    .ms_req_tag   (ms_req_tag),
+    .ms_wd_valid  (ms_wd_valid),
+    .ms_wd_ready  (ms_wd_ready),
+    .ms_wd_data   (ms_wd_data),
+    .ms_rd_valid  (ms_rd_valid),
+    .ms_rd_tag    (ms_rd_tag),
+    .ms_rd_status (ms_rd_status),
+    .ms_rd_data   (ms_rd_data),
+    .ms_wc_valid  (ms_wc_valid),
+    .ms_wc_tag    (ms_wc_tag),
+    .ms_wc_status (ms_wc_status)
+  );
+
+  apb_master u_apb (
+    .pclk    (pclk),
+    .prst_n  (prst_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // ===========================================================================
+  // Register access
+  // ===========================================================================
+  localparam int OKAY    = 0;
+  localparam int SLVERR  = 1;
+  localparam int ABORTED = 2;
+  localparam int HUNG    = 3;
+
+  function automatic string reg_name(input logic [11:0] address);
+    case (address)
+      REG_ID:           return "ID";
+      REG_CTRL:         return "CTRL";
+      REG_MODE:         return "MODE";
+      REG_FAIL_DEV:     return "FAIL_DEV";
+      REG_CURSOR:       return "CURSOR";
+      REG_PAIR_COUNT:   return "PAIR_COUNT";
+      REG_ISSUE:        return "ISSUE";
+      REG_STATUS:       return "STATUS";
+      REG_IRQ_STATUS:   return "IRQ_STATUS";
+      REG_IRQ_ENABLE:   return "IRQ_ENABLE";
+      REG_ERR_PAIR:     return "ERR_PAIR";
+      REG_CORR_COUNT:   return "CORR_COUNT";
+      REG_UNCORR_COUNT: return "UNCORR_COUNT";
+      REG_POISON_COUNT: return "POISON_COUNT";
+      default:          return $sformatf("offset %03h", address);
+    endcase
+  endfunction
+
+  function automatic string result_name(input int result);
+    case (result)
+      OKAY:    return "OKAY";
+      SLVERR:  return "PSLVERR";
+      ABORTED: return "an abort";
+      default: return "no response";
+    endcase
+  endfunction
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output int result);
+    u_apb.access(write, address, wdata, rdata, result);
+    if (result == HUNG)
+      fail($sformatf("APB %s of %s hung", write ? "write" : "read", reg_name(address)));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    int          result;
+    reg_access(1'b1, address, data, rdata, result);
+    if (result == ABORTED)
+      fail($sformatf("write of %s aborted", reg_name(address)));
+    else if (result != HUNG && (result == SLVERR) != expect_error)
+      fail($sformatf("write of %08h to %s ended with %s, expected %s", data, reg_name(address),
+                     result_name(result), result_name(expect_error ? SLVERR : OKAY)));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    int result;
+    reg_access(1'b0, address, 32'd0, data, result);
+    if (result == SLVERR || result == ABORTED)
+      fail($sformatf("read of %s ended with %s", reg_name(address), result_name(result)));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s reads %08h, expected %08h (mask %08h)", reg_name(address), data, value, mask));
+  endtask
+
+  task automatic reg_poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                          input int limit_us, input string what);
+    logic [31:0] data;
+    realtime     start;
+    start = $realtime;
+    forever begin
+      reg_read(address, data);
+      if ((data & mask) == value)
+        return;
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("%s: %s stayed %08h for %0d us", what, reg_name(address), data, limit_us));
+        return;
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Firmware steps
+  // ===========================================================================
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge mclk);
+  endtask
+
+  task automatic enable_requests();
+    enable_requested = 1'b1;
+    west_quiet       = 1'b0;
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic set_fail_dev(input int position);
+    reg_write(REG_FAIL_DEV, 32'h8000_0000 | position);
+    fail_valid    = 1'b1;
+    fail_position = position;
+  endtask
+
+  task automatic start_migration(input longint unsigned count, input longint unsigned first_pair);
+    reg_write(REG_PAIR_COUNT, 32'(count));
+    pair_count = count;
+    reg_write(REG_CURSOR, 32'(first_pair));
+    next_migration_pair = first_pair;
+    reg_write(REG_MODE, MODE_MIGRATE);
+    mode_programmed  = MODE_MIGRATE;
+    enable_requested = 1'b1;
+    reg_write(REG_CTRL, 32'h3);
+  endtask
+
+  task automatic stop_migration();
+    reg_write(REG_CTRL, 32'h1);
+    reg_poll(REG_STATUS, 32'h3, 32'h2, 200, "stop and drain");
+  endtask
+
+  // Finish on MIG_DONE through apb_irq; stream requests to the pair at ISSUE if asked
+  task automatic wait_migration_done(input int limit_us, input bit follow_issue = 1'b0);
+    logic [31:0] data;
+    realtime     start;
+    start = $realtime;
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_MIG_DONE);
+    forever begin
+      if (follow_issue) begin
+        reg_read(REG_ISSUE, data);
+        if (longint'(data) < pair_count)
+          hot_pair = longint'(data);
+      end else begin
+        repeat (20) @(posedge pclk);
+      end
+      if (apb_irq)
+        break;
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("migration not finished after %0d us (next write-back expected for pair %0d)", limit_us,
+                       next_migration_pair));
+        return;
+      end
+    end
+    hot_pct = 0;
+    mode_programmed = MODE_LOCKSTEP;
+    reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_MIG_DONE, 32'h1 << IRQ_MIG_DONE);
+    reg_expect(REG_MODE, MODE_LOCKSTEP);
+    reg_expect(REG_CTRL, 32'h1, 32'h3);
+    reg_expect(REG_CURSOR, 32'(pair_count));
+    reg_expect(REG_ISSUE, 32'(pair_count));
+    reg_expect(REG_STATUS, 32'h2, 32'h3);
+    if (next_migration_pair != pair_count)
+      fail($sformatf("migration finished after write-backs up to pair %0d of %0d", next_migration_pair, pair_count));
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_MIG_DONE);
+    repeat (6) @(posedge pclk);
+    if (apb_irq)
+      fail("apb_irq still high after MIG_DONE was cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic wait_cursor(input longint unsigned pair, input int limit_us);
+    reg_poll(REG_CURSOR, 32'hFFFF_FFFF, 32'(pair), limit_us, "migration progress");
+  endtask
+
+  // Wait until CURSOR has passed a pair
+  task automatic wait_cursor_past(input longint unsigned pair, input int limit_us);
+    logic [31:0] data;
+    realtime     start;
+    start = $realtime;
+    forever begin
+      reg_read(REG_CURSOR, data);
+      if (longint'(data) >= pair)
+        return;
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("CURSOR stayed at %0d, below %0d, for %0d us", data, pair, limit_us));
+        return;
+      end
+    end
+  endtask
+
+  // Traffic stops and every request completes
+  task automatic drain(input int limit = 40000);
+    traffic_on = 1'b0;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge mclk);
+      if (request_queue.size() == 0 && outstanding == 0 && !u_mesh.presenting)
+        return;
+    end
+    fail($sformatf("traffic did not drain: %0d requests queued, %0d outstanding", request_queue.size(), outstanding));
+  endtask
+
+  task automatic read_line(input longint unsigned address);
+    push_request(1'b0, address, '0);
+    drain();
+  endtask
+
+  task automatic write_line(input longint unsigned address, input line_t data);
+    push_request(1'b1, address, data);
+    drain();
+  endtask
+
+  task automatic expect_line_bad(input longint unsigned address, input bit bad);
+    push_directed_read(address, bad, line_expect(address));
+    drain();
+  endtask
+
+  task automatic stalls(input bit on);
+    cmd_ready_pct   = on ? '{70, 80} : '{100, 100};
+    wd_ready_pct    = on ? '{75, 65} : '{100, 100};
+    rd_gap_pct      = on ? '{15, 20} : '{0, 0};
+    latency_jitter  = on ? '{24, 16} : '{0, 0};
+    read_latency    = '{62, 62};
+    traffic_gap_pct = on ? 15 : 0;
+    wd_gap_pct      = on ? 20 : 0;
+  endtask
+
+  task automatic traffic(input longint unsigned base, input longint unsigned lines, input int write_pct);
+    traffic_base       = base;
+    traffic_lines      = lines;
+    traffic_write_pct  = write_pct;
+    traffic_sequential = 0;
+    traffic_on         = 1'b1;
+  endtask
+
+  // A two-symbol error in one codeword that single-error decoding detects
+  function automatic burst_t double_error(input int first_device, input int second_device);
+    burst_t     mask;
+    cw10_t      cw;
+    old_result_t result;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      mask = '0;
+      cw   = '0;
+      cw[8*first_device +: 8]  = 8'($urandom_range(255, 1));
+      cw[8*second_device +: 8] = 8'($urandom_range(255, 1));
+      mask   = burst_put(mask, $urandom_range(7), cw);
+      result = old_decode(mask, 1'b0, 0);
+      if (result.bad)
+        return mask;
+    end
+    return mask;
+  endfunction
+
+  function automatic burst_t single_error(input int device);
+    burst_t mask;
+    cw10_t  cw;
+    mask = '0;
+    cw   = '0;
+    cw[8*device +: 8] = 8'($urandom_range(255, 1));
+    return burst_put(mask, $urandom_range(7), cw);
+  endfunction
+
+  // ===========================================================================
+  // Channel and APB resets
+  // ===========================================================================
+  realtime mrst_fall = 0.0;
+  realtime mrst_rise = 0.0;
+
+  // Assert a reset between clock edges; the bench state of the channel goes with it
+  task automatic pulse_resets(input bit channel, input bit apb, input realtime length_ns);
+    if (channel) begin
+      channel_reset();
+      west_quiet = 1'b1;
+      mrst_fall  = $realtime;
+      mrst_n     = 1'b0;
+    end
+    if (apb)
+      prst_n = 1'b0;
+    #(length_ns * 1ns);
+    if (channel) begin
+      mrst_n    = 1'b1;
+      mrst_rise = $realtime;
+    end
+    if (apb)
+      prst_n = 1'b1;
+  endtask
+
+  // First register access after a channel reset: PSLVERR until the APB side sees it end
+  task automatic first_access_after_channel_reset();
+    logic [31:0] data;
+    int          result;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      reg_access(1'b0, REG_CTRL, 32'd0, data, result);
+      if (result == OKAY) begin
+        if (data != 32'd0)
+          fail($sformatf("CTRL reads %08h in the first access after a channel reset", data));
+        break;
+      end
+      if (attempt == 11)
+        fail("register access still refused 12 accesses after the channel reset ended");
+    end
+    reg_expect(REG_MODE, MODE_NORMAL);
+    reg_expect(REG_CURSOR, 32'd0);
+    reg_expect(REG_ISSUE, 32'd0);
+    reg_expect(REG_FAIL_DEV, 32'd0);
+    reg_expect(REG_IRQ_STATUS, 32'd0);
+    reg_expect(REG_IRQ_ENABLE, 32'd0);
+    reg_expect(REG_STATUS, 32'h2);
+  endtask
+
+  // Writes that firmware may not make while the migration runs
+  task automatic refused_writes();
+    logic [31:0] previous [0:3];
+    logic [11:0] guarded [0:3];
+    guarded = '{REG_MODE, REG_FAIL_DEV, REG_CURSOR, REG_PAIR_COUNT};
+    for (int i = 0; i < 4; i++)
+      reg_read(guarded[i], previous[i]);
+    reg_write(REG_MODE, MODE_NORMAL, 1'b1);
+    reg_write(REG_FAIL_DEV, 32'h8000_0001, 1'b1);
+    reg_write(REG_CURSOR, 32'd5, 1'b1);
+    reg_write(REG_PAIR_COUNT, 32'd3, 1'b1);
+    reg_expect(REG_MODE, previous[0]);
+    reg_expect(REG_FAIL_DEV, previous[1]);
+    reg_expect(REG_PAIR_COUNT, previous[3]);
+    reg_expect(REG_STATUS, 32'h1, 32'h3);
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+  // ---------------------------------------------------------------------------
+  // Reference codec self-check
+  // ---------------------------------------------------------------------------
+  task automatic check_reference_codec();
+    line_t       line0;
+    line_t       line1;
+    burst_t      burst0;
+    burst_t      burst1;
+    old_result_t old_result;
+    ls_result_t  ls_result;
+
+    line0  = random_line();
+    line1  = random_line();
+    burst0 = old_encode(line0);
+    if (!old_valid(burst0) || burst_line(burst0) != line0)
+      fail("bench RS(10,8) encoder gives an invalid burst");
+    old_result = old_decode(burst0 ^ single_error($urandom_range(9)), 1'b0, 0);
+    if (old_result.bad || old_result.line != line0)
+      fail("bench RS(10,8) decoder misses a single error");
+    old_result = old_decode(burst0 ^ single_error(3) ^ single_error(3), 1'b1, 3);
+    if (old_result.bad || old_result.line != line0)
+      fail("bench RS(10,8) decoder misses an erasure");
+    ls_encode(line0, line1, 2'b00, burst0, burst1);
+    if (ls_state(burst0, burst1) != 0)
+      fail("bench RS(20,16) encoder gives an invalid pair");
+    ls_result = ls_decode(burst0 ^ single_error(4), burst1 ^ single_error(6), 4);
+    if (ls_result.bad != 2'b00 || ls_result.line0 != line0 || ls_result.line1 != line1)
+      fail("bench RS(20,16) decoder misses an erasure plus one error");
+    for (int poison = 1; poison < 4; poison++) begin
+      ls_encode(line0, line1, 2'(poison), burst0, burst1);
+      if (ls_state(burst0, burst1) != poison)
+        fail($sformatf("bench poison pattern %0d not recognised", poison));
+      ls_result = ls_decode(burst0, burst1 ^ single_error(2), 12);
+      if (ls_result.bad != 2'(poison))
+        fail($sformatf("bench decoder reads poison %0d as %0d", poison, ls_result.bad));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed write sequences
+  // ---------------------------------------------------------------------------
+  // Back-to-back writes to both halves of one pair and to a third pair, then reads
+  task automatic r4_writes(input longint unsigned first_pair, input longint unsigned third_pair);
+    push_request(1'b1, 2 * first_pair, random_line());
+    push_request(1'b1, 2 * first_pair + 1, random_line());
+    push_request(1'b1, 2 * third_pair, random_line());
+    push_request(1'b0, 2 * first_pair, '0);
+    push_request(1'b0, 2 * first_pair + 1, '0);
+    push_request(1'b0, 2 * third_pair, '0);
+  endtask
+
+  // Random chain of requests to the lines of one pair and a neighbour
+  task automatic pair_chain(input longint unsigned pair, input longint unsigned other_pair, input int length);
+    longint unsigned address;
+    for (int i = 0; i < length; i++) begin
+      case ($urandom_range(4))
+        0, 1:    address = 2 * pair;
+        2, 3:    address = 2 * pair + 1;
+        default: address = 2 * other_pair + $urandom_range(1);
+      endcase
+      if ($urandom_range(1))
+        push_request(1'b1, address, random_line());
+      else
+        push_request(1'b0, address, '0);
+    end
+  endtask
+
+  // Wait for a handshake that will complete at the next edge
+  task automatic wait_handshake(input int kind);
+    for (int i = 0; i < 20000; i++) begin
+      @(posedge mclk);
+      #(0.1ns);
+      case (kind)
+        0:       if (ms_req_valid && ms_req_ready) return;
+        1:       if (sc0_cmd_valid && sc0_cmd_ready) return;
+        2:       if (sc1_rd_valid && sc1_rd_ready) return;
+        3:       if (ms_rd_valid) return;
+        4:       if (ms_wd_valid && ms_wd_ready) return;
+        default: if (sc0_wd_valid && sc0_wd_ready) return;
+      endcase
+    end
+    fail($sformatf("handshake of kind %0d never seen before the reset", kind));
+  endtask
+
+  // ===========================================================================
+  // workload: sustained traffic, throughput and latency figures
+  // ===========================================================================
+  task automatic measure_rate(input int warmup, input int window, output real lines_per_cycle);
+    int unsigned     start_reads;
+    longint unsigned start_cycle;
+    start_reads = reads_done;
+    while (reads_done < start_reads + warmup)
+      @(posedge mclk);
+    start_reads = reads_done;
+    start_cycle = last_read_cycle;
+    while (reads_done < start_reads + window)
+      @(posedge mclk);
+    lines_per_cycle = real'(reads_done - start_reads) / real'(last_read_cycle - start_cycle);
+  endtask
+
+  task automatic run_workload();
+    int  old_latency;
+    int  lockstep_latency;
+    real old_rate;
+    real lockstep_rate;
+
+    enable_requests();
+    stalls(1'b0);
+
+    // Old-format latency without contention, both ports
+    old_latency = 0;
+    for (int i = 0; i < 4; i++) begin
+      read_line(64'd101 + i);
+      if (read_latency_old > old_latency)
+        old_latency = read_latency_old;
+    end
+
+    // Old-format reads on both ports at the full rate
+    traffic_base       = 0;
+    traffic_lines      = 1024;
+    traffic_sequential = 1;
+    traffic_next       = 0;
+    traffic_on         = 1'b1;
+    measure_rate(300, 2000, old_rate);
+    drain();
+
+    // Mixed traffic, then migration under traffic with a failed device
+    traffic(0, 1024, 30);
+    wait_cycles(1500);
+    set_fail_dev(13);
+    garbage_device[1] = 3;
+    start_migration(512, 0);
+    wait_migration_done(400);
+    drain();
+
+    // Lockstep latency without contention
+    lockstep_latency = 0;
+    for (int i = 0; i < 4; i++) begin
+      read_line(64'd301 + 2 * i + (i % 2));
+      if (read_latency_lockstep > lockstep_latency)
+        lockstep_latency = read_latency_lockstep;
+    end
+
+    // Lockstep reads back to back
+    traffic_base       = 0;
+    traffic_lines      = 1024;
+    traffic_sequential = 1;
+    traffic_next       = 0;
+    traffic_on         = 1'b1;
+    measure_rate(100, 600, lockstep_rate);
+    drain();
+
+    // Lockstep mixed traffic with read-modify-writes
+    traffic(0, 1024, 30);
+    wait_cycles(1500);
+    drain();
+
+    $display("FIGURE old_read_lines_per_cycle %0.3f", old_rate);
+    $display("FIGURE lockstep_cycles_per_codeword %0.3f", 1.0 / lockstep_rate);
+    $display("FIGURE old_read_latency %0d", old_latency);
+    $display("FIGURE lockstep_read_latency %0d", lockstep_latency);
+    if (old_rate < 1.0)
+      note($sformatf("old-format reads return %0.3f lines per cycle, the specification's goal is 1.0", old_rate));
+    if (1.0 / lockstep_rate > 4.0)
+      note($sformatf("lockstep reads take %0.3f cycles each, the specification's limit is 4", 1.0 / lockstep_rate));
+    if (old_latency > 6)
+      note($sformatf("old-format read latency %0d cycles, the specification's limit is 6", old_latency));
+    if (lockstep_latency > 14)
+      note($sformatf("lockstep read latency %0d cycles, the specification's limit is 14", lockstep_latency));
+  endtask
+
+  // ===========================================================================
+  // traffic: old format with stalls, error injection, registers
+  // ===========================================================================
+  task automatic run_traffic();
+    logic [31:0]     data;
+    longint unsigned damaged [$];
+    longint unsigned address;
+
+    // Reset values and the unused map
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'd0);
+    reg_expect(REG_MODE, MODE_NORMAL);
+    reg_expect(REG_FAIL_DEV, 32'd0);
+    reg_expect(REG_CURSOR, 32'd0);
+    reg_expect(REG_ISSUE, 32'd0);
+    reg_expect(REG_STATUS, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 32'd0);
+    reg_expect(REG_IRQ_ENABLE, 32'd0);
+    reg_expect(REG_CORR_COUNT, 32'd0);
+    reg_expect(REG_UNCORR_COUNT, 32'd0);
+    reg_expect(REG_POISON_COUNT, 32'd0);
+    reg_expect(12'h038, 32'd0);
+    reg_expect(12'hFFC, 32'd0);
+    reg_write(12'h038, 32'hFFFF_FFFF);
+    reg_write(12'h400, 32'hFFFF_FFFF);
+    reg_expect(12'h038, 32'd0);
+    reg_expect(12'h400, 32'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h1F);
+    reg_expect(REG_IRQ_ENABLE, 32'h1F, 32'h1F);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // A request waits for CTRL.ENABLE
+    push_request(1'b0, 64'd12, '0);
+    wait_cycles(300);
+    if (outstanding != 0)
+      fail("request accepted while CTRL.ENABLE is 0");
+
+    // Refused configuration
+    reg_write(REG_MODE, 32'd3, 1'b1);
+    reg_write(REG_MODE, MODE_MIGRATE, 1'b1);
+    reg_write(REG_MODE, MODE_LOCKSTEP, 1'b1);
+    reg_write(REG_FAIL_DEV, 32'h8000_0014, 1'b1);
+    reg_write(REG_FAIL_DEV, 32'h8000_001F, 1'b1);
+    reg_write(REG_CTRL, 32'h2, 1'b1);
+    reg_expect(REG_CTRL, 32'd0);
+    reg_expect(REG_MODE, MODE_NORMAL);
+    reg_expect(REG_FAIL_DEV, 32'd0);
+    reg_write(REG_PAIR_COUNT, 32'hA5C3_0F96);
+    reg_expect(REG_PAIR_COUNT, 32'hA5C3_0F96);
+    enable_requests();
+    drain();
+
+    // Clean traffic with stalls everywhere
+    stalls(1'b1);
+    traffic(0, 512, 30);
+    wait_cycles(2500);
+    drain();
+    reg_expect(REG_CORR_COUNT, 32'd0);
+    reg_expect(REG_UNCORR_COUNT, 32'd0);
+    reg_expect(REG_IRQ_STATUS, 32'd0);
+
+    // Single-symbol errors on both subchannels
+    transient_pct = '{25, 25};
+    traffic(0, 512, 30);
+    wait_cycles(2000);
+    drain();
+    transient_pct = '{0, 0};
+    reg_read(REG_CORR_COUNT, data);
+    if (data == 32'd0)
+      fail("CORR_COUNT did not count corrected codewords");
+    reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_CORR, 32'h1F);
+    reg_expect(REG_UNCORR_COUNT, 32'd0);
+    reg_write(REG_CORR_COUNT, 32'd0);
+    reg_expect(REG_CORR_COUNT, 32'd0);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_CORR);
+    reg_expect(REG_IRQ_STATUS, 32'd0);
+
+    // Failed device before FAIL_DEV is known, uncorrectable and stuck lines on subchannel 1
+    garbage_device[0] = 5;
+    for (int i = 0; i < 12; i++) begin
+      address = 2 * longint'($urandom_range(255)) + 1;
+      fault_xor[address] = double_error($urandom_range(4), 5 + $urandom_range(4));
+      damaged.push_back(address);
+    end
+    for (int i = 0; i < 6; i++) begin
+      address = 2 * longint'($urandom_range(255)) + 1;
+      if (!fault_xor.exists(address))
+        fault_stuck[address] = 10'h200;
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_UNCORR);
+    traffic(0, 512, 30);
+    wait_cycles(2500);
+    drain();
+    foreach (damaged[i])
+      expect_line_bad(damaged[i], 1'b1);
+    reg_expect(REG_UNCORR_COUNT, reads_bad);
+    reg_expect(REG_ERR_PAIR, 32'(damaged[damaged.size() - 1] >> 1));
+    repeat (6) @(posedge pclk);
+    if (!apb_irq)
+      fail("apb_irq low with UNCORR pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    repeat (6) @(posedge pclk);
+    if (apb_irq)
+      fail("apb_irq high after IRQ_STATUS was cleared");
+    reg_expect(REG_IRQ_STATUS, 32'd0, 32'h1 << IRQ_UNCORR);
+    reg_write(REG_UNCORR_COUNT, 32'd0);
+    reg_expect(REG_UNCORR_COUNT, 32'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Clearing CTRL.ENABLE stops new requests; those accepted complete
+    traffic(0, 512, 30);
+    wait_cycles(400);
+    reg_write(REG_CTRL, 32'h0);
+    enable_requested = 1'b0;
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_cycles(1500);
+    if (outstanding != 0)
+      fail($sformatf("%0d requests still outstanding with CTRL.ENABLE 0", outstanding));
+    enable_requests();
+    drain();
+    garbage_device[0] = -1;
+    fault_xor.delete();
+    fault_stuck.delete();
+  endtask
+
+  // ===========================================================================
+  // migrate: start, stop, resume and finish under traffic, poison
+  // ===========================================================================
+  task automatic run_migrate();
+    logic [31:0]     data;
+    longint unsigned pairs;
+    longint unsigned cursor_now;
+    longint unsigned damaged_pairs [5];
+
+    pairs         = 256;
+    damaged_pairs = '{20, 30, 31, 40, 41};
+    enable_requests();
+    stalls(1'b1);
+
+    // Device 4 of subchannel 0 fails and single-error decoding covers it
+    garbage_device[0] = 4;
+    transient_pct     = '{0, 10};
+    traffic(0, 2 * pairs, 25);
+    wait_cycles(800);
+    drain();
+    set_fail_dev(4);
+
+    // Damage that the migration finds, on pairs that random traffic leaves alone
+    foreach (damaged_pairs[i])
+      traffic_excluded[damaged_pairs[i]] = 1'b1;
+    fault_xor[40]   = single_error(7);
+    fault_xor[60]   = single_error(2);
+    fault_xor[62]   = single_error(9);
+    fault_xor[63]   = double_error(1, 6);
+    fault_stuck[80] = 10'h100;
+    fault_stuck[83] = 10'h200;
+    traffic(0, 2 * pairs, 25);
+    hot_pct = 20;
+    start_migration(pairs, 0);
+
+    // Guarded registers while it runs
+    wait_cursor_past(60, 200);
+    refused_writes();
+
+    // Writes to both halves of a pair and a third pair around the cursor
+    reg_read(REG_CURSOR, data);
+    cursor_now      = longint'(data);
+    traffic_gap_pct = 0;
+    r4_writes(cursor_now - 2, cursor_now + 1);
+    r4_writes(cursor_now + 2, cursor_now + 30);
+    r4_writes(cursor_now + 70, cursor_now - 5);
+    wait_cycles(400);
+    traffic_gap_pct = 15;
+
+    // Stop and drain, traffic in both formats, resume
+    stop_migration();
+    reg_read(REG_CURSOR, data);
+    reg_expect(REG_ISSUE, data);
+    if (next_migration_pair != longint'(data))
+      fail($sformatf("CURSOR %0d after the drain, write-backs reached pair %0d", data, next_migration_pair));
+    reg_write(REG_PAIR_COUNT, 32'(pairs));
+    wait_cycles(800);
+    reg_write(REG_CTRL, 32'h3);
+    wait_migration_done(400, 1'b1);
+    drain();
+    reg_expect(REG_POISON_COUNT, poisoned_halves);
+    reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_POISON, 32'h1 << IRQ_POISON);
+
+    // Second review case 2: failed device and a stuck check device
+    expect_line_bad(80, 1'b1);
+    expect_line_bad(40, 1'b1);
+    expect_line_bad(83, 1'b0);
+
+    // First review case: the damage is gone, the poison stays until rewritten
+    fault_xor.delete(60);
+    fault_xor.delete(62);
+    fault_xor.delete(63);
+    expect_line_bad(60, 1'b1);
+    expect_line_bad(61, 1'b0);
+    write_line(61, random_line());
+    expect_line_bad(61, 1'b0);
+    expect_line_bad(60, 1'b1);
+    write_line(60, random_line());
+    expect_line_bad(60, 1'b0);
+    expect_line_bad(61, 1'b0);
+    expect_line_bad(62, 1'b1);
+    expect_line_bad(63, 1'b1);
+    write_line(62, random_line());
+    expect_line_bad(62, 1'b0);
+    expect_line_bad(63, 1'b1);
+    reg_expect(REG_POISON_COUNT, poisoned_halves);
+
+    // Lockstep traffic with read-modify-writes
+    traffic_excluded.delete();
+    traffic(0, 2 * pairs, 35);
+    wait_cycles(2500);
+    drain();
+    fault_xor.delete();
+    fault_stuck.delete();
+  endtask
+
+  // ===========================================================================
+  // lockstep: skewed halves, writes across formats, lockstep errors
+  // ===========================================================================
+  task automatic run_lockstep();
+    logic [31:0]     data;
+    longint unsigned pairs;
+    longint unsigned cursor_now;
+    longint unsigned lockstep_line;
+    longint unsigned old_line;
+    longint unsigned address;
+
+    pairs = 128;
+    enable_requests();
+    stalls(1'b1);
+    set_fail_dev(17);
+    garbage_device[1] = 7;
+    traffic(0, 2 * pairs, 30);
+    start_migration(pairs, 0);
+    wait_cursor_past(56, 200);
+    stop_migration();
+    drain();
+    reg_read(REG_CURSOR, data);
+    cursor_now = longint'(data);
+
+    // Old-format reads on subchannel 1 behind a lockstep half whose partner is late
+    stalls(1'b0);
+    read_latency = '{140, 62};
+    for (int i = 0; i < 6; i++) begin
+      lockstep_line = 2 * longint'($urandom_range(int'(cursor_now) - 1)) + (i % 2);
+      push_request(1'b0, lockstep_line, '0);
+      for (int j = 0; j < 4; j++)
+        push_request(1'b0, 2 * (cursor_now + 4 + 4 * i + j) + 1, '0);
+      drain();
+      for (int j = 0; j < 4; j++) begin
+        old_line = 2 * (cursor_now + 4 + 4 * i + j) + 1;
+        if (read_done_cycle[old_line] >= read_done_cycle[lockstep_line])
+          fail($sformatf("old-format read of line %0d waited for the lockstep read of line %0d (cycle %0d, %0d)",
+                         old_line, lockstep_line, read_done_cycle[old_line], read_done_cycle[lockstep_line]));
+      end
+    end
+    read_latency = '{62, 62};
+
+    // Both halves of a pair and a third pair, lockstep and old format
+    stalls(1'b1);
+    traffic_gap_pct = 0;
+    for (int i = 0; i < 4; i++) begin
+      r4_writes($urandom_range(int'(cursor_now) - 1), $urandom_range(int'(cursor_now) - 1));
+      r4_writes($urandom_range(int'(cursor_now) - 1), cursor_now + $urandom_range(int'(pairs - cursor_now) - 1));
+      r4_writes(cursor_now + $urandom_range(int'(pairs - cursor_now) - 1), $urandom_range(int'(cursor_now) - 1));
+      drain();
+    end
+    traffic_gap_pct = 15;
+
+    // Erasure plus one error corrects, erasure plus two does not
+    for (int i = 0; i < 8; i++) begin
+      address = 2 * longint'($urandom_range(int'(cursor_now) - 1));
+      fault_xor[address] = single_error($urandom_range(9));
+    end
+    for (int i = 0; i < 4; i++) begin
+      address = 2 * longint'($urandom_range(int'(cursor_now) - 1));
+      fault_xor[address] = double_error($urandom_range(4), 5 + $urandom_range(4));
+      expect_line_bad(address, 1'b1);
+      expect_line_bad(address + 1, 1'b1);
+    end
+    traffic(0, 2 * cursor_now, 30);
+    wait_cycles(2000);
+    drain();
+    fault_xor.delete();
+
+    // Finish
+    traffic(0, 2 * pairs, 30);
+    reg_write(REG_CTRL, 32'h3);
+    wait_migration_done(400);
+    traffic(0, 2 * pairs, 40);
+    wait_cycles(1500);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // tag: wrong tags from a controller
+  // ===========================================================================
+  task automatic run_tag();
+    logic [31:0]     data;
+    int unsigned     tolerated_before;
+    longint unsigned pairs;
+
+    pairs = 192;
+    enable_requests();
+    stalls(1'b0);
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_PROTO_ERR);
+
+    // Old-format read
+    tolerated_before = tolerated;
+    tolerance_until = cycle + 3000;
+    tag_error_arm[0] = 1;
+    read_line(20);
+    tolerance_until = 0;
+    if (tolerated != tolerated_before + 1)
+      fail($sformatf("wrong tag on an old-format read: %0d reads failed, expected 1", tolerated - tolerated_before));
+    repeat (6) @(posedge pclk);
+    if (!apb_irq)
+      fail("apb_irq low after a tag mismatch with PROTO_ERR enabled");
+    reg_expect(REG_IRQ_STATUS, (32'h1 << IRQ_PROTO_ERR) | (32'h1 << IRQ_UNCORR), 32'h1F);
+    reg_expect(REG_UNCORR_COUNT, 32'd1);
+    reg_expect(REG_STATUS, 32'h4, 32'h4);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_PROTO_ERR);
+    reg_expect(REG_STATUS, 32'h0, 32'h4);
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    stalls(1'b1);
+    traffic(0, 2 * pairs, 30);
+    wait_cycles(1000);
+    drain();
+
+    // Second review case 5: a migration read with a wrong tag
+    set_fail_dev(2);
+    garbage_device[0] = 2;
+    traffic(0, 2 * pairs, 30);
+    start_migration(pairs, 0);
+    wait_cursor_past(40, 200);
+    tag_error_arm[1] = 2;
+    reg_poll(REG_IRQ_STATUS, 32'h1 << IRQ_PROTO_ERR, 32'h1 << IRQ_PROTO_ERR, 200, "PROTO_ERR after a migration tag error");
+    reg_expect(REG_CTRL, 32'h1, 32'h3);
+    reg_poll(REG_STATUS, 32'h3, 32'h2, 200, "drain after a migration tag error");
+    reg_read(REG_CURSOR, data);
+    reg_expect(REG_ISSUE, data);
+    if (next_migration_pair != longint'(data))
+      fail($sformatf("CURSOR %0d after the discard, write-backs reached pair %0d", data, next_migration_pair));
+    wait_cycles(1500);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_PROTO_ERR);
+    reg_write(REG_CTRL, 32'h3);
+    wait_migration_done(400);
+    drain();
+
+    // Lockstep read with a wrong tag on one half
+    stalls(1'b0);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    tolerated_before = tolerated;
+    tolerance_until = cycle + 3000;
+    tag_error_arm[1] = 3;
+    read_line(31);
+    if (tolerated != tolerated_before + 1)
+      fail($sformatf("wrong tag on a lockstep read: %0d reads failed, expected 1", tolerated - tolerated_before));
+
+    // Read-modify-write whose lockstep read fails: nothing is written
+    tolerated_before = tolerated;
+    tolerance_until = cycle + 3000;
+    tag_error_arm[0] = 3;
+    write_line(44, random_line());
+    tolerance_until = 0;
+    if (tolerated != tolerated_before + 1)
+      fail($sformatf("wrong tag on a read-modify-write: %0d writes failed, expected 1", tolerated - tolerated_before));
+    expect_line_bad(44, 1'b0);
+    expect_line_bad(45, 1'b0);
+    reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_PROTO_ERR, 32'h1 << IRQ_PROTO_ERR);
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+
+    stalls(1'b1);
+    traffic(0, 2 * pairs, 30);
+    wait_cycles(1500);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // channel_reset: mrst_n alone and with prst_n, in mid-traffic and migration
+  // ===========================================================================
+  task automatic run_channel_reset();
+    realtime length_ns;
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      enable_requests();
+      stalls(iteration % 2 == 1);
+      traffic(0, 384, 30);
+      if (iteration % 3 != 2) begin
+        set_fail_dev(3 + iteration);
+        garbage_device[(3 + iteration) / 10] = (3 + iteration) % 10;
+        start_migration(192, 0);
+      end
+
+      // Random start state, then a reset while a handshake is under way
+      wait_cycles(200 + $urandom_range(1500));
+      wait_handshake(iteration);
+      length_ns = (iteration < 3) ? mrst_min_ns : mrst_min_ns + $urandom_range(40);
+      pulse_resets(1'b1, iteration == 4, length_ns);
+
+      // The traffic generator presents requests from the first cycle after the reset
+      first_access_after_channel_reset();
+      if (outstanding != 0)
+        fail("request accepted after the channel reset before CTRL.ENABLE was set");
+      enable_requests();
+      wait_cycles(600);
+
+      // Guarded writes while a new migration runs
+      if (iteration == 1) begin
+        set_fail_dev(15);
+        garbage_device[1] = 5;
+        start_migration(192, 0);
+        wait_cycles(100);
+        refused_writes();
+        wait_migration_done(200);
+      end
+      drain();
+    end
+  endtask
+
+  // ===========================================================================
+  // apb_reset: resets at their minimum length across a register transfer
+  // ===========================================================================
+  task automatic apb_reset_case(input int kind, input bit write, input realtime offset_ns);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    int          result;
+    realtime     end_ns;
+    bit          channel;
+    bit          apb;
+
+    channel = (kind != 1);
+    apb     = (kind != 0);
+    reg_write(REG_IRQ_ENABLE, 32'h05);
+    @(posedge pclk);
+    fork
+      begin
+        reg_access(write, write ? REG_IRQ_ENABLE : REG_ID, 32'h1A, rdata, result);
+        end_ns = $realtime;
+      end
+      begin
+        #(offset_ns * 1ns);
+        pulse_resets(channel, apb, apb && !channel ? prst_min_ns : mrst_min_ns);
+      end
+    join
+    repeat (4) @(posedge pclk);
+
+    // What the transfer itself returned
+    if (!write && result == OKAY && rdata != ID_VALUE)
+      fail($sformatf("ID read across a reset at +%0.1f ns returned %08h with OKAY", offset_ns, rdata));
+    if (!channel && result == SLVERR)
+      fail($sformatf("%s across prst_n alone at +%0.1f ns ended with PSLVERR", write ? "write" : "read", offset_ns));
+
+    // A refused or reset write leaves nothing behind
+    if (channel) begin
+      first_access_after_channel_reset();
+      reg_read(REG_IRQ_ENABLE, value);
+      if (write && result == OKAY && end_ns > mrst_rise) begin
+        if (value != 32'h1A)
+          fail($sformatf("write ending OKAY after the channel reset (+%0.1f ns) left IRQ_ENABLE %08h", offset_ns, value));
+      end else if (value != 32'h0) begin
+        fail($sformatf("write ending %s across the channel reset (+%0.1f ns) left IRQ_ENABLE %08h",
+                       result_name(result), offset_ns, value));
+      end
+      enable_requests();
+    end else begin
+      reg_read(REG_IRQ_ENABLE, value);
+      if (value != 32'h05 && !(write && value == 32'h1A))
+        fail($sformatf("IRQ_ENABLE %08h after prst_n at +%0.1f ns, expected the old or the new value whole",
+                       value, offset_ns));
+      if (write && result == OKAY && value != 32'h1A)
+        fail($sformatf("write ending OKAY before prst_n at +%0.1f ns was lost", offset_ns));
+      reg_expect(REG_CTRL, 32'h1, 32'h3);
+    end
+  endtask
+
+  task automatic run_apb_reset();
+    enable_requests();
+    stalls(1'b0);
+    traffic(0, 256, 30);
+    traffic_gap_pct = 60;
+
+    // prst_n alone in mid-traffic: configuration and traffic carry on
+    reg_write(REG_IRQ_ENABLE, 32'h05);
+    reg_write(REG_PAIR_COUNT, 32'h0001_2345);
+    wait_cycles(300);
+    @(posedge pclk);
+    #(3.3ns);
+    pulse_resets(1'b0, 1'b1, prst_min_ns);
+    reg_expect(REG_IRQ_ENABLE, 32'h05);
+    reg_expect(REG_PAIR_COUNT, 32'h0001_2345);
+    reg_expect(REG_CTRL, 32'h1);
+    wait_cycles(300);
+
+    // Every reset kind at every point of a write and of a read
+    for (int kind = 0; kind < 3; kind++)
+      for (int write = 1; write >= 0; write--)
+        for (int step = 0; step < 28; step++)
+          apb_reset_case(kind, write[0], 0.3 + 3.6 * step);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // codec: vectors through the whole block
+  // ===========================================================================
+  logic [511:0] vectors [0:2047];
+
+  function automatic int load_vectors(input string name);
+    for (int i = 0; i < 2048; i++)
+      vectors[i] = '0;
+    $readmemh({"tests/cases/codec/", name}, vectors);
+    if (vectors[0] == '0)
+      fail($sformatf("no records read from tests/cases/codec/%s", name));
+    return int'(vectors[0][15:0]);
+  endfunction
+
+  task automatic use_fail_dev(input logic [31:0] value);
+    if (value[31] == fail_valid && (!fail_valid || int'(value[4:0]) == fail_position))
+      return;
+    drain();
+    reg_write(REG_FAIL_DEV, value);
+    fail_valid    = value[31];
+    fail_position = int'(value[4:0]);
+  endtask
+
+  task automatic run_codec();
+    int              count;
+    int              base;
+    int              subchannel;
+    int              expected_corrected;
+    int              expected_bad;
+    burst_t          burst0;
+    burst_t          burst1;
+    burst_t          stored0;
+    burst_t          stored1;
+    line_t           line0;
+    line_t           line1;
+    logic [7:0]      result;
+    logic [1:0]      poison;
+    old_result_t     old_result;
+    ls_result_t      ls_result;
+    longint unsigned pair;
+    int              skipped;
+
+    enable_requests();
+    stalls(1'b0);
+
+    // Old-format decode records
+    count              = load_vectors("old_decode.hex");
+    expected_corrected = 0;
+    expected_bad       = 0;
+    for (int i = 0; i < count; i++) begin
+      base       = 1 + 7 * i;
+      subchannel = int'(vectors[base + 1][3:0]);
+      burst0     = {vectors[base + 4][319:0], vectors[base + 3][319:0]};
+      line0      = vectors[base + 5];
+      result     = vectors[base + 6][7:0];
+      old_result = old_decode(burst0, vectors[base + 2][31] && vectors[base + 2][4:0] / 10 == subchannel,
+                              int'(vectors[base + 2][4:0]) % 10);
+      if (old_result.bad != result[0] || (!result[0] && old_result.line != line0) ||
+          old_result.corrected != int'(result[7:4]))
+        fail($sformatf("bench decoder disagrees with old_decode record %0d", i));
+      use_fail_dev(32'(vectors[base + 2]));
+      pair = 1000 + i;
+      read_override[2 * pair + subchannel] = burst0;
+      push_directed_read(2 * pair + subchannel, result[0], line0);
+      expected_corrected += int'(result[7:4]);
+      expected_bad       += int'(result[0]);
+      if (i % 8 == 7)
+        drain();
+    end
+    drain();
+    reg_expect(REG_CORR_COUNT, 32'(expected_corrected));
+    reg_expect(REG_UNCORR_COUNT, 32'(expected_bad));
+    use_fail_dev(32'd0);
+
+    // Old-format encode records
+    count = load_vectors("old_encode.hex");
+    for (int i = 0; i < count; i++) begin
+      base   = 1 + 4 * i;
+      line0  = vectors[base + 1];
+      burst0 = {vectors[base + 3][319:0], vectors[base + 2][319:0]};
+      if (old_encode(line0) != burst0)
+        fail($sformatf("bench encoder disagrees with old_encode record %0d", i));
+      expect_write[2 * (3000 + i) + (i % 2)] = burst0;
+      push_request(1'b1, 2 * (3000 + i) + (i % 2), line0);
+      push_request(1'b0, 2 * (3000 + i) + (i % 2), '0);
+    end
+    drain();
+
+    // Lockstep decode records, in MODE LOCKSTEP
+    count = load_vectors("lockstep_decode.hex");
+    use_fail_dev(32'(vectors[2]));
+    reg_write(REG_MODE, MODE_LOCKSTEP);
+    mode_programmed = MODE_LOCKSTEP;
+    init_lockstep   = 1'b1;
+    reg_write(REG_CORR_COUNT, 32'd0);
+    reg_write(REG_UNCORR_COUNT, 32'd0);
+    expected_corrected = 0;
+    expected_bad       = 0;
+    for (int i = 0; i < count; i++) begin
+      base   = 1 + 9 * i;
+      burst0 = {vectors[base + 3][319:0], vectors[base + 2][319:0]};
+      burst1 = {vectors[base + 5][319:0], vectors[base + 4][319:0]};
+      line0  = vectors[base + 6];
+      line1  = vectors[base + 7];
+      result = vectors[base + 8][7:0];
+      ls_result = ls_decode(burst0, burst1, int'(vectors[base + 1][4:0]));
+      if (ls_result.bad != result[1:0] || (!result[0] && ls_result.line0 != line0) ||
+          (!result[1] && ls_result.line1 != line1) || ls_result.corrected != int'(result[7:4]))
+        fail($sformatf("bench decoder disagrees with lockstep_decode record %0d", i));
+      use_fail_dev(32'(vectors[base + 1]));
+      pair = 5000 + i;
+      for (int h = 0; h < 2; h++) begin
+        read_override[2 * pair]     = burst0;
+        read_override[2 * pair + 1] = burst1;
+        push_directed_read(2 * pair + h, result[h], h ? line1 : line0);
+        drain();
+        expected_corrected += int'(result[7:4]);
+        expected_bad       += int'(result[h]);
+      end
+    end
+    reg_expect(REG_CORR_COUNT, 32'(expected_corrected));
+    reg_expect(REG_UNCORR_COUNT, 32'(expected_bad));
+
+    // Lockstep encode records through read-modify-writes
+    count   = load_vectors("lockstep_encode.hex");
+    skipped = 0;
+    for (int i = 0; i < count; i++) begin
+      base   = 1 + 8 * i;
+      poison = vectors[base + 1][1:0];
+      line0  = vectors[base + 2];
+      line1  = vectors[base + 3];
+      burst0 = {vectors[base + 5][319:0], vectors[base + 4][319:0]};
+      burst1 = {vectors[base + 7][319:0], vectors[base + 6][319:0]};
+      ls_encode(line0, line1, poison, stored0, stored1);
+      if (stored0 != burst0 || stored1 != burst1)
+        fail($sformatf("bench encoder disagrees with lockstep_encode record %0d", i));
+      if (poison == 2'b11) begin
+        skipped++;
+        continue;
+      end
+      pair = 7000 + i;
+
+      // The stored pair holds the partner line and the record's poison of the partner
+      if (poison == 2'b10) begin
+        ls_encode(random_line(), line1, 2'b10, stored0, stored1);
+        line_data[2 * pair + 1] = line1;
+      end else begin
+        ls_encode(line0, random_line(), poison, stored0, stored1);
+        line_data[2 * pair] = line0;
+      end
+      memory[2 * pair]     = stored0;
+      memory[2 * pair + 1] = stored1;
+      if (poison == 2'b00) begin
+        expect_write[2 * pair]     = burst0;
+        expect_write[2 * pair + 1] = burst1;
+      end
+      if (poison == 2'b10)
+        write_line(2 * pair, line0);
+      else
+        write_line(2 * pair + 1, line1);
+    end
+    if (skipped > 0)
+      note($sformatf("%0d lockstep_encode records poison both halves, which only a migration writes", skipped));
+  endtask
+
+  // ===========================================================================
+  // ordering: request chains on one pair in every format
+  // ===========================================================================
+  task automatic run_ordering();
+    logic [31:0]     data;
+    longint unsigned pair;
+
+    enable_requests();
+    stalls(1'b1);
+    traffic_gap_pct = 0;
+
+    // Old format
+    for (int i = 0; i < 30; i++) begin
+      pair = $urandom_range(15);
+      pair_chain(pair, (pair + 1 + $urandom_range(14)) % 16, 8);
+      if (i % 4 == 0)
+        r4_writes(pair, (pair + 7) % 16);
+      if (request_queue.size() > 24)
+        drain();
+    end
+    drain();
+
+    // Migration: chains on the pair being reserved, the locked window and the cursor
+    set_fail_dev(9);
+    garbage_device[0] = 9;
+    start_migration(96, 0);
+    for (int i = 0; i < 40; i++) begin
+      reg_read(REG_ISSUE, data);
+      pair = longint'(data);
+      if (pair >= 96)
+        break;
+      pair_chain(pair, pair + 1 < 96 ? pair + 1 : 0, 6);
+      pair_chain(pair > 0 ? pair - 1 : 0, pair + 2 < 96 ? pair + 2 : 1, 4);
+      if (i % 3 == 0)
+        r4_writes(pair, pair > 4 ? pair - 4 : pair + 4);
+    end
+    wait_migration_done(400);
+    drain();
+
+    // Lockstep: read-modify-write chains
+    for (int i = 0; i < 30; i++) begin
+      pair = $urandom_range(95);
+      pair_chain(pair, (pair + 1 + $urandom_range(90)) % 96, 8);
+      if (i % 4 == 0)
+        r4_writes(pair, (pair + 13) % 96);
+      if (request_queue.size() > 24)
+        drain();
+    end
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Sequencing, watchdog and verdict
+  // ===========================================================================
+  initial begin
+    int unsigned seed_value;
+    if ($value$plusargs("seed=%d", seed_value))
+      seed = seed_value;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("request_timeout=%d", u_mesh.request_timeout));
+    void'($urandom(seed));
+    gf_init();
+    check_reference_codec();
+
+    // Power-on: both resets, both clocks running
+    mrst_n = 1'b0;
+    prst_n = 1'b0;
+    #(2.0 * mrst_min_ns * 1ns);
+    mrst_n = 1'b1;
+    prst_n = 1'b1;
+    repeat (6) @(posedge pclk);
+    reset_checks = 1'b1;
+    $display("RUN    test=%s seed=%0d mclk %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":      run_workload();
+      "traffic":       run_traffic();
+      "migrate":       run_migrate();
+      "lockstep":      run_lockstep();
+      "tag":           run_tag();
+      "channel_reset": run_channel_reset();
+      "apb_reset":     run_apb_reset();
+      "codec":         run_codec();
+      "ordering":      run_ordering();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    realtime limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us))
+      limit_us = 1500.0;
+    #(limit_us * 1us);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic finish_run();
+    drain();
+    wait_cycles(200);
+    if (outstanding != 0)
+      fail($sformatf("%0d mesh requests never completed", outstanding));
+    foreach (pending_writes[address])
+      fail($sformatf("%0d accepted writes of line %0d never reached memory", pending_writes[address].size(), address));
+    foreach (lockstep_half[address])
+      fail($sformatf("lockstep half of line %0d written without its partner", address));
+    foreach (expect_write[address])
+      fail($sformatf("expected write of line %0d never arrived", address));
+    $display("SUMMARY reads %0d (%0d uncorrectable, %0d tolerated after a tag error), writes %0d, old-format writes %0d,",
+             reads_done, reads_bad, tolerated, writes_done, old_writes);
+    $display("SUMMARY migrated pairs %0d, read-modify-writes %0d, poisoned halves %0d, APB accesses %0d, cycles %0d",
+             migrated_pairs, rmw_pairs, poisoned_halves, u_apb.accesses, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
