@@ -7,8 +7,7 @@ west edge, the pair buffer and the mesh-stop links on the east edge. It
 consists of two subchannel ports (``sc_port``), the pair buffer
 (``pair_buf``), the mesh port (``mesh_port``) and the response mux
 (``resp_mux``). The sequencer decides every command and every move of a line,
-and the codecs transform the data. This document gives the buffers, stages
-and arbitration between them. Every output of these units comes from a
+and the codecs transform the data. Every output of these units comes from a
 register, apart from the reset gating of ready and valid.
 
 
@@ -27,11 +26,11 @@ Queue                   Entries  Bits     Content
 ======================= ======== ======== ===================================
 Command queue           4        39       Write, pair, tag, head drives
                                           scN_cmd
-Expected-tag FIFO       64       49       Kind, half, mesh tag, tag and pair
-                                          of every read in flight
+Expected-tag FIFO       64       18       Kind, half, mesh tag and tag of
+                                          every read in flight
 Read skid               2        327      Port register and one skid entry
 Line slots              2        512      Decoded old-format lines with mesh
-                                          tag, pair and status
+                                          tag and status
 Write-data queue        3        320      Encoded beats, head drives scN_wd
 Write queue             8        7        Tag of every write not yet done
 ======================= ======== ======== ===================================
@@ -41,7 +40,10 @@ from flops, and each of its entries is behind its own clock gate. The
 sequencer holds a credit counter for the command queue, the write-data queue
 and the expected-tag FIFO, and each port returns a credit when an entry
 leaves. Three write-data entries hold a write stream at the link rate,
-because a beat's credit returns two cycles after it was pushed.
+because a beat's credit returns two cycles after it was pushed. A storage
+entry of a queue is written on every push that finds it at the write pointer,
+even when the push goes to the head, so that its clock gate does not depend
+on the pop of the same cycle.
 
 1.2 Read path
 -------------
@@ -223,7 +225,8 @@ so old-format writes to distinct pairs leave one every two cycles.
 The response mux returns one line a cycle on ms_rd from three sources, the
 line slots of both ports and the lockstep codec. The codec has no ready and
 always wins. The ports alternate and each keeps its line in its slot until it
-is taken. The lockstep codec's output of a read-modify-write goes to the
+is taken. A returned line carries no pair. A line returned with status 1 has
+its mesh tag recorded in ERR_TAG. The lockstep codec's output of a read-modify-write goes to the
 pair buffer instead.
 
 Write completions come from both ports' old-format writes and from the
@@ -258,6 +261,12 @@ Lockstep read rate                        One pair every ceil(8 / LANES)
 Migration and read-modify-write           One pair every four cycles, set by
                                           the banks and the encoder
 ========================================= ====================================
+
+The corrected-codeword and poison events are registered once at the top level
+before they reach the register file. CORR_COUNT, POISON_COUNT, ERR_PAIR and
+IRQ_STATUS bits 2 and 4 therefore change two edges after the event instead
+of one. The uncorrectable event is already taken from the ms_rd registers and
+is not delayed.
 
 
 =========
@@ -307,7 +316,8 @@ checks every response against the lines written and runs old-format traffic,
 a migration of sixteen pairs with mesh traffic and one migration burst with a
 wrong tag, lockstep reads and read-modify-writes with stalling links, and a
 failed lockstep read and read-modify-write. A second bench checks one port on
-its own, and a third, under Icarus, checks that no link handshake is unknown
+its own, with every old-format decode record of the project's vectors, and a
+third, under Icarus, checks that no link handshake is unknown
 after reset. The figures it prints are given in the following table, with
 latencies counted from the edge that takes beat 1 to the edge that takes the
 line.

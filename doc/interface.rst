@@ -360,10 +360,11 @@ Offset  Name           Access       Reset        Fields
                                                  [2] PROTO_ERR
 0x020   IRQ_STATUS     W1C          0x0000_0000  [4:0] event bits
 0x024   IRQ_ENABLE     RW           0x0000_0000  [4:0] enable of each bit
-0x028   ERR_PAIR       RO           0x0000_0000  [30:0] pair of the latest error
+0x028   ERR_PAIR       RO           0x0000_0000  [30:0] latest poisoned pair
 0x02C   CORR_COUNT     RO, WC       0x0000_0000  [31:0] corrected codewords
 0x030   UNCORR_COUNT   RO, WC       0x0000_0000  [31:0] failed mesh reads
 0x034   POISON_COUNT   RO, WC       0x0000_0000  [31:0] halves written poisoned
+0x038   ERR_TAG        RO           0x0000_0000  [7:0] latest failed mesh tag
 ======= ============== ============ ============ =================================
 
 RO registers ignore writes. W1C bits are cleared by writing 1. A write of any
@@ -402,9 +403,10 @@ STATUS.MIG_BUSY         1 while any pair is reserved (ISSUE differs from
                         returning
 STATUS.STOPPED_DRAINED  1 when CTRL.MIG_RUN and STATUS.MIG_BUSY are both 0
 STATUS.PROTO_ERR        Copy of IRQ_STATUS bit 1
-ERR_PAIR                Pair of the latest poisoned write-back or failed mesh
-                        read. A poisoned write-back wins over a failed read in
-                        the same cycle.
+ERR_PAIR                Pair of the latest half written back poisoned
+ERR_TAG                 Mesh tag of the latest ms_rd returned with status 1.
+                        The pair of a failed read is not recorded, because the
+                        requester holds the address of every read it issued.
 ======================= ======================================================
 
 5.3 Write rules
@@ -446,13 +448,13 @@ The following table gives what each event records. Counters saturate at
 0xFFFF_FFFF.
 
 ===================================== ============= ============== ==========
-Event                                 IRQ_STATUS    Counter        ERR_PAIR
+Event                                 IRQ_STATUS    Counter        Recorded
 ===================================== ============= ============== ==========
 The migration completes               [0] MIG_DONE  ---            ---
 A tag check fails (section 7.3)       [1] PROTO_ERR ---            ---
-A half is written back poisoned, by   [2] POISON    POISON_COUNT   the pair
+A half is written back poisoned, by   [2] POISON    POISON_COUNT   ERR_PAIR
 migration or read-modify-write                      + 1 per half
-ms_rd returns status 1, for any       [3] UNCORR    UNCORR_COUNT   the pair
+ms_rd returns status 1, for any       [3] UNCORR    UNCORR_COUNT   ERR_TAG
 reason                                              + 1
 A codeword is corrected               [4] CORR      CORR_COUNT     ---
                                                     + 1 each

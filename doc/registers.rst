@@ -47,10 +47,11 @@ Offset  Name           Access       Reset        Fields
 0x020   IRQ_STATUS     W1C          0x0000_0000  [0] MIG_DONE, [1] PROTO_ERR,
                                                  [2] POISON, [3] UNCORR, [4] CORR
 0x024   IRQ_ENABLE     RW           0x0000_0000  [4:0] enable of each IRQ_STATUS bit
-0x028   ERR_PAIR       RO           0x0000_0000  [30:0] pair of the latest error
+0x028   ERR_PAIR       RO           0x0000_0000  [30:0] latest poisoned pair
 0x02C   CORR_COUNT     RO, WC       0x0000_0000  [31:0] corrected codewords
 0x030   UNCORR_COUNT   RO, WC       0x0000_0000  [31:0] failed mesh reads
 0x034   POISON_COUNT   RO, WC       0x0000_0000  [31:0] halves written poisoned
+0x038   ERR_TAG        RO           0x0000_0000  [7:0] latest failed mesh tag
 ======= ============== ============ ============ ==================================
 
 CURSOR and ISSUE read the sequencer's pointers. A CURSOR write is passed to
@@ -200,7 +201,7 @@ u_m_acc_gate        mclk     access address, data, write  request taken
 u_m_hold_gate       mclk     held read data and error     ``acc_done``
 u_config_gate       mclk     FAIL_DEV, PAIR_COUNT, CURSOR any write that
                              value, IRQ_ENABLE            passes its checks
-u_count_gate        mclk     ERR_PAIR and the counters    any event or write
+u_count_gate        mclk     ERR_PAIR, ERR_TAG, counters  any event or write
 u_response_gate     mclk     read data of ``ddc_regs``    ``acc_valid``
 =================== ======== ============================ ===================
 

@@ -305,8 +305,17 @@ its migration slot. The slot records, per half, that it is in and whether it
 was uncorrectable. A returned half whose pair is at or above ISSUE belongs to
 a discarded pair and is dropped.
 
-The write-back of pair WB starts when both halves of its slot are in
-(section 7.2), and WB increases by one. An uncorrectable half is written
+The pair of a migration read is not carried through the port. It is rebuilt
+from the slot (MR[5:0] at issue) as CURSOR + ((slot - CURSOR) mod 64). This is
+exact because a reserved pair stays less than 64 pairs above CURSOR until its
+write-back is accepted, and reservations stop while a discard drains. The
+below-ISSUE test is therefore a 6-bit offset compared with ISSUE - CURSOR, and
+the pair Q of section 6.6 is rebuilt in the same way.
+
+The write-back of pair WB can start in the cycle after both halves of its
+slot are in (section 7.2), and WB increases by one. The check of the slot is
+registered, which is safe because no buffer write starts in the three cycles
+after a start, when the registered value may be stale. An uncorrectable half is written
 poisoned, and ERR_PAIR and POISON_COUNT are updated. Write-backs therefore
 start, issue and are accepted in pair order on each port.
 
@@ -406,8 +415,11 @@ reserved for the next cycle.
 ====================
 
 Each port keeps a FIFO of 64 entries, pushed when a read command issues to the
-port and popped by the second beat of the returned burst. The entry fields are
-given in the following table.
+port and popped by the second beat of the returned burst. An entry holds no
+pair address. The requester already holds the address of every read it
+issued, so a failed mesh read is reported by its mesh tag (ERR_TAG), and a
+migration read recovers its pair as in section 6.3. The entry fields are given
+in the following table.
 
 =========== ====== =========================================================
 Field       Bits   Meaning
@@ -416,7 +428,6 @@ kind        2      OLD mesh read, LS mesh read, RMW read, migration read
 half        1      Half to return (LS) or half of the writer (RMW)
 mtag        8      Mesh tag (OLD, LS)
 slot        7      West-link tag
-pair        31     Pair address, for ERR_PAIR and the discard of section 6.6
 =========== ====== =========================================================
 
 The tag of each beat is compared with the slot of the head. A burst whose

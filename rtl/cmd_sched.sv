@@ -101,22 +101,30 @@ module cmd_sched
   logic        due_job;
   logic [1:0]  taken;
 
-  // A job is due when its count reaches zero, known one cycle ahead
+  // A job is due when its count reaches zero, known one cycle ahead. Its
+  // banks are registered with it, because a job is never restarted while it
+  // is counting.
   logic [1:0] due_q;
+  logic [1:0] due_next;
+  logic [1:0] taken_q;
+
+  assign due_next = {job_valid_q[1] && !due_q[1] && job_count_q[1] == 3'd1,
+                     job_valid_q[0] && !due_q[0] && job_count_q[0] == 3'd1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      due_q <= 2'b00;
+      due_q   <= 2'b00;
+      taken_q <= 2'b00;
     end else begin
-      due_q <= {job_valid_q[1] && !due_q[1] && job_count_q[1] == 3'd1,
-                job_valid_q[0] && !due_q[0] && job_count_q[0] == 3'd1};
+      due_q   <= due_next;
+      taken_q <= due_next[1] ? job_banks_q[1] : (due_next[0] ? job_banks_q[0] : 2'b00);
     end
   end
 
   assign due = due_q;
 
   assign due_job = due[1];
-  assign taken   = (|due) ? job_banks_q[due_job] : 2'b00;
+  assign taken   = taken_q;
 
   assign buffer_issued       = (|due) && job_old_q[due_job];
   assign buffer_issued_index = job_slot_q[due_job][4:0];
@@ -132,8 +140,12 @@ module cmd_sched
   logic [1:0] read_push;
   logic [1:0] step2_push;
 
+  // Command credit and tag room are kept as flags beside their counters
+  logic [1:0] cmd_credit_ok_q;
+  logic [1:0] tag_room_q;
+
   for (genvar s = 0; s < 2; s++) begin : g_ok
-    assign read_ok[s]   = !taken[s] && cmd_credit_q[s] != 3'd0 && tag_count_q[s] != 7'(TAG_DEPTH);
+    assign read_ok[s]   = !taken[s] && cmd_credit_ok_q[s] && tag_room_q[s];
     assign direct_ok[s] = !taken[s] && cmd_credit_q[s] != 3'd0 && wd_credit_q[s] >= 3'd2
                        && !reserved_q[s][0] && !reserved_q[s][1];
   end
@@ -275,6 +287,44 @@ module cmd_sched
     assign tag_minus[s] = tag_count_q[s] - 7'd1;
   end
 
+  // Flags of the next counts, compared from the registers and selected late
+  logic [1:0] credit_ok_next;
+  logic [1:0] room_next;
+
+  for (genvar s = 0; s < 2; s++) begin : g_flag
+    logic [1:0] taken_credits;
+    logic       tag_push;
+
+    assign taken_credits = 2'(step2_push[s] && !taken[s]) + 2'(start_on[s]);
+    assign tag_push      = read_push[s] && !taken[s];
+
+    always_comb begin
+      unique case ({cmd_pop[s], taken_credits})
+        3'b000:  credit_ok_next[s] = (cmd_credit_q[s] != 3'd0);
+        3'b001:  credit_ok_next[s] = (cmd_credit_q[s] != 3'd1);
+        3'b010:  credit_ok_next[s] = (cmd_credit_q[s] != 3'd2);
+        3'b100:  credit_ok_next[s] = 1'b1;
+        3'b101:  credit_ok_next[s] = (cmd_credit_q[s] != 3'd0);
+        3'b110:  credit_ok_next[s] = (cmd_credit_q[s] != 3'd1);
+        default: credit_ok_next[s] = 1'b1;
+      endcase
+    end
+
+    assign room_next[s] = (tag_push && !tag_pop[s]) ? (tag_count_q[s] != 7'(TAG_DEPTH - 1))
+                        : (!tag_push && tag_pop[s]) ? 1'b1
+                        : (tag_count_q[s] != 7'(TAG_DEPTH));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_credit_ok_q <= 2'b11;
+      tag_room_q      <= 2'b11;
+    end else begin
+      cmd_credit_ok_q <= credit_ok_next;
+      tag_room_q      <= room_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prio_read_q   <= 1'b0;
@@ -380,6 +430,12 @@ module cmd_sched
   // Checks
   // ===========================================================================
   one_job_due:       assert property (@(posedge clk) disable iff (!rst_n) !(&due));
+  flags_in_step:     assert property (@(posedge clk) disable iff (!rst_n)
+                                      cmd_credit_ok_q == {cmd_credit_q[1] != 3'd0, cmd_credit_q[0] != 3'd0}
+                                      && tag_room_q == {tag_count_q[1] != 7'(TAG_DEPTH),
+                                                        tag_count_q[0] != 7'(TAG_DEPTH)});
+  taken_in_step:     assert property (@(posedge clk) disable iff (!rst_n)
+                                      taken == ((|due) ? job_banks_q[due_job] : 2'b00));
   due_in_step:       assert property (@(posedge clk) disable iff (!rst_n)
                                       due[0] == (job_valid_q[0] && job_count_q[0] == 3'd0));
   credits_kept:      assert property (@(posedge clk) disable iff (!rst_n)

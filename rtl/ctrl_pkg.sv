@@ -25,7 +25,6 @@ package ctrl_pkg;
     logic        half;
     logic [7:0]  mtag;
     logic [6:0]  slot;
-    logic [30:0] pair;
   } tag_entry_t;
 
   // ---------------------------------------------------------------------------
@@ -65,7 +64,6 @@ package ctrl_pkg;
   typedef struct packed {
     logic [6:0]  slot;
     logic        half;
-    logic [30:0] pair;
     logic        bad;
     logic        fail;
   } mig_event_t;

@@ -37,7 +37,7 @@ module ddc_regs
   input  logic [1:0]  ev_poison,
   input  logic [30:0] ev_poison_pair,
   input  logic        ev_uncorr,
-  input  logic [30:0] ev_uncorr_pair,
+  input  logic [7:0]  ev_uncorr_tag,
   input  logic [4:0]  ev_corr,
   output logic        irq
 );
@@ -59,6 +59,7 @@ module ddc_regs
   localparam logic [9:0] REG_CORR_COUNT   = 10'h00B;
   localparam logic [9:0] REG_UNCORR_COUNT = 10'h00C;
   localparam logic [9:0] REG_POISON_COUNT = 10'h00D;
+  localparam logic [9:0] REG_ERR_TAG      = 10'h00E;
 
   localparam logic [31:0] ID_VALUE       = 32'h0DDC_0001;
   localparam logic [4:0]  LAST_POSITION  = 5'd19;
@@ -81,6 +82,7 @@ module ddc_regs
   logic [4:0]  irq_enable_q;
   logic        irq_q;
   logic [30:0] err_pair_q;
+  logic [7:0]  err_tag_q;
   logic [31:0] corr_count_q;
   logic [31:0] uncorr_count_q;
   logic [31:0] poison_count_q;
@@ -253,14 +255,16 @@ module ddc_regs
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       err_pair_q     <= '0;
+      err_tag_q      <= '0;
       corr_count_q   <= '0;
       uncorr_count_q <= '0;
       poison_count_q <= '0;
     end else begin
       if (ev_poison != 2'd0) begin
         err_pair_q <= ev_poison_pair;
-      end else if (ev_uncorr) begin
-        err_pair_q <= ev_uncorr_pair;
+      end
+      if (ev_uncorr) begin
+        err_tag_q <= ev_uncorr_tag;
       end
       corr_count_q   <= saturating_add(wr_corr_count   ? 32'd0 : corr_count_q,   ev_corr);
       uncorr_count_q <= saturating_add(wr_uncorr_count ? 32'd0 : uncorr_count_q, {4'd0, ev_uncorr});
@@ -290,6 +294,7 @@ module ddc_regs
       REG_CORR_COUNT:   read_value = corr_count_q;
       REG_UNCORR_COUNT: read_value = uncorr_count_q;
       REG_POISON_COUNT: read_value = poison_count_q;
+      REG_ERR_TAG:      read_value = {24'd0, err_tag_q};
       default:          read_value = 32'd0;
     endcase
   end

@@ -150,7 +150,7 @@ module dorab_ddc #(
   logic [1:0]  ev_poison;
   logic [30:0] ev_poison_pair;
   logic        ev_uncorr;
-  logic [30:0] ev_uncorr_pair;
+  logic [7:0]  ev_uncorr_tag;
   logic [4:0]  ev_corr;
 
   apb_bridge u_apb_bridge (
@@ -206,7 +206,7 @@ module dorab_ddc #(
     .ev_poison        (ev_poison),
     .ev_poison_pair   (ev_poison_pair),
     .ev_uncorr        (ev_uncorr),
-    .ev_uncorr_pair   (ev_uncorr_pair),
+    .ev_uncorr_tag    (ev_uncorr_tag),
     .ev_corr          (ev_corr),
     .irq              (irq_m)
   );
@@ -307,7 +307,6 @@ module dorab_ddc #(
   logic [1:0]   line_valid;
   logic [7:0]   line_mtag [2];
   logic [1:0]   line_bad;
-  logic [30:0]  line_pair [2];
   logic [511:0] line_data [2];
   logic [1:0]   line_take;
 
@@ -323,12 +322,11 @@ module dorab_ddc #(
   logic [1:0]        ls_in_last;
   logic [1:0]        ls_in_bad;
   ls_meta_t [1:0]    ls_in_meta;
-  logic [30:0]       ls_in_pair [2];
 
   logic [2:0]   port_corr [2];
   logic [1:0]   port_proto_err;
   logic [1:0]   mig_fail;
-  logic [30:0]  mig_fail_pair [2];
+  logic [5:0]   mig_fail_slot [2];
 
   assign sc0_cmd_valid     = port_cmd_valid[0];
   assign port_cmd_ready[0] = sc0_cmd_ready;
@@ -405,7 +403,6 @@ module dorab_ddc #(
       .line_valid   (line_valid[s]),
       .line_mtag    (line_mtag[s]),
       .line_bad     (line_bad[s]),
-      .line_pair    (line_pair[s]),
       .line_data    (line_data[s]),
       .line_take    (line_take[s]),
       .mig_valid    (mig_valid[s]),
@@ -419,9 +416,8 @@ module dorab_ddc #(
       .ls_last      (ls_in_last[s]),
       .ls_bad       (ls_in_bad[s]),
       .ls_meta      (ls_in_meta[s]),
-      .ls_pair      (ls_in_pair[s]),
       .mig_fail     (mig_fail[s]),
-      .mig_fail_pair (mig_fail_pair[s]),
+      .mig_fail_slot (mig_fail_slot[s]),
       .ev_corr      (port_corr[s]),
       .ev_proto_err (port_proto_err[s])
     );
@@ -456,29 +452,6 @@ module dorab_ddc #(
     .out_bad   (ls_out_bad),
     .out_fail  (ls_out_fail),
     .out_corr  (ls_out_corr)
-  );
-
-  // The codec keeps pair order, so the pair of each lockstep read rides
-  // beside it in a short FIFO, filled from port 0.
-  logic        ls_pair_push;
-  logic        ls_pair_valid;
-  logic [30:0] ls_pair_head;
-
-  assign ls_pair_push = ls_in_valid[0] && ls_in_ready[0] && ls_in_last[0];
-
-  registered_fifo #(
-    .WIDTH (31),
-    .DEPTH (8)
-  ) u_ls_pair_fifo (
-    .clk        (mclk_root),
-    .rst_n      (m_rst_n),
-    .test_en    (scan_en),
-    .push       (ls_pair_push),
-    .push_data  (ls_in_pair[0]),
-    .pop        (ls_out_valid),
-    .head_valid (ls_pair_valid),
-    .head_data  (ls_pair_head),
-    .count      ()
   );
 
   logic        ls_mesh_valid;
@@ -566,10 +539,12 @@ module dorab_ddc #(
   // ===========================================================================
   // Sequencer
   // ===========================================================================
-  logic [2:0] wc_push;
-  logic [7:0] wc_mtag [3];
-  logic [2:0] wc_status;
-  logic       seq_proto_err;
+  logic [2:0]  wc_push;
+  logic [7:0]  wc_mtag [3];
+  logic [2:0]  wc_status;
+  logic        seq_proto_err;
+  logic [1:0]  seq_poison;
+  logic [30:0] seq_poison_pair;
 
   seq u_seq (
     .clk              (mclk_root),
@@ -584,8 +559,8 @@ module dorab_ddc #(
     .st_issue         (st_issue),
     .st_mig_busy      (st_mig_busy),
     .ev_mig_done      (ev_mig_done),
-    .ev_poison        (ev_poison),
-    .ev_poison_pair   (ev_poison_pair),
+    .ev_poison        (seq_poison),
+    .ev_poison_pair   (seq_poison_pair),
     .ev_proto_err     (seq_proto_err),
     .trk_free         (trk_free),
     .req_valid        (req_valid),
@@ -616,7 +591,7 @@ module dorab_ddc #(
     .wr_done          (wr_done),
     .wr_done_slot     (wr_done_slot),
     .mig_fail         (mig_fail),
-    .mig_fail_pair    (mig_fail_pair),
+    .mig_fail_slot    (mig_fail_slot),
     .bwu_start        (bwu_start),
     .bwu_banks        (bwu_banks),
     .bwu_slot         (bwu_slot),
@@ -645,13 +620,11 @@ module dorab_ddc #(
     .line_valid     (line_valid),
     .line_mtag      (line_mtag),
     .line_bad       (line_bad),
-    .line_pair      (line_pair),
     .line_data      (line_data),
     .line_take      (line_take),
     .ls_valid       (ls_mesh_valid),
     .ls_mtag        (ls_out_meta.mtag),
     .ls_bad         (ls_out_bad[own_half] || ls_out_fail),
-    .ls_pair        (ls_pair_head),
     .ls_line        (ls_out_line[own_half]),
     .wc_push        (wc_push),
     .wc_mtag        (wc_mtag),
@@ -664,7 +637,7 @@ module dorab_ddc #(
     .ms_wc_tag      (ms_wc_tag),
     .ms_wc_status   (ms_wc_status),
     .ev_uncorr      (ev_uncorr),
-    .ev_uncorr_pair (ev_uncorr_pair)
+    .ev_uncorr_tag  (ev_uncorr_tag)
   );
 
   // ===========================================================================
@@ -673,14 +646,27 @@ module dorab_ddc #(
   logic [3:0] ls_corr;
 
   assign ls_corr      = (ls_out_valid && !ls_out_fail) ? ls_out_corr : 4'd0;
-  assign ev_corr      = 5'(port_corr[0]) + 5'(port_corr[1]) + 5'(ls_corr);
   assign ev_proto_err = (|port_proto_err) || seq_proto_err;
+
+  // Counter events are registered here, one cycle ahead of the counters,
+  // because poison comes from the scheduler's grants late in the cycle.
+  always_ff @(posedge mclk_root) begin
+    if (!m_rst_n) begin
+      ev_corr        <= '0;
+      ev_poison      <= '0;
+      ev_poison_pair <= '0;
+    end else begin
+      ev_corr   <= 5'(port_corr[0]) + 5'(port_corr[1]) + 5'(ls_corr);
+      ev_poison <= seq_poison;
+      if (seq_poison != 2'd0) begin
+        ev_poison_pair <= seq_poison_pair;
+      end
+    end
+  end
 
   // ===========================================================================
   // Checks
   // ===========================================================================
-  pair_fifo_in_step: assert property (@(posedge mclk_root) disable iff (!m_rst_n)
-                                      !ls_out_valid || ls_pair_valid);
   encoder_in_step:   assert property (@(posedge mclk_root) disable iff (!m_rst_n)
                                       (wd_push[0] && wd_source[0] == WD_LS) == enc_out_valid);
 

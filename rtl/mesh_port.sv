@@ -269,11 +269,27 @@ module mesh_port (
   assign first_line  = line_q[0];
   assign other_line  = line_q[1];
 
+  // The row 1 selects are registered beside the DIRECT state, because each
+  // drives 256 bits of the row mux.
   for (genvar p = 0; p < 2; p++) begin : g_direct
     logic [1:0] second;
+    logic [1:0] second_q;
 
-    for (genvar i = 0; i < 2; i++) begin : g_entry
-      assign second[i] = (state_q[i] == DIRECT) && (port_q[i] == 1'(p));
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second_q <= 2'b00;
+      end else begin
+        for (int i = 0; i < 2; i++) begin
+          second_q[i] <= (state_q[i] == WAITING) && direct_start[i] && (line_direct_port == 1'(p));
+        end
+      end
+    end
+
+    assign second = second_q;
+
+    for (genvar i = 0; i < 2; i++) begin : g_check
+      second_in_step: assert property (@(posedge clk) disable iff (!rst_n)
+                                       second_q[i] == ((state_q[i] == DIRECT) && (port_q[i] == 1'(p))));
     end
 
     assign direct_row[p] = second[0] ? first_line[511:256]

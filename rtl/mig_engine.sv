@@ -44,7 +44,7 @@ module mig_engine
 
   // Events
   input  logic [1:0]   mig_fail,
-  input  logic [30:0]  mig_fail_pair [2],
+  input  logic [5:0]   mig_fail_slot [2],
   input  logic [1:0]   mig_done,
   input  mig_event_t   mig_done_info [2],
   input  logic [1:0]   wr_done,
@@ -102,7 +102,9 @@ module mig_engine
   // check at the far side of the block. A failure of a pair that is already
   // discarded only sets the drain flag again, since ISSUE is at or below it.
   logic [1:0]  fail_q;
-  wire  [1:0][30:0] fail_pair_q;
+  wire  [1:0][5:0]  fail_offset;
+  wire  [1:0][30:0] fail_pair_of;
+  logic [24:0] cursor_high_plus;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,7 +116,7 @@ module mig_engine
 
   for (genvar s = 0; s < 2; s++) begin : g_fail
     logic        fail_gclk;
-    logic [30:0] pair_q;
+    logic [5:0]  slot_q;
 
     clk_gate u_fail_cg (
       .clk     (clk),
@@ -124,15 +126,20 @@ module mig_engine
     );
 
     always_ff @(posedge fail_gclk) begin
-      pair_q <= mig_fail_pair[s];
+      slot_q <= mig_fail_slot[s];
     end
 
-    assign fail_pair_q[s] = pair_q;
+    assign fail_offset[s]  = slot_q - cursor_q[5:0];
+    assign fail_pair_of[s] = {(slot_q < cursor_q[5:0]) ? cursor_high_plus : cursor_q[30:6], slot_q};
   end
 
-  assign fail_now  = |fail_q;
-  assign fail_pair = (&fail_q) ? ((fail_pair_q[0] < fail_pair_q[1]) ? fail_pair_q[0] : fail_pair_q[1])
-                               : (fail_q[0] ? fail_pair_q[0] : fail_pair_q[1]);
+  // A reserved pair stays within 64 pairs above CURSOR until it is written
+  // back, so its slot and CURSOR give the whole pair number. The earlier of
+  // two failing pairs has the smaller offset from CURSOR.
+  assign cursor_high_plus = cursor_q[30:6] + 1'b1;
+  assign fail_now         = |fail_q;
+  assign fail_pair        = (&fail_q) ? ((fail_offset[0] < fail_offset[1]) ? fail_pair_of[0] : fail_pair_of[1])
+                                      : (fail_q[0] ? fail_pair_of[0] : fail_pair_of[1]);
   assign discard   = fail_now;
 
   // ===========================================================================
@@ -178,6 +185,7 @@ module mig_engine
     mig_event_t info;
     mig_event_t info_q;
     logic       info_gclk;
+    logic [5:0] offset;
 
     assign info = mig_done_info[s];
 
@@ -192,7 +200,8 @@ module mig_engine
       info_q <= info;
     end
 
-    assign accept[s]     = mig_done[s] && !info.fail && info.pair < issue_q && info.pair >= cursor_q;
+    assign offset        = info.slot[5:0] - cursor_q[5:0];
+    assign accept[s]     = mig_done[s] && !info.fail && (7'(offset) < window[6:0]);
     assign half_valid[s] = accept_q[s];
     assign acc_valid[s]  = wr_done[s] && wr_done_slot[s][6];
     assign bad_event[s]  = info_q.bad;
@@ -238,8 +247,37 @@ module mig_engine
   // ===========================================================================
   // Reads and write-backs
   // ===========================================================================
-  assign read_valid = (mr_q != issue_q) && !drain_q && mr_clear_q && !mr_moved_q;
-  assign wb_valid   = (wb_q != mr_q) && (in_q[wb_q[5:0]] == 2'b11);
+  // MR differs from ISSUE when it differed one cycle ago or a pair was just
+  // reserved. A move of MR, a cut or a CURSOR write in the previous cycle
+  // blocks the read anyway, so the registered compare gives the same result.
+  logic ahead_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_q <= 1'b0;
+    end else begin
+      ahead_q <= (mr_q != issue_q);
+    end
+  end
+
+  assign read_valid = (ahead_q || reserved_q) && !drain_q && mr_clear_q && !mr_moved_q;
+  // The write-back check is registered. It can only be stale in the three
+  // cycles after a buffer write start, in which the scheduler starts nothing,
+  // so a ready pair is seen one cycle later and a granted one never twice.
+  logic wb_ready;
+  logic wb_valid_q;
+
+  assign wb_ready = (wb_q != mr_q) && (in_q[wb_q[5:0]] == 2'b11);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid_q <= 1'b0;
+    end else begin
+      wb_valid_q <= wb_ready && !wb_grant && !cfg_cursor_wr;
+    end
+  end
+
+  assign wb_valid   = wb_valid_q;
   assign wb_pair    = wb_q;
   assign wb_poison  = bad_q[wb_q[5:0]];
 
@@ -381,6 +419,7 @@ module mig_engine
   // ===========================================================================
   // Checks
   // ===========================================================================
+  wb_grant_ready:   assert property (@(posedge clk) disable iff (!rst_n) !wb_grant || wb_ready);
   window_bound:     assert property (@(posedge clk) disable iff (!rst_n) window <= 31'd64);
   reads_accounted:  assert property (@(posedge clk) disable iff (!rst_n)
                                      !(outstanding_q == '0 && (|done_q)));

@@ -104,13 +104,16 @@ module registered_fifo #(
   // ---------------------------------------------------------------------------
   // Storage entries
   // ---------------------------------------------------------------------------
+  // An entry is written on every push, so its enable does not wait for pop.
+  // A push that goes to the head instead finds the store empty, so the entry
+  // at write_q holds nothing that is still needed.
   for (genvar i = 0; i < STORE; i++) begin : g_entry
     logic             entry_gclk;
     logic [WIDTH-1:0] entry_q;
 
     clk_gate u_entry_cg (
       .clk     (clk),
-      .en      ((store_push && write_q == POINT_W'(i)) || !rst_n),
+      .en      ((push && write_q == POINT_W'(i)) || !rst_n),
       .test_en (test_en),
       .gclk    (entry_gclk)
     );

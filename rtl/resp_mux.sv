@@ -14,7 +14,6 @@ module resp_mux
   input  logic [1:0]   line_valid,
   input  logic [7:0]   line_mtag [2],
   input  logic [1:0]   line_bad,
-  input  logic [30:0]  line_pair [2],
   input  logic [511:0] line_data [2],
   output logic [1:0]   line_take,
 
@@ -22,7 +21,6 @@ module resp_mux
   input  logic         ls_valid,
   input  logic [7:0]   ls_mtag,
   input  logic         ls_bad,
-  input  logic [30:0]  ls_pair,
   input  logic [511:0] ls_line,
 
   // Write completions, up to three a cycle
@@ -41,7 +39,7 @@ module resp_mux
 
   // Uncorrectable returns
   output logic         ev_uncorr,
-  output logic [30:0]  ev_uncorr_pair
+  output logic [7:0]   ev_uncorr_tag
 );
 
   // ===========================================================================
@@ -55,14 +53,23 @@ module resp_mux
   logic         rd_valid_q;
   logic [7:0]   rd_tag_q;
   logic         rd_status_q;
-  logic [30:0]  rd_pair_q;
   logic [511:0] rd_data_q;
   logic         rd_gclk;
+  logic         line_status;
+  logic         turn_next;
 
   assign port_pick    = (&line_valid) ? turn_q : line_valid[1];
   assign line_take[0] = !ls_valid && line_valid[0] && !port_pick;
   assign line_take[1] = !ls_valid && line_valid[1] && port_pick;
   assign rd_load      = ls_valid || (|line_valid);
+
+  // Status and turn are decoded from the flops directly, to keep them off
+  // port_pick, which drives the 512-bit data mux.
+  assign line_status = (line_valid[0] && line_bad[0] && !(line_valid[1] && turn_q))
+                    || (line_valid[1] && line_bad[1] && !(line_valid[0] && !turn_q));
+  assign turn_next   = (!ls_valid && (&line_valid)) ? !turn_q
+                     : (!ls_valid && (|line_valid)) ? line_valid[0]
+                     : turn_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,10 +78,8 @@ module resp_mux
       rd_status_q <= 1'b0;
     end else begin
       rd_valid_q  <= rd_load;
-      rd_status_q <= ls_valid ? ls_bad : line_bad[port_pick];
-      if (|line_take) begin
-        turn_q <= !port_pick;
-      end
+      rd_status_q <= ls_valid ? ls_bad : line_status;
+      turn_q      <= turn_next;
     end
   end
 
@@ -87,7 +92,6 @@ module resp_mux
 
   always_ff @(posedge rd_gclk) begin
     rd_tag_q  <= ls_valid ? ls_mtag : line_mtag[port_pick];
-    rd_pair_q <= ls_valid ? ls_pair : line_pair[port_pick];
     rd_data_q <= ls_valid ? ls_line : line_data[port_pick];
   end
 
@@ -96,7 +100,7 @@ module resp_mux
   assign ms_rd_status   = rd_status_q;
   assign ms_rd_data     = rd_data_q;
   assign ev_uncorr      = rd_valid_q && rd_status_q;
-  assign ev_uncorr_pair = rd_pair_q;
+  assign ev_uncorr_tag  = rd_tag_q;
 
   // ===========================================================================
   // Write completion queue

@@ -56,7 +56,6 @@ module sc_port
   output logic         line_valid,
   output logic [7:0]   line_mtag,
   output logic         line_bad,
-  output logic [30:0]  line_pair,
   output logic [511:0] line_data,
   input  logic         line_take,
 
@@ -74,11 +73,10 @@ module sc_port
   output logic         ls_last,
   output logic         ls_bad,
   output ls_meta_t     ls_meta,
-  output logic [30:0]  ls_pair,
 
   // Events
   output logic         mig_fail,
-  output logic [30:0]  mig_fail_pair,
+  output logic [5:0]   mig_fail_slot,
   output logic [2:0]   ev_corr,
   output logic         ev_proto_err
 );
@@ -123,7 +121,6 @@ module sc_port
   assign tag_in.half = cmd_half;
   assign tag_in.mtag = cmd_mtag;
   assign tag_in.slot = cmd_slot;
-  assign tag_in.pair = cmd_pair;
 
   registered_fifo #(
     .WIDTH ($bits(tag_entry_t)),
@@ -235,7 +232,7 @@ module sc_port
 
   // A failed migration burst starts the discard at once
   assign mig_fail      = tag_pop && (tag_head.kind == RD_MIG) && (mismatch || head_failed_q);
-  assign mig_fail_pair = tag_head.pair;
+  assign mig_fail_slot = tag_head.slot[5:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,7 +254,6 @@ module sc_port
   assign ls_meta.half = tag_head.half;
   assign ls_meta.mtag = tag_head.mtag;
   assign ls_meta.slot = tag_head.slot;
-  assign ls_pair      = tag_head.pair;
 
   // ===========================================================================
   // Old-format decode
@@ -335,7 +331,6 @@ module sc_port
   wire  [1:0]        slot_mig_q;
   wire  [1:0][7:0]   slot_mtag_q;
   wire  [1:0][6:0]   slot_tag_q;
-  wire  [1:0][30:0]  slot_pair_q;
   wire  [1:0][255:0] row0_q;
   wire  [1:0][255:0] row1_q;
   logic         alloc;
@@ -383,7 +378,6 @@ module sc_port
     logic         mig_q;
     logic [7:0]   mtag_q;
     logic [6:0]   tag_q;
-    logic [30:0]  pair_q;
     logic [255:0] first_q;
     logic [255:0] second_q;
 
@@ -398,7 +392,6 @@ module sc_port
       mig_q  <= (tag_head.kind == RD_MIG);
       mtag_q <= tag_head.mtag;
       tag_q  <= tag_head.slot;
-      pair_q <= tag_head.pair;
     end
 
     clk_gate u_row0_cg (
@@ -426,7 +419,6 @@ module sc_port
     assign slot_mig_q[i]  = mig_q;
     assign slot_mtag_q[i] = mtag_q;
     assign slot_tag_q[i]  = tag_q;
-    assign slot_pair_q[i] = pair_q;
     assign row0_q[i]      = first_q;
     assign row1_q[i]      = second_q;
   end
@@ -441,14 +433,12 @@ module sc_port
   assign line_valid = head_done && !head_mig;
   assign line_mtag  = slot_mtag_q[head_q];
   assign line_bad   = bad_q[head_q] || fail_q[head_q];
-  assign line_pair  = slot_pair_q[head_q];
   assign line_data  = {row1_q[head_q], row0_q[head_q]};
 
   assign mig_valid     = head_done && head_mig;
   assign mig_row_sel   = mig_row_q;
   assign mig_info.slot = slot_tag_q[head_q];
   assign mig_info.half = PORT;
-  assign mig_info.pair = slot_pair_q[head_q];
   assign mig_info.bad  = bad_q[head_q];
   assign mig_info.fail = fail_q[head_q];
   assign mig_row       = mig_row_q ? line_data[511:256] : line_data[255:0];

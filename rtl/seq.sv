@@ -55,7 +55,7 @@ module seq
   input  logic [1:0]   wr_done,
   input  logic [6:0]   wr_done_slot [2],
   input  logic [1:0]   mig_fail,
-  input  logic [30:0]  mig_fail_pair [2],
+  input  logic [5:0]   mig_fail_slot [2],
 
   // Pair buffer
   output logic         bwu_start,
@@ -127,7 +127,7 @@ module seq
     .wb_poison        (wb_poison),
     .wb_grant         (wb_grant),
     .mig_fail         (mig_fail),
-    .mig_fail_pair    (mig_fail_pair),
+    .mig_fail_slot    (mig_fail_slot),
     .mig_done         (mig_done),
     .mig_done_info    (mig_done_info),
     .wr_done          (wr_done),

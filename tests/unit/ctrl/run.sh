@@ -18,6 +18,7 @@ for file in "$root"/rtl/*.sv; do
 done
 
 mkdir -p "$out"
+cd "$root"
 status=0
 
 for bench in sc_port_tb ctrl_smoke_tb; do

@@ -30,6 +30,8 @@ module sc_port_tb;
   logic [6:0]   sc_rd_tag   = '0;
   logic [319:0] sc_rd_data  = '0;
 
+  logic         erase_en  = 1'b0;
+  logic [3:0]   erase_pos = '0;
   logic         cmd_push  = 1'b0;
   logic         cmd_write = 1'b0;
   logic [30:0]  cmd_pair  = '0;
@@ -48,7 +50,6 @@ module sc_port_tb;
   logic         line_valid;
   logic [7:0]   line_mtag;
   logic         line_bad;
-  logic [30:0]  line_pair;
   logic [511:0] line_data;
   logic         line_take = 1'b0;
   logic         mig_valid;
@@ -60,7 +61,6 @@ module sc_port_tb;
   logic [319:0] ls_beat;
   logic         ls_last;
   logic         ls_bad;
-  logic [30:0]  ls_pair;
   logic [2:0]   ev_corr;
   logic         ev_proto_err;
 
@@ -83,8 +83,8 @@ module sc_port_tb;
     .sc_rd_ready  (sc_rd_ready),
     .sc_rd_tag    (sc_rd_tag),
     .sc_rd_data   (sc_rd_data),
-    .erase_en     (1'b0),
-    .erase_pos    (4'd0),
+    .erase_en     (erase_en),
+    .erase_pos    (erase_pos),
     .cmd_push     (cmd_push),
     .cmd_write    (cmd_write),
     .cmd_pair     (cmd_pair),
@@ -105,7 +105,6 @@ module sc_port_tb;
     .line_valid   (line_valid),
     .line_mtag    (line_mtag),
     .line_bad     (line_bad),
-    .line_pair    (line_pair),
     .line_data    (line_data),
     .line_take    (line_take),
     .mig_valid    (mig_valid),
@@ -119,7 +118,6 @@ module sc_port_tb;
     .ls_last      (ls_last),
     .ls_bad       (ls_bad),
     .ls_meta      (ls_meta),
-    .ls_pair      (ls_pair),
     .ev_corr      (ev_corr),
     .ev_proto_err (ev_proto_err)
   );
@@ -221,6 +219,8 @@ module sc_port_tb;
     sc_rd_valid = 1'b0;
   endtask
 
+  logic [639:0] vectors [2048];
+
   initial begin
     logic [639:0] burst [4];
     longint       last_edge;
@@ -275,12 +275,37 @@ module sc_port_tb;
     check(returned.exists(21) && returned_bad[21], "wrong tag not failed");
     check(returned.exists(22) && !returned_bad[22] && returned[22] == pattern(3), "read after wrong tag");
 
+    // Every old-format decode record of the project's vectors
+    $readmemh("tests/cases/codec/old_decode.hex", vectors);
+    for (int i = 0; i < int'(vectors[0][15:0]); i++) begin
+      int          base;
+      int          subchannel;
+      logic [31:0] fail_dev;
+      logic        bad;
+      int          mtag;
+
+      base       = 1 + 7 * i;
+      subchannel = int'(vectors[base + 1][3:0]);
+      fail_dev   = vectors[base + 2][31:0];
+      bad        = vectors[base + 6][0];
+      mtag       = 100 + (i % 100);
+      erase_en   = fail_dev[31] && (int'(fail_dev[4:0]) / 10 == subchannel);
+      erase_pos  = 4'(int'(fail_dev[4:0]) % 10);
+      push_command(1'b0, 1, mtag);
+      return_burst({vectors[base + 4][319:0], vectors[base + 3][319:0]}, 7'd1, last_edge);
+      repeat (6) @(posedge clk);
+      check(returned_bad[mtag] == bad, $sformatf("decode record %0d status", i));
+      if (!bad) begin
+        check(returned[mtag] == vectors[base + 5][511:0], $sformatf("decode record %0d line", i));
+      end
+    end
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #(10_000_000);
+    #(100_000_000);
     $display("watchdog");
     $finish;
   end

@@ -31,6 +31,7 @@ module regs_tb;
   localparam logic [11:0] A_IRQ_STATUS   = 12'h020;
   localparam logic [11:0] A_IRQ_ENABLE   = 12'h024;
   localparam logic [11:0] A_ERR_PAIR     = 12'h028;
+  localparam logic [11:0] A_ERR_TAG      = 12'h038;
   localparam logic [11:0] A_CORR_COUNT   = 12'h02C;
   localparam logic [11:0] A_UNCORR_COUNT = 12'h030;
   localparam logic [11:0] A_POISON_COUNT = 12'h034;
@@ -88,7 +89,7 @@ module regs_tb;
   logic [1:0]  ev_poison = 2'd0;
   logic [30:0] ev_poison_pair = '0;
   logic        ev_uncorr = 1'b0;
-  logic [30:0] ev_uncorr_pair = '0;
+  logic [7:0]  ev_uncorr_tag = '0;
   logic [4:0]  ev_corr = 5'd0;
 
   always #(MCLK_HALF) mclk = ~mclk;
@@ -163,7 +164,7 @@ module regs_tb;
     .ev_poison        (ev_poison),
     .ev_poison_pair   (ev_poison_pair),
     .ev_uncorr        (ev_uncorr),
-    .ev_uncorr_pair   (ev_uncorr_pair),
+    .ev_uncorr_tag    (ev_uncorr_tag),
     .ev_corr          (ev_corr),
     .irq              (irq_m)
   );
@@ -340,14 +341,14 @@ module regs_tb;
   // ---------------------------------------------------------------------------
   task automatic pulse_events(input bit mig_done, input bit proto_err, input logic [1:0] poison,
                               input logic [30:0] poison_pair, input bit uncorr,
-                              input logic [30:0] uncorr_pair, input logic [4:0] corr);
+                              input logic [7:0] uncorr_tag, input logic [4:0] corr);
     @(negedge mclk);
     ev_mig_done    = mig_done;
     ev_proto_err   = proto_err;
     ev_poison      = poison;
     ev_poison_pair = poison_pair;
     ev_uncorr      = uncorr;
-    ev_uncorr_pair = uncorr_pair;
+    ev_uncorr_tag  = uncorr_tag;
     ev_corr        = corr;
     @(negedge mclk);
     ev_mig_done    = 1'b0;
@@ -485,15 +486,17 @@ module regs_tb;
     apb_write(A_IRQ_ENABLE, 32'h1C, 1'b0);
     pulse_events(1'b0, 1'b0, 2'd0, '0, 1'b0, '0, 5'd8);
     pulse_events(1'b0, 1'b0, 2'd0, '0, 1'b0, '0, 5'd31);
-    pulse_events(1'b0, 1'b0, 2'd0, '0, 1'b1, 31'h0ABC_DEF0, 5'd0);
+    pulse_events(1'b0, 1'b0, 2'd0, '0, 1'b1, 8'hF0, 5'd0);
     pulse_events(1'b0, 1'b0, 2'd2, 31'h0123_4567, 1'b0, '0, 5'd0);
-    pulse_events(1'b0, 1'b0, 2'd1, 31'h0765_4321, 1'b1, 31'h0111_1111, 5'd1);
+    pulse_events(1'b0, 1'b0, 2'd1, 31'h0765_4321, 1'b1, 8'h11, 5'd1);
     apb_read_expect(A_CORR_COUNT, 32'd40);
     apb_read_expect(A_UNCORR_COUNT, 32'd2);
     apb_read_expect(A_POISON_COUNT, 32'd3);
     apb_read_expect(A_ERR_PAIR, 32'h0765_4321);
-    pulse_events(1'b0, 1'b0, 2'd0, '0, 1'b1, 31'h0222_2222, 5'd0);
-    apb_read_expect(A_ERR_PAIR, 32'h0222_2222);
+    apb_read_expect(A_ERR_TAG, 32'h0000_0011);
+    pulse_events(1'b0, 1'b0, 2'd0, '0, 1'b1, 8'h22, 5'd0);
+    apb_read_expect(A_ERR_PAIR, 32'h0765_4321);
+    apb_read_expect(A_ERR_TAG, 32'h0000_0022);
     apb_read_expect(A_IRQ_STATUS, 32'h1C);
     pclk_idle(4);
     check(apb_irq, "apb_irq not raised for counters");
