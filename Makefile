@@ -117,11 +117,15 @@ lanes:
 # Checks
 # ------------------------------------------------------------------------------
 
+CHECK_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
+EARLY           := signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/placed.odb \
+                   --out build/signoff/early-$(notdir $(BUILD))
+
 check-floorplan: $(BUILD)/placed.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	$(CHECK_FLOORPLAN)
 
 early: $(BUILD)/placed.odb
-	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/placed.odb --out build/signoff/early-$(notdir $(BUILD))
+	$(EARLY)
 
 lockdesign:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design --out build/signoff/lockdesign
@@ -157,11 +161,12 @@ ci-bench:
 ci-flow:
 	$(MAKE) --no-print-directory place $(CI_FLOW)
 
+# The checks judge the database that ci-flow left, and never rebuild it.
 ci-early:
-	$(MAKE) --no-print-directory early $(CI_FLOW)
+	$(MAKE) --no-print-directory early $(CI_FLOW) -o build/ci/placed.odb
 
 ci-floorplan:
-	$(MAKE) --no-print-directory check-floorplan $(CI_FLOW)
+	$(MAKE) --no-print-directory check-floorplan $(CI_FLOW) -o build/ci/placed.odb
 
 # ------------------------------------------------------------------------------
 # Other areas

@@ -43,7 +43,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -63,10 +63,10 @@
     "top": "dorab_ddc_tb",
     "files": [
       "tb/ddc_tb_pkg.sv",
-      "tb/apb_master.sv",
-      "tb/dorab_ddc_tb.sv",
+      "tb/sc_ctrl_model.sv",
       "tb/mesh_stop_model.sv",
-      "tb/sc_ctrl_model.sv"
+      "tb/apb_master.sv",
+      "tb/dorab_ddc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -76,7 +76,9 @@
     "plusargs": [
       "+test=workload",
       "+test=traffic",
+      "+test=traffic +seed=2",
       "+test=migrate",
+      "+test=migrate +seed=2",
       "+test=lockstep",
       "+test=tag",
       "+test=channel_reset",

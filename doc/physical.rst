@@ -7,8 +7,8 @@ on its west long edge, the mesh-stop links on its east edge and APB, test and
 scan at its north end. Eight fakeram_256x64 macros stand in two banks at the
 ends of the strip, flush with the east edge. The flow is a set of Tcl scripts
 run by make, from Yosys synthesis through the floorplan, the scan chains and
-placement. This document gives the floorplan, pins, power grid, clock plan and
-budgets as built, and the checks that hold the layout to them.
+placement. It reaches legal placement, and the clock tree is planned but not
+yet built.
 
 
 =========
@@ -35,11 +35,12 @@ Die, with 2.16 um around the core                 111.348 x 434.160 um
 ================================================= ==========================
 
 The floorplan script derives the outline again from every new netlist. The
-plan's 78 by 311 um assumed 7,000 um2 of standard cells, and the synthesized
-netlist holds 2.3 times that. The width is rounded up to the 0.054 um
-placement site, and the height up to a multiple of 2.16 um, which is eight
-rows and 45 M4 tracks, so that the SRAMs at both ends of the core sit on rows
-and their M4 pins on tracks. The floorplan check holds the utilization at the floorplan to 52% within 1.5
+first estimate of 78 by 311 um (specification, section 10.1) assumed 7,000
+um2 of standard cells, and the synthesized netlist holds 2.3 times that. The
+width is rounded up to the 0.054 um placement site, and the height up to a
+multiple of 2.16 um, which is eight rows and 45 M4 tracks, so that the SRAMs
+at both ends of the core sit on rows and their M4 pins on tracks. The
+floorplan check holds the utilization at the floorplan to 52% within 1.5
 points, and the core to a height of four times its width within 0.05.
 
 
@@ -191,9 +192,13 @@ The flow's own constraints create all three clocks with test_mode and scan_en
 free, so that placement, the tree and repair see functional, shift and
 capture paths together. tclk is logically exclusive with mclk and pclk, and
 the mclk and pclk crossings are bounded to one mclk period without hold, as
-in functional mode. The sign-off modes func, shift and capture hold test_mode
-and scan_en by case analysis. After the tree, the constraints are read again
-with ``::clock_tree_built`` set, so that the port delays count from the mean
+in functional mode. test_mode is static and is left out as a start point, and
+so are the paths from mrst_n and prst_n to the outputs, which the reset
+bypass makes one-cycle paths in test mode that 50% of tclk in and out cannot
+meet. Repair cannot close them, and the sign-off modes keep them timed. The
+sign-off modes func, shift and capture hold test_mode and scan_en by case
+analysis. After the tree, the constraints are read again with
+``::clock_tree_built`` set, so that the port delays count from the mean
 clock arrival at the registers.
 
 
@@ -211,10 +216,12 @@ After a first, wirelength-driven placement the flops are stitched into 24
 chains from scan_in[i] to scan_out[i]. The largest clock tree's flops are
 taken first and then the others, each from south to north, and cut into 24
 chains of equal length, each a band of the strip visited in a serpentine of
-2 um rows. One chain therefore joins the mclk and pclk trees, once, and that
-hop is timed on tclk like every other. A synchronizer's first stage shifts
-straight into its own second stage, so no chain ends on a first stage. The
-flow writes the chains, in order, to ``build/flow/scan_chains.rpt``.
+2 um rows. The pclk tree's flops fall into the last chain, where they are
+stitched in its middle, so that both ends of every chain, and with them the
+scan ports, stay on the mclk tree. Those two hops between trees are timed on
+tclk like every other. A synchronizer's first stage shifts straight into its
+own second stage, so no chain ends on a first stage. The flow writes the
+chains, in order, to ``build/flow/scan_chains.rpt``, one flop per line.
 
 
 =========
@@ -316,3 +323,14 @@ orientation, a third column and 2,823 cells inside bank 0's keep-out (both
 from the mirrored SRAM), the sc0 pin off its edge, chain 18 broken after 805
 flops, the chain count, the chain balance and 301 scan flops off the chains.
 On the unspoiled database every target passed.
+
+8.3 Continuous integration
+--------------------------
+
+``make ci`` runs four steps and ends with a line that counts the passed and
+failed ones: sign-off's lock, design and bench checks, the flow to legal
+placement in ``build/ci``, ``signoff run --early`` on that database, and the
+floorplan check on it. The flow there places by wirelength and repairs no
+setup, because none of its checks depends on slack, and it stops on the same
+gates as the full flow. ``.ci/run`` sets up an empty HOME, installs make,
+Python and git where they are missing and runs ``make ci``.

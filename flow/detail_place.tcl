@@ -32,7 +32,6 @@ report_checks -path_delay max -corner slow -group_path_count 200 -format end >> 
 report_worst_slack -max > $build/placed_summary.rpt
 report_tns -max >> $build/placed_summary.rpt
 report_worst_slack -min >> $build/placed_summary.rpt
-report_design_area >> $build/placed_summary.rpt
 
 # Worst setup of each clock against the placed target
 set summary [open $build/placed_summary.rpt a]
@@ -45,6 +44,7 @@ foreach group {mclk pclk tclk} {
     [get_full_name [get_property $path endpoint]] $setup_target $verdict]
 }
 close $summary
+report_design_area
 report_cell_usage -file $build/placed_cells.rpt
 
 check_constraints

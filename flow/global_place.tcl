@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# global_place.tcl    Timing-driven global placement and electrical repair
+# global_place.tcl    Timed global placement, electrical and setup repair
 # ------------------------------------------------------------------------------
 
 set from_database 1
@@ -8,8 +8,8 @@ source flow/checks.tcl
 
 read_db $build/scan.odb
 
-# Buffers for ports and wires come in the first flavour. Timing repair after
-# the clock tree may use the faster ones.
+# Buffers for ports and wires come in the first flavour, and setup repair
+# below adds LVT.
 apply_dont_use RVT
 apply_parasitics
 read_constraints constraints/flow.sdc

@@ -28,7 +28,8 @@ The lines of the reports::
     build/flow/lanes3/synth_stat.json: cells 125776, logic_cells 116745, buffers 9029, ties 2, flops 27934, srams 8, cell_area_um2 17809.7
 
 LANES = 2 is the nearer, and is the flow's default (``flow/settings.tcl``).
-The third lane costs 3,808 logic cells, where the plan expected about 6,000.
+The third lane costs 3,808 logic cells, where the specification's unit
+table (section 4) expected about 6,000.
 
 Both counts lie far above the planned 50,000, at 2.26 and 2.33 times, and
 above the 100,000 of the specification's ceiling, though within the 1.5
@@ -36,8 +37,8 @@ times that ceiling that the sign-off size check allows. The flops alone are
 27,122, of which 14,148 sit in the two subchannel ports (the expected-tag
 FIFOs hold 6,248 and the write-data FIFOs 2,576) and 3,344 in the sequencer
 (2,587 in the tracker table). The standard-cell area is 2.5 times the
-planned 7,000 um2, so the outline derived from it is larger than the plan's
-78 by 311 um (physical design, section 1).
+planned 7,000 um2, so the outline derived from it is larger than the
+specification's first estimate of 78 by 311 um (physical design, section 1).
 
 Not run: the flow beyond synthesis at LANES = 3, and an area-driven ABC
 script, which would give fewer cells for slower logic.

@@ -14,4 +14,6 @@ Run Record                             Stage        WNS (ps)  TNS (ns)   Hold   
 === ================================== ============ ========= ========== ======= ========= ===== =========================
 01  `Lockstep lanes <01_lanes.rst>`_   synthesis    ---       ---        ---     ---       ---   17,218 um2 (LANES = 2),
                                                                                                  17,810 um2 (LANES = 3)
+02  `First placement <02_placed.rst>`_ placement    -424      -2,474     ---     0.099     ---   19,588 um2, 55% with SRAMs
+03  `CI build <03_ci.rst>`_            placement    -1,400    -4,354     ---     0.099     ---   17,008 um2, 55% with SRAMs
 === ================================== ============ ========= ========== ======= ========= ===== =========================
