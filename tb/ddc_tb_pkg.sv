@@ -26,6 +26,7 @@ package ddc_tb_pkg;
   localparam logic [11:0] REG_IRQ_STATUS   = 12'h020;
   localparam logic [11:0] REG_IRQ_ENABLE   = 12'h024;
   localparam logic [11:0] REG_ERR_PAIR     = 12'h028;
+  localparam logic [11:0] REG_ERR_TAG      = 12'h038;
   localparam logic [11:0] REG_CORR_COUNT   = 12'h02C;
   localparam logic [11:0] REG_UNCORR_COUNT = 12'h030;
   localparam logic [11:0] REG_POISON_COUNT = 12'h034;
@@ -713,6 +714,7 @@ package ddc_tb_pkg;
       end
       migration_poisoned_halves += poison[0] + poison[1];
       pair_lockstep[pair] = 1'b1;
+      writeback_done_cycle[pair] = cycle;
     end else begin
       // Read-modify-write: one new line, the partner kept or poisoned
       if (!is_lockstep(pair))
@@ -811,6 +813,7 @@ package ddc_tb_pkg;
   int unsigned     reads_done = 0;
   int unsigned     writes_done = 0;
   int unsigned     reads_bad = 0;
+  int unsigned     last_bad_tag = 0;
   longint unsigned last_read_cycle = 0;
   longint unsigned last_beat_cycle [longint unsigned];
   int              read_latency_old = 0;
@@ -818,6 +821,15 @@ package ddc_tb_pkg;
   longint unsigned west_commands [0:1] = '{0, 0};
   bit              west_quiet = 1'b0;
   bit              reset_checks = 1'b0;
+
+  // Event times for the ordering cases
+  bit              wd_hold = 1'b0;
+  longint unsigned wd_accept_cycles [$];
+  longint unsigned tracker_read_cycles [longint unsigned][$];
+  longint unsigned tracker_write_cycles [longint unsigned][$];
+  longint unsigned migration_read_cycle [longint unsigned];
+  longint unsigned writeback_command_cycle [longint unsigned];
+  longint unsigned writeback_done_cycle [longint unsigned];
   longint unsigned read_done_cycle [longint unsigned];
 
   function automatic void push_request(input bit write, input longint unsigned address, input line_t data);
@@ -853,6 +865,12 @@ package ddc_tb_pkg;
     expect_write.delete();
     read_override.delete();
     request_queue.delete();
+    tracker_read_cycles.delete();
+    tracker_write_cycles.delete();
+    migration_read_cycle.delete();
+    writeback_command_cycle.delete();
+    writeback_done_cycle.delete();
+    wd_accept_cycles.delete();
     epoch++;
     mode_programmed     = MODE_NORMAL;
     fail_valid          = 1'b0;

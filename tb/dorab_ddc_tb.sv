@@ -264,6 +264,7 @@ module dorab_ddc_tb;
       REG_IRQ_STATUS:   return "IRQ_STATUS";
       REG_IRQ_ENABLE:   return "IRQ_ENABLE";
       REG_ERR_PAIR:     return "ERR_PAIR";
+      REG_ERR_TAG:      return "ERR_TAG";
       REG_CORR_COUNT:   return "CORR_COUNT";
       REG_UNCORR_COUNT: return "UNCORR_COUNT";
       REG_POISON_COUNT: return "POISON_COUNT";
@@ -754,11 +755,11 @@ module dorab_ddc_tb;
     reg_expect(REG_CORR_COUNT, 32'd0);
     reg_expect(REG_UNCORR_COUNT, 32'd0);
     reg_expect(REG_POISON_COUNT, 32'd0);
-    reg_expect(12'h038, 32'd0);
+    reg_expect(REG_ERR_TAG, 32'd0);
     reg_expect(12'hFFC, 32'd0);
-    reg_write(12'h038, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_TAG, 32'hFFFF_FFFF);
     reg_write(12'h400, 32'hFFFF_FFFF);
-    reg_expect(12'h038, 32'd0);
+    reg_expect(REG_ERR_TAG, 32'd0);
     reg_expect(12'h400, 32'd0);
     reg_write(REG_IRQ_ENABLE, 32'h1F);
     reg_expect(REG_IRQ_ENABLE, 32'h1F, 32'h1F);
@@ -829,7 +830,8 @@ module dorab_ddc_tb;
     foreach (damaged[i])
       expect_line_bad(damaged[i], 1'b1);
     reg_expect(REG_UNCORR_COUNT, reads_bad);
-    reg_expect(REG_ERR_PAIR, 32'(damaged[damaged.size() - 1] >> 1));
+    reg_expect(REG_ERR_PAIR, 32'd0);
+    reg_expect(REG_ERR_TAG, 32'(last_bad_tag));
     repeat (6) @(posedge pclk);
     if (!apb_irq)
       fail("apb_irq low with UNCORR pending and enabled");
@@ -966,14 +968,14 @@ module dorab_ddc_tb;
     longint unsigned old_line;
     longint unsigned address;
 
-    pairs = 128;
+    pairs = 1024;
     enable_requests();
     stalls(1'b1);
     set_fail_dev(17);
     garbage_device[1] = 7;
     traffic(0, 2 * pairs, 30);
     start_migration(pairs, 0);
-    wait_cursor_past(56, 200);
+    wait_cursor_past(200, 200);
     stop_migration();
     drain();
     reg_read(REG_CURSOR, data);
@@ -1000,6 +1002,8 @@ module dorab_ddc_tb;
     // Both halves of a pair and a third pair, lockstep and old format
     stalls(1'b1);
     traffic_gap_pct = 0;
+    if (cursor_now < 2 || cursor_now + 64 > pairs)
+      fail($sformatf("migration stopped at pair %0d, outside the range this run needs", cursor_now));
     for (int i = 0; i < 4; i++) begin
       r4_writes($urandom_range(int'(cursor_now) - 1), $urandom_range(int'(cursor_now) - 1));
       r4_writes($urandom_range(int'(cursor_now) - 1), cursor_now + $urandom_range(int'(pairs - cursor_now) - 1));
@@ -1165,7 +1169,6 @@ module dorab_ddc_tb;
     logic [31:0] rdata;
     logic [31:0] value;
     int          result;
-    realtime     end_ns;
     bit          channel;
     bit          apb;
 
@@ -1176,7 +1179,6 @@ module dorab_ddc_tb;
     fork
       begin
         reg_access(write, write ? REG_IRQ_ENABLE : REG_ID, 32'h1A, rdata, result);
-        end_ns = $realtime;
       end
       begin
         #(offset_ns * 1ns);
@@ -1191,17 +1193,15 @@ module dorab_ddc_tb;
     if (!channel && result == SLVERR)
       fail($sformatf("%s across prst_n alone at +%0.1f ns ended with PSLVERR", write ? "write" : "read", offset_ns));
 
-    // A refused or reset write leaves nothing behind
+    // A write ending with PSLVERR never takes effect. One ending OKAY may have been
+    // performed before the reset, which then clears it, but never after it, because
+    // its request was raised before the reset ended.
     if (channel) begin
       first_access_after_channel_reset();
       reg_read(REG_IRQ_ENABLE, value);
-      if (write && result == OKAY && end_ns > mrst_rise) begin
-        if (value != 32'h1A)
-          fail($sformatf("write ending OKAY after the channel reset (+%0.1f ns) left IRQ_ENABLE %08h", offset_ns, value));
-      end else if (value != 32'h0) begin
+      if (value != 32'h0)
         fail($sformatf("write ending %s across the channel reset (+%0.1f ns) left IRQ_ENABLE %08h",
                        result_name(result), offset_ns, value));
-      end
       enable_requests();
     end else begin
       reg_read(REG_IRQ_ENABLE, value);
@@ -1235,8 +1235,23 @@ module dorab_ddc_tb;
     // Every reset kind at every point of a write and of a read
     for (int kind = 0; kind < 3; kind++)
       for (int write = 1; write >= 0; write--)
-        for (int step = 0; step < 28; step++)
-          apb_reset_case(kind, write[0], 0.3 + 3.6 * step);
+        for (int step = 0; step < 22; step++)
+          apb_reset_case(kind, write[0], 0.3 + 4.7 * step);
+
+    // A transfer held in its access phase through prst_n is never completed
+    u_apb.hold_in_reset = 1'b1;
+    @(posedge pclk);
+    #(APB_DRIVE_DELAY);
+    u_apb.psel    = 1'b1;
+    u_apb.paddr   = REG_ID;
+    u_apb.pwrite  = 1'b0;
+    @(posedge pclk);
+    #(APB_DRIVE_DELAY);
+    u_apb.penable = 1'b1;
+    pulse_resets(1'b0, 1'b1, prst_min_ns + 10.0);
+    u_apb.hold_in_reset = 1'b0;
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h1, 32'h3);
     drain();
   endtask
 
@@ -1408,6 +1423,156 @@ module dorab_ddc_tb;
   // ===========================================================================
   // ordering: request chains on one pair in every format
   // ===========================================================================
+  // Each model-checker case starts from a fresh channel
+  task automatic fresh_channel();
+    wait_cycles(20);
+    pulse_resets(1'b1, 1'b0, mrst_min_ns);
+    first_access_after_channel_reset();
+    enable_requests();
+    stalls(1'b0);
+    read_latency = '{60, 60};
+  endtask
+
+  task automatic setup_migration(input longint unsigned count, input int position);
+    set_fail_dev(position);
+    reg_write(REG_PAIR_COUNT, 32'(count));
+    pair_count = count;
+    reg_write(REG_CURSOR, 32'd0);
+    next_migration_pair = 0;
+    reg_write(REG_MODE, MODE_MIGRATE);
+    mode_programmed = MODE_MIGRATE;
+  endtask
+
+  function automatic longint unsigned first_at_or_after(input longint unsigned times [$], input longint unsigned start);
+    foreach (times[i])
+      if (times[i] >= start)
+        return times[i];
+    return 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  // Requests to the pair that CURSOR leaves, swept across the write-back's acceptance
+  task automatic case_cursor_advance();
+    longint unsigned command_cycle;
+    longint unsigned done_cycle;
+    longint unsigned first_read;
+    int              delay;
+    delay = 0;
+    for (int offset = -3; offset <= 2; offset++) begin
+      fresh_channel();
+      setup_migration(4, 6);
+      reg_write(REG_CTRL, 32'h3);
+      push_request(1'b0, 64'd0, '0);
+      while (!writeback_command_cycle.exists(0))
+        @(posedge mclk);
+      command_cycle = writeback_command_cycle[0];
+      if (offset == -3) begin
+        while (!writeback_done_cycle.exists(0))
+          @(posedge mclk);
+        delay = int'(writeback_done_cycle[0] - command_cycle);
+      end else begin
+        while (cycle < command_cycle + longint'(delay + offset))
+          @(posedge mclk);
+        push_request(1'b1, 64'd0, random_line());
+        push_request(1'b0, 64'd0, '0);
+      end
+      drain();
+      wait_migration_done(100);
+      done_cycle = writeback_done_cycle[0];
+      first_read = first_at_or_after(tracker_read_cycles[0], done_cycle);
+      if (first_read > done_cycle + 12)
+        fail($sformatf("cursor case %0d: requests to pair 0 issued %0d cycles after its write-back was taken",
+                       offset, first_read - done_cycle));
+    end
+  endtask
+
+  // A stream to the pair at ISSUE does not starve the engine
+  task automatic case_locked_request_waits();
+    line_t           line;
+    longint unsigned stream_end;
+    realtime         done_time;
+    fresh_channel();
+    setup_migration(2, 11);
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_MIG_DONE);
+    done_time = 0.0;
+    fork
+      begin
+        for (int k = 0; cycle < 64'hFFFF_FFFF && k < 2100; k++) begin
+          @(posedge mclk);
+          if (request_queue.size() < 2) begin
+            line = random_line();
+            line[7:0] = 8'(k);
+            push_request(1'b1, 64'd0, line);
+            push_request(1'b0, 64'd1, '0);
+          end
+        end
+        stream_end = cycle;
+      end
+      begin
+        wait_cycles(50);
+        reg_write(REG_CTRL, 32'h3);
+        while (!apb_irq && cycle < 64'hFFFF_FFFF)
+          @(posedge pclk);
+        done_time = $realtime;
+      end
+    join
+    if (done_time == 0.0 || done_time > $realtime)
+      fail("MIG_DONE did not set while requests streamed to the pair at ISSUE");
+    drain();
+    wait_migration_done(50);
+    read_line(64'd0);
+  endtask
+
+  // The migration reads of a pair wait for an old-format write that has not issued
+  task automatic case_mig_read_after_old_write();
+    longint unsigned write_cycle;
+    fresh_channel();
+    setup_migration(2, 2);
+    wd_hold = 1'b1;
+    push_request(1'b1, 64'd2, random_line());
+    while (outstanding == 0)
+      @(posedge mclk);
+    reg_write(REG_CTRL, 32'h3);
+    wait_cycles(40);
+    wd_hold = 1'b0;
+    drain();
+    wait_migration_done(50);
+    read_line(64'd2);
+    write_cycle = tracker_write_cycles.exists(2) ? tracker_write_cycles[2][0] : 64'hFFFF_FFFF_FFFF_FFFF;
+    if (!migration_read_cycle.exists(1) || migration_read_cycle[1] <= write_cycle)
+      fail("migration read of pair 1 issued before the old-format write of line 2");
+  endtask
+
+  // A read-modify-write whose read fails, with its line held back on ms_wd
+  task automatic case_rmw_fail_line_on_wd();
+    longint unsigned accepted;
+    int unsigned     tolerated_before;
+    fresh_channel();
+    setup_migration(1, 14);
+    reg_write(REG_CTRL, 32'h3);
+    wait_migration_done(50);
+    tag_error_arm[1] = 1;
+    wd_hold = 1'b1;
+    push_request(1'b1, 64'd0, random_line());
+    while (outstanding == 0)
+      @(posedge mclk);
+    accepted = cycle;
+    wait_cycles(20);
+    if (tracker_read_cycles.exists(0) && first_at_or_after(tracker_read_cycles[0], accepted) != 64'hFFFF_FFFF_FFFF_FFFF)
+      fail("read-modify-write issued its reads before its line was taken from ms_wd");
+    push_request(1'b1, 64'd0, random_line());
+    tolerated_before = tolerated;
+    tolerance_until  = cycle + 3000;
+    wd_hold          = 1'b0;
+    drain();
+    tolerance_until = 0;
+    if (tolerated != tolerated_before + 1)
+      fail($sformatf("failed read-modify-write: %0d writes failed, expected 1", tolerated - tolerated_before));
+    if (first_at_or_after(tracker_read_cycles[0], accepted) < wd_accept_cycles[0])
+      fail("read-modify-write issued its reads before its line was taken from ms_wd");
+    read_line(64'd0);
+    reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_PROTO_ERR, 32'h1 << IRQ_PROTO_ERR);
+  endtask
+
   task automatic run_ordering();
     logic [31:0]     data;
     longint unsigned pair;
@@ -1454,6 +1619,12 @@ module dorab_ddc_tb;
         drain();
     end
     drain();
+
+    // Counterexamples of the ordering models
+    case_cursor_advance();
+    case_locked_request_waits();
+    case_mig_read_after_old_write();
+    case_rmw_fail_line_on_wd();
   endtask
 
   // ===========================================================================

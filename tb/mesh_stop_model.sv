@@ -138,8 +138,10 @@ module mesh_stop_model (
     read_latency_old      = int'(cycle - beat_old);
     read_latency_lockstep = int'(cycle - ((beat_old > beat_other) ? beat_old : beat_other));
 
-    if (status)
+    if (status) begin
       reads_bad++;
+      last_bad_tag = tag;
+    end
     reads_done++;
     last_read_cycle = cycle;
     read_done_cycle[entry.address] = cycle;
@@ -269,6 +271,7 @@ module mesh_stop_model (
       end
       if (wd_presenting && ms_wd_ready) begin
         void'(write_lines.pop_front());
+        wd_accept_cycles.push_back(cycle);
         wd_presenting = 1'b0;
       end
 
@@ -289,7 +292,7 @@ module mesh_stop_model (
       end
 
       // Write lines strictly in request order
-      if (!wd_presenting && write_lines.size() > 0 && !chance(wd_gap_pct))
+      if (!wd_presenting && write_lines.size() > 0 && !wd_hold && !chance(wd_gap_pct))
         wd_presenting = 1'b1;
       ms_wd_valid <= #(DRIVE_DELAY) wd_presenting;
       if (wd_presenting)

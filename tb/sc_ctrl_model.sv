@@ -167,6 +167,16 @@ module sc_ctrl_model #(
         command.accepted = cycle;
         commands.push_back(command);
         west_commands[SUBCHANNEL]++;
+        if (command.tag >= FIRST_MIGRATION_SLOT) begin
+          if (command.write && !writeback_command_cycle.exists(command.pair))
+            writeback_command_cycle[command.pair] = cycle;
+          if (!command.write && !migration_read_cycle.exists(command.pair))
+            migration_read_cycle[command.pair] = cycle;
+        end else if (command.write) begin
+          tracker_write_cycles[2 * command.pair + SUBCHANNEL].push_back(cycle);
+        end else begin
+          tracker_read_cycles[command.pair].push_back(cycle);
+        end
       end
 
       // Write data channel
