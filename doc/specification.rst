@@ -187,7 +187,8 @@ lanes, is a parameter of ``dorab_ddc`` and ``ls_codec`` (2 or 3), chosen after
 the first synthesis to come nearest 50,000 cells. A third lane is real
 throughput, because the gather feeds the lanes codeword by codeword across
 the beat boundary. The encode side always has two lanes, matched to the pair
-buffer. The cell counts are the plan's estimates.
+buffer. The cell counts are the plan's estimates. The first synthesis showed
+them low by about half (section 4.1).
 
 ================ =============================== ============================= ========
 Unit             Modules                         Function                      Cells
@@ -230,6 +231,34 @@ present.
 
 The units are described in the codec, data path and sequencer documents.
 
+
+4.1 Measured size
+-----------------
+
+The first flat synthesis gave 112,937 logic cells and 27,122 flops with two
+lanes and 116,745 cells with three, so LANES is 2. Most of the excess over the
+plan is storage that the estimates left out: the two 64-entry expected-tag
+FIFOs, the write-data FIFOs of the ports, the 32-entry tracker table with its
+age matrix, and the five-stage lanes, which carry 128 data bits through every
+stage. Registering the sequencer's decisions and dropping the pair address
+from the expected-tag FIFO entries (ERR_TAG in place of ERR_PAIR for failed
+reads) brought the block to 89,498 logic cells and 22,419 flops. That is
+within the specification's ceiling of
+100,000 cells but still far above the planned 50,000, and the outline is
+derived from the synthesized area, not from the 7,000 um2 of the plan
+(section 10.1). The unit estimates after that change were as follows.
+
+================ ============
+Unit             Cells
+================ ============
+``sc_port``      15,200 each
+``seq``          24,100
+``ls_codec``     15,800
+``ls_encoder``   6,200
+``mesh_port``    4,800
+``pair_buf``     4,600
+``resp_mux``     3,700
+================ ============
 
 ===========
 5 Pipelines

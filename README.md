@@ -7,39 +7,39 @@ clock in ASAP7. In normal operation each 40-bit subchannel is corrected on its
 own by RS(10,8). After a device fails, firmware starts a migration that
 rewrites the channel, pair by pair, as lockstep RS(20,16) codewords across
 both subchannels, which correct the failed device plus one more, while mesh
-traffic continues. The block is one flat level, `dorab_ddc`, of about 50,000
-cells and eight 256x64 SRAMs.
+traffic continues. The block is one flat level, `dorab_ddc`, with eight 256x64
+SRAMs, planned at about 50,000 cells.
 
 ![Layout of dorab_ddc](runs/layout.png)
 
 ## Targets and results
 
 The targets come from the requirements and the specification's limits in
-`signoff/dorab_ddc.limits.toml`. No synthesis, layout or sign-off run has been
-made yet.
+`signoff/dorab_ddc.limits.toml`. The block is not signed off. The flow so far
+ends at detailed placement, so every figure after placement is open. Figures
+marked CI come from the CI build of commit ac6fe80 (runs/03_ci.rst has the
+same steps on an earlier commit); run 02 is the timed placement of
+runs/02_placed.rst, made on the RTL of commit 73b1a3d.
 
-| Target                                   | Specification                             | Measured         | Run | Commit |
-|------------------------------------------|-------------------------------------------|------------------|-----|--------|
-| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup and hold slack >= 0         | not yet measured |     |        |
-| Hold, SS, TT and FF                      | clean in func, shift and capture          | not yet measured |     |        |
-| Old-format read rate                     | >= 1.0 line per cycle                     | not yet measured |     |        |
-| Lockstep decode rate                     | <= 4.0 cycles per lockstep codeword       | not yet measured |     |        |
-| Old-format read latency                  | <= 6 cycles                               | not yet measured |     |        |
-| Lockstep read latency                    | <= 14 cycles                              | not yet measured |     |        |
-| Cells                                    | about 50,000 (limit 100,000)              | not yet measured |     |        |
-| Starting utilization                     | 52%                                       | not yet measured |     |        |
-| mclk skew                                | <= 80 ps                                  | not yet measured |     |        |
-| mclk arrival at port registers, SS       | 330 to 350 ps                             | not yet measured |     |        |
-| Port-path registers                      | within 25 ps of the mean, every corner    | not yet measured |     |        |
-| Port budgets                             | west 365 ps, east 455 ps, APB 5 ns        | not yet measured |     |        |
-| SLVT cells                               | <= 35% of cells                           | not yet measured |     |        |
-| Hold buffers and delay cells             | <= 8% of standard-cell area               | not yet measured |     |        |
-| Static IR drop, 3 mW per SRAM            | <= 3% per rail                            | not yet measured |     |        |
-| Scan                                     | 24 chains, every chain flushed            | not yet measured |     |        |
-| DRC and LVS                              | no class of error beyond a stock block's  | not yet measured |     |        |
-
-Figures that rest on the SRAM's typical-corner view will be marked as
-estimates.
+| Target                                   | Specification                             | Measured                                   | Run         |
+|------------------------------------------|-------------------------------------------|--------------------------------------------|-------------|
+| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup and hold slack >= 0         | placed, ideal clocks: WNS -424 ps (open)   | 02          |
+| Hold, SS, TT and FF                      | clean in func, shift and capture          | not yet measured (no clock tree)           |             |
+| Old-format read rate                     | >= 1.0 line per cycle                     | 1.0                                        | CI bench    |
+| Lockstep decode rate                     | <= 4.0 cycles per lockstep codeword       | 4.0                                        | CI bench    |
+| Old-format read latency                  | <= 6 cycles                               | 5                                          | CI bench    |
+| Lockstep read latency                    | <= 14 cycles                              | 11                                         | CI bench    |
+| Cells                                    | about 50,000 (limit 100,000)              | 89,498 logic cells at LANES = 2 (open)     | CI          |
+| Starting utilization                     | 52%                                       | 52.2% at the floorplan                     | CI          |
+| mclk skew                                | <= 80 ps                                  | not yet measured (no clock tree)           |             |
+| mclk arrival at port registers, SS       | 330 to 350 ps                             | not yet measured                           |             |
+| Port-path registers                      | within 25 ps of the mean, every corner    | not yet measured                           |             |
+| Port budgets                             | west 365 ps, east 455 ps, APB 5 ns        | constrained; early sign-off sdc passes     | CI          |
+| SLVT cells                               | <= 35% of cells                           | 0.0% at placement                          | 02          |
+| Hold buffers and delay cells             | <= 8% of standard-cell area               | not yet measured                           |             |
+| Static IR drop, 3 mW per SRAM            | <= 3% per rail                            | not yet measured                           |             |
+| Scan                                     | 24 chains, every chain flushed            | 24 chains, balanced, all flushed           | 02          |
+| DRC and LVS                              | no class of error beyond a stock block's  | not yet measured (no GDS)                  |             |
 
 ## Tools
 
@@ -54,17 +54,34 @@ estimates.
 
 ## Use
 
-    make ci         # the checks that run on every landing
+    make ci         # the checks that run on every landing (the test command)
+    make place      # synthesis, floorplan, scan, timed placement in build/flow
     make model      # the Murphi models, outside CI
-    make signoff    # every level from a clean checkout to GDS, then sign-off
+    make bench      # every testbench run, outside signoff
 
-The documents start at `doc/index.rst`.
+`make signoff`, which will rebuild the block to GDS and run every check, is
+not written yet, because the flow ends at placement. The documents start at
+`doc/index.rst`, and the project's own checks are described in
+`doc/checks.rst`.
 
 ## Closed and open
 
-Closed: the plan's review (R1 to R16 fixed, R17 not adopted) and the second
-review's cases S1 to S6, each with a rule in the specification, and the
-reference model, whose self-tests pass.
+Closed:
 
-Open: the RTL, the testbench and the physical flow are in progress, and
-every measured figure above is open. The block is not signed off.
+- The specification, interface, integration notes and the review table
+  (R1 to R16 fixed, R17 not adopted, S1 to S6 fixed in the specification).
+- The Murphi models of the ordering protocol, which pass (`make model`).
+- The reference model and its vectors, whose self-tests pass.
+- The full-size RTL with LANES = 2, the codec and register unit benches, and
+  the floorplan with its pins, SRAM banks, power grid and 24 scan chains,
+  which the floorplan check holds in CI.
+
+Open:
+
+- Mutants and coverage are not in CI yet. Every testbench run passes on the
+  RTL of commit ac6fe80 (CI build), and the first mutant run is open.
+- Placed setup at SS misses by 424 ps (run 02), from logic depth in the
+  sequencer and the 512-bit response select, against the flow's 45 ps.
+- The block has 89,498 logic cells against the planned 50,000.
+- Clock tree, routing, the hand-off views, `make signoff` and every check
+  after placement. Every miss stands in signoff/pending.
