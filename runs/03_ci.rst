@@ -43,3 +43,18 @@ the database that ``ci-flow`` left (make's ``-o``) and never rebuild it.
 
 Not run here: mutants, which join CI once the testbench passes, and the timed
 placement, which only ``make place`` runs.
+
+The same steps on commit ac6fe80 took 18 minutes. Every testbench run passed
+there, and the only failure was the pending row that still listed the bench,
+which was then removed::
+
+    FAIL  bench        16 of 17 items passed, 236 s
+            fail pending/*: nothing fails under the pending row dorab_ddc:bench: remove the row
+    figures: bench_old_read_lines_per_cycle=1 bench_lockstep_cycles_per_codeword=4
+             bench_old_read_latency=5 bench_lockstep_read_latency=11
+
+Synthesis in that build gave 89,498 logic cells and 22,419 flops. A first
+mutant run on the same RTL took 13 minutes on six threads and caught 23 of
+the 30 mutants drawn over all modules (76.7% against 85%) and 17 of the 20 in
+control logic (85% against 70%). The seven survivors of the first draw are
+listed in signoff/pending, and mutants joined ``make ci`` from then on.

@@ -72,14 +72,17 @@ Closed:
   (R1 to R16 fixed, R17 not adopted, S1 to S6 fixed in the specification).
 - The Murphi models of the ordering protocol, which pass (`make model`).
 - The reference model and its vectors, whose self-tests pass.
+- The top-level testbench, whose runs all pass on the RTL of commit ac6fe80.
 - The full-size RTL with LANES = 2, the codec and register unit benches, and
   the floorplan with its pins, SRAM banks, power grid and 24 scan chains,
   which the floorplan check holds in CI.
 
 Open:
 
-- Mutants and coverage are not in CI yet. Every testbench run passes on the
-  RTL of commit ac6fe80 (CI build), and the first mutant run is open.
+- Mutants run in CI but miss their bar: 23 of 30 caught over all modules
+  (76.7% against 85%), 17 of 20 in control logic (85% against 70%), on the
+  RTL of commit ac6fe80. The survivors need better tests. Coverage joins CI
+  at RTL freeze, which is not declared yet.
 - Placed setup at SS misses by 424 ps (run 02), from logic depth in the
   sequencer and the 512-bit response select, against the flow's 45 ps.
 - The block has 89,498 logic cells against the planned 50,000.
