@@ -25,6 +25,8 @@ Document                                                 Contents
 `Reference model <model.html>`_                          Python model of both codes and the
                                                          block, vectors
 `Verification <verification.html>`_                      Test plan, testbench runs, coverage
+`Project checks <checks.html>`_                          Clock report, hold share, Vt share,
+                                                         scan flush
 `Physical design <physical.html>`_                       Floorplan, power grid, clock tree,
                                                          derived budgets
 `Integration notes <integration.html>`_                  Controller and mesh-stop assumptions,
