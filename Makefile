@@ -159,7 +159,7 @@ $(BUILD)/gds.stamp: $(BUILD)/final.def scripts/gds_stream.py FORCE
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	$(call stage,gds,$(TIMED) klayout -zz -r scripts/gds_stream.py \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  -rd tech_lef=$(LEF_DIR)/asap7_tech_1x_201209.lef \
+	  -rd tech_lef=$(LEF_DIR)/asap7_tech_1x_201209.lef -rd lefs="$(wordlist 2,99,$(LEFS))" \
 	  -rd def_file=$(BUILD)/final.def -rd top=dorab_ddc -rd gds_files="$(GDS_FILES)" \
 	  -rd empty="fakeram_.*" -rd out=$@)
 	@grep "^gds:" $(BUILD)/gds.log

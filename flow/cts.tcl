@@ -157,6 +157,36 @@ proc refine_groups {groups capacity} {
   return $kept
 }
 
+# Half the perimeter of the box around a group's registers, in um
+proc span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# A group whose registers still spread wider than the limit is halved until
+# it fits, since the gate alone drives their clock wire. Registers of one
+# gate that lie along the whole strip left such groups, and their clock pins
+# had up to 150 ps of slew at TT (run 08).
+proc compact_groups {groups limit} {
+  set kept {}
+  while {[llength $groups]} {
+    set groups [lassign $groups group]
+    if {[llength $group] > 2 && [span $group] > $limit} {
+      lappend groups {*}[split_sinks $group 2]
+    } else {
+      lappend kept $group
+    }
+  }
+  return $kept
+}
+
 # Each gate drives its registers directly, so gated and free registers sit
 # at the same depth of the tree. A wide gate is cloned, each clone on the
 # same enables and placed in the middle of its share of the registers.
@@ -178,7 +208,11 @@ foreach gate $gates {
     }
   }
   set count  [expr {([llength $sinks] + $clock_gate_sinks - 1) / $clock_gate_sinks}]
-  set groups [refine_groups [split_sinks $sinks $count] $clock_gate_sinks]
+  set groups [split_sinks $sinks $count]
+  for {set round 0} {$round < $clock_gate_rounds} {incr round} {
+    set groups [refine_groups $groups $clock_gate_sinks]
+  }
+  set groups [compact_groups $groups $clock_gate_span_um]
   set count  [llength $groups]
   $gate setLocation {*}[centre [lindex $groups 0]]
   $gate setPlacementStatus PLACED

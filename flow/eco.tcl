@@ -47,11 +47,17 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Setup repair holds the test pins at their functional values, as after the
+# tree, and hold repair sees every mode's paths together.
 if {$setup_before < 0} {
+  hold_test_pins 1
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns $eco_repair_tns \
     -max_passes $eco_setup_passes
+  hold_test_pins 0
 }
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+apply_dont_use
 
 # Cells that repair left as they were stay where they are, so that only new
 # and resized cells move in legalization.

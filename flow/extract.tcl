@@ -10,5 +10,6 @@ source flow/setup.tcl
 set stage $::env(EXTRACT_STAGE)
 read_db $build/$stage.odb
 
+set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/$stage.spef

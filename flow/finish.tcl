@@ -55,6 +55,7 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $build/final.v
 # Extracted timing
 # ------------------------------------------------------------------------------
 
+set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 set report $build/final_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full > $report

@@ -72,6 +72,11 @@ proc legalize_and_reroute {report} {
 }
 
 if {$route_repair} {
+  # Electrical and setup repair hold the test pins at their functional
+  # values, as after the tree: with the root muxes' select free, a port
+  # budget's reference pin behind them makes every timing update very slow.
+  # Test-mode paths have a 10 ns period and need no setup repair.
+  hold_test_pins 1
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   legalize_and_reroute $build/route_congestion_design.rpt
 
@@ -79,7 +84,12 @@ if {$route_repair} {
   # more than placement allowed is closed by the ECO stage, not here.
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns \
     -max_passes $route_setup_passes
+  hold_test_pins 0
+
+  # Hold repair sees the functional, shift and capture paths together.
+  unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+  apply_dont_use
   legalize_and_reroute $build/route_congestion_timing.rpt
 }
 elapsed "repair"

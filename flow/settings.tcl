@@ -146,6 +146,11 @@ set clock_wire_layer         M5
 set clock_gate_cell          ICGx8DC_ASAP7_75t_L
 set clock_gate_sinks         24
 
+# Rounds of moving registers to the nearest group centre, and the widest
+# spread of a group's registers (half perimeter) before it is halved
+set clock_gate_rounds        3
+set clock_gate_span_um       60
+
 set cts_driver               BUFx24_ASAP7_75t_L
 set cts_buffers              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts_leaf_buffer          BUFx12_ASAP7_75t_L
@@ -153,7 +158,9 @@ set cts_delay_buffer         BUFx4_ASAP7_75t_L
 set cts_early_ps             15
 set cts_cluster_size         24
 set cts_cluster_um           40
-set cts_gate_group           16
+# Clock gates take 6.2 fF of clock pin each, so a leaf of 16 carried 103 fF
+# and had 127 ps of slew at SS (run 08): eight share a leaf.
+set cts_gate_group           8
 set cts_gate_group_um        40
 set cts_buffer_um            100
 
@@ -225,6 +232,24 @@ set filler_cells {
 }
 
 set rcx_rules    $platform/rcx_patterns.rules
+
+# The technology LEF gives the cut layers no resistance, so extraction would
+# leave the vias out. They take the kit's values from its RC table (kOhm a
+# cut), the same that the estimates before routing use.
+proc set_cut_resistances {} {
+  set file [open $::platform/setRC.tcl]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+      incr count
+    }
+  }
+  close $file
+  if {$count == 0} {
+    error "extraction: no via resistance in $::platform/setRC.tcl"
+  }
+}
 
 # Corners of the hand-off views, as the Liberty file names end
 set view_corners {SS TT FF}

@@ -64,3 +64,14 @@ proc apply_parasitics {} {
   set_routing_layers -signal $::min_route_layer-$::max_route_layer
   set_routing_layers -clock  M4-$::max_route_layer
 }
+
+# The test pins at their functional values (1), or free again (0)
+proc hold_test_pins {held} {
+  foreach port {test_mode scan_en} {
+    if {$held} {
+      set_case_analysis 0 [get_ports $port]
+    } else {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}

@@ -33,6 +33,7 @@ if {$mode eq ""} {
   if {$corner eq [lindex $view_corners 0]} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
   }
+  set_cut_resistances
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
   exit

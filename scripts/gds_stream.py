@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 #
 # klayout -zz -r scripts/gds_stream.py -rd tech=LYT -rd tech_lef=LEF
-#   -rd def_file=DEF -rd top=NAME -rd gds_files="A.gds B.gds" -rd empty=REGEX -rd out=GDS
+#   -rd lefs="CELLS.lef ..." -rd def_file=DEF -rd top=NAME -rd gds_files="A.gds B.gds" -rd empty=REGEX -rd out=GDS
 
 import re
 import sys
@@ -11,11 +11,13 @@ import sys
 import pya
 
 # The technology's LEF paths count from the DEF's folder, so a DEF elsewhere
-# would lose its vias with warnings only. The LEF is given by its full path.
+# would lose its vias with warnings only. The LEFs are given by full paths.
+# The cells' LEFs give their sizes: without them a flipped or rotated cell is
+# placed about its origin instead of its outline, off its place by its size.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [tech_lef]
+options.lefdef_config.lef_files = [tech_lef] + lefs.split()
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

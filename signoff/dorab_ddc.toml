@@ -44,6 +44,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into 24 chains after the floorplan, and the RTL ties scan_out low"
 
+# APB registers are 32-bit words: the interface gives bits 1:0 of
+# apb_paddr as ignored, so nothing reads them.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB byte address bits 1:0 are ignored by the word-wide register file"
+
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
