@@ -225,26 +225,37 @@ $(BUILD)/placed.png: $(BUILD)/placed.odb
 SIGNOFF_OUT   := build/signoff/dorab_ddc
 CHECK_ENV     := CHECK_DB=$(BUILD)/final.odb CHECK_OUT=build/scripts \
                  CHECK_SPEF=$(VIEW_DIR)/dorab_ddc_%c.spef
-SIGNOFF_STEPS := signoff-command signoff-clock signoff-hold signoff-vt signoff-scan \
-                 signoff-fourstate signoff-floorplan
+SIGNOFF_STEPS := signoff-clock signoff-hold signoff-vt signoff-scan signoff-fourstate \
+                 signoff-floorplan
+VIEW_JOBS     := 4
 
-.PHONY: signoff-build $(SIGNOFF_STEPS)
+.PHONY: signoff-build signoff-command $(SIGNOFF_STEPS)
 
+# The command runs beside the project's own scripts, which take a few threads
+# of their own, and its output follows theirs.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-build || exit 1; \
 	failed=""; \
+	( $(MAKE) --no-print-directory signoff-command > $(BUILD)/signoff_command.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_command.rc ) & \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait; \
+	echo "=== signoff-command"; \
+	cat $(BUILD)/signoff_command.log; \
+	[[ $$(cat $(BUILD)/signoff_command.rc) == 0 ]] || failed="signoff-command$$failed"; \
 	echo "signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
-	if [[ -n $$failed ]]; then echo "failed:$$failed"; exit 1; fi; \
+	if [[ -n $$failed ]]; then echo "failed: $$failed"; exit 1; fi; \
 	echo "every step passed"
 
+# The views' sessions run side by side on two threads each.
 signoff-build:
 	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views THREADS=2
 
 signoff-command:
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D flow=$(BUILD)
