@@ -162,14 +162,21 @@ insertion target.
 
 Every clock gate is an ICG cell whose test enable is scan_en. The gates are
 the leaf drivers of the tree. A gate with more than 24 registers is cloned,
-and each copy, on the same enable and test enable, drives an equal share of
-at most 24 registers and stands in the middle of them. Every copy is an
-ICGx8DC, the strongest gate of the kit, because it drives its registers
-without a buffer and the slew at their clock pins must stay within 60 ps at
-TT. The tree's sinks are then the gates, up to 16 of them within 40 um on
-one leaf buffer, and the ungated registers, up to 24 within 40 um on one
-BUFx12. A gated and an ungated register are the same number of stages from
-the root.
+and each copy, on the same enable and test enable, drives a group of at most
+24 registers and stands in the middle of them. The groups start as equal
+cuts across the longer side of the registers' box. In three rounds every
+register then moves to the nearest group centre that has room, and a group
+whose registers still span more than 60 um (half perimeter) is halved until
+it fits. Registers of one gate can lie along the whole strip, and without
+these steps a copy drove 16 registers over 168 um with 150 ps of slew at
+their clock pins (run 08). Every copy is an ICGx8DC, the strongest gate of
+the kit, because it drives its registers without a buffer and the slew at
+their clock pins must stay within 60 ps at TT. The tree's sinks are then the
+gates, up to 8 of them within 40 um on one leaf buffer, and the ungated
+registers, up to 24 within 40 um on one BUFx12. A gate's clock pin takes 6.2
+fF, and a leaf of 16 gates carried 103 fF with 127 ps of slew at SS (run 08).
+A gated and an ungated register are the same number of stages from the
+root.
 
 The tree is balanced in four steps after it is built.
 
@@ -395,7 +402,30 @@ global       flow/global_place.tcl     global.odb           Port buffers, timed
                                                             placement, repair
 placed       flow/detail_place.tcl     placed.odb           Legal placement,
                                                             placed timing
+cts          flow/cts.tcl              cts.odb              Clock trees, repair
+                                                            after the tree
+routed       flow/route.tcl            routed.odb           Global route, repair,
+                                                            detailed route
+extract      flow/extract.tcl          routed.spef          Parasitics of the
+                                                            routed database
+eco          flow/eco.tcl              eco.odb              Repair on extracted
+                                                            timing, rerouting
+final        flow/finish.tcl           final.odb, .def, .v  Fillers, checks,
+                                                            extracted report
+gds          scripts/gds_stream.py     final.gds            KLayout stream-out
+views        flow/views.tcl            views/               LEF, SPEF and Liberty
+                                                            of each mode and corner
 ============ ========================= ==================== ======================
+
+Repair at global route and in the ECO holds test_mode and scan_en at 0 for
+setup, as after the tree, and frees them for hold. The ECO's setup repair
+only resizes cells and swaps their flavour and pins, because a routed
+database read from disk has no global routes to build new buffer trees on
+(RSZ-0074). Extraction gives the cut layers the kit's via resistances from
+its RC table, since the technology LEF has none. Without them the flow read
++59 ps of setup slack on the layout of run 08, where sign-off read -76 ps.
+The GDS is streamed from the final DEF with the technology and cell LEFs
+loaded, so that a flipped cell is placed by its outline.
 
 The global and placed stages stop the flow on a constraint that names nothing,
 an unconstrained endpoint or unclocked register, a macro that is not fixed,

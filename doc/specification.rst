@@ -769,7 +769,15 @@ sc0_*, sc1_*    365 ps        365 ps        544 ps to the first or from the
                                             last register
 ms_*            455 ps        455 ps        454 ps
 apb_*           5 ns          5 ns          5 ns, on pclk
+scan_in,        0 ps          0 ps          909 ps, on mclk in the functional
+scan_out                                    mode only
 =============== ============= ============= ====================================
+
+In shift and capture every port, the scan ports included, has 5 ns on tclk.
+In the functional mode the test controller holds scan_in and ignores
+scan_out, and the chain ends lie along the whole strip, up to 400 um from the
+scan pins at the north end. Their mclk budgets therefore leave the whole
+period to those wires.
 
 Every port is registered at the block's edge, with no logic from an input to
 an output in one cycle, because 455 ps in and 455 ps out exceed the period.
@@ -807,3 +815,14 @@ Static IR drop                        3% per rail                           sign
 design to the floorplan and scan targets: utilization, keep-outs, pin sides,
 macro orientation, chains and routing layers. The verification document
 gives the tests and runs.
+
+
+14.1 RTL freeze
+---------------
+
+The RTL is frozen at the version whose full run is run 09 of runs/. The
+reports of the clock tree, routing and sign-off of runs 07 to 09 called for
+flow changes only. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and each such change names it. The open
+faults T2 and T3 of the design review (section 3) are such reasons, and
+their fixes will be RTL changes after the freeze.

@@ -669,42 +669,6 @@ optimize_mirroring
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
-# Trunk rule
-# ------------------------------------------------------------------------------
-
-# Every clock net whose loads are all buffers is trunk.
-set doubled {}
-foreach layer $clock_ndr_layers {
-  lappend doubled $layer *2
-}
-create_ndr -name clock_trunk -width $doubled -spacing $doubled
-set trunk 0
-set queue [list [[[$block findInst u_mclk_mux.u_mux] findITerm Y] getNet]]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set buffers {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend buffers $output
-      }
-    } else {
-      incr others
-    }
-  }
-  if {$others == 0 && [llength $buffers]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk
-    lappend queue {*}$buffers
-  }
-}
-puts "trunk nets with the clock rule: $trunk"
-
-# ------------------------------------------------------------------------------
 # Reports and gates
 # ------------------------------------------------------------------------------
 

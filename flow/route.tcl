@@ -40,6 +40,51 @@ proc check_overflow {report} {
 }
 
 # ------------------------------------------------------------------------------
+# Trunk rule
+# ------------------------------------------------------------------------------
+
+# Every clock net whose loads are all buffers is trunk. Its rule doubles the
+# spacing only: the kit's width tables allow 1x and 5x the minimum width, and
+# the deck bars even multiples of it (run 08: Rect Only markers and M4.W.3
+# and M5.W.3 at a double-width trunk). A rule from an older tree is replaced.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+set doubled {}
+foreach layer $clock_ndr_layers {
+  lappend doubled $layer *2
+}
+create_ndr -name clock_spacing -spacing $doubled
+set trunk 0
+set queue [list [[[$block findInst u_mclk_mux.u_mux] findITerm Y] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set buffers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend buffers $output
+      }
+    } else {
+      incr others
+    }
+  }
+  if {$others == 0 && [llength $buffers]} {
+    assign_ndr -ndr clock_spacing -net [$net getName]
+    incr trunk
+    lappend queue {*}$buffers
+  }
+}
+puts "trunk nets with the clock rule: $trunk"
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
