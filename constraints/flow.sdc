@@ -67,12 +67,12 @@ set_input_delay  {*}$mclk_ref -min 20  $east_in
 set_output_delay {*}$mclk_ref -max 455 $east_out
 set_output_delay {*}$mclk_ref -min 0   $east_out
 
-# Scan ports with the functional mode's budgets. The chain ends lie along
-# the strip, and the test controller holds scan_in and ignores scan_out there,
-# so the wires from the north end get the whole period.
-set_input_delay  {*}$mclk_ref -max 0   [get_ports scan_in*]
+# Scan ports, timed on mclk as in the functional mode. Without them here the
+# flow saw only their tclk paths and left the wires from the north end to the
+# chains' first and last registers unrepaired.
+set_input_delay  {*}$mclk_ref -max 455 [get_ports scan_in*]
 set_input_delay  {*}$mclk_ref -min 0   [get_ports scan_in*]
-set_output_delay {*}$mclk_ref -max 0   [get_ports scan_out*]
+set_output_delay {*}$mclk_ref -max 455 [get_ports scan_out*]
 set_output_delay {*}$mclk_ref -min 0   [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------

@@ -66,12 +66,11 @@ set_input_delay  {*}$mclk_ref -min 20  $east_in
 set_output_delay {*}$mclk_ref -max 455 $east_out
 set_output_delay {*}$mclk_ref -min 0   $east_out
 
-# Scan ports. In this mode the test controller holds scan_in and ignores
-# scan_out, so their budgets leave the whole period to the wires between the
-# north end and the chain ends, which lie along the strip.
-set_input_delay  {*}$mclk_ref -max 0   [get_ports scan_in*]
+# Scan ports, static in this mode but held to half the period like every
+# other port
+set_input_delay  {*}$mclk_ref -max 455 [get_ports scan_in*]
 set_input_delay  {*}$mclk_ref -min 0   [get_ports scan_in*]
-set_output_delay {*}$mclk_ref -max 0   [get_ports scan_out*]
+set_output_delay {*}$mclk_ref -max 455 [get_ports scan_out*]
 set_output_delay {*}$mclk_ref -min 0   [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------

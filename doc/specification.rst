@@ -580,8 +580,11 @@ This closes design review finding R11, in which scan_en held at 1 passed no
 clock edge through the clock gates and left shift hold unrepaired.
 
 Scan has 24 chains, balanced in length and stitched by location within one
-clock tree each. The flow replaces the flops with SDFH scan flops, which have
-only an inverted output, so the chains invert. Clock gates use the ICG cell
+clock tree each. Each chain takes a column of the strip, runs south along
+its western half and back north along its eastern half, so that both ends
+lie at the north edge, where its scan pins are placed. The flow replaces the
+flops with SDFH scan flops, which have only an inverted output, so the chains
+invert. Clock gates use the ICG cell
 with its test enable tied to scan_en. Every chain is flushed in a simulation
 of the netlist.
 
@@ -759,8 +762,8 @@ of 720 ps ignored the scan flop and the skew across the strip (design
 review, R15).
 
 The port budgets are given in the following table, all measured from the mean
-clock arrival at the registers. Every input has a minimum delay of 20 ps and
-every output a minimum delay of 0.
+clock arrival at the registers. Every functional input has a minimum delay
+of 20 ps and every output a minimum delay of 0.
 
 =============== ============= ============= ====================================
 Ports           Input, max    Output, max   Left inside the block
@@ -769,15 +772,15 @@ sc0_*, sc1_*    365 ps        365 ps        544 ps to the first or from the
                                             last register
 ms_*            455 ps        455 ps        454 ps
 apb_*           5 ns          5 ns          5 ns, on pclk
-scan_in,        0 ps          0 ps          909 ps, on mclk in the functional
-scan_out                                    mode only
+scan_in,        455 ps        455 ps        454 ps, on mclk in the functional
+scan_out                                    mode
 =============== ============= ============= ====================================
 
 In shift and capture every port, the scan ports included, has 5 ns on tclk.
-In the functional mode the test controller holds scan_in and ignores
-scan_out, and the chain ends lie along the whole strip, up to 400 um from the
-scan pins at the north end. Their mclk budgets therefore leave the whole
-period to those wires.
+In the functional mode the scan ports are static, but the specification's
+limits hold them to half the period like every other port, with a minimum
+delay of 0. Each chain therefore starts and ends at the north end, next to
+its pins (section 9), so that these wires stay short.
 
 Every port is registered at the block's edge, with no logic from an input to
 an output in one cycle, because 455 ps in and 455 ps out exceed the period.

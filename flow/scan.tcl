@@ -21,10 +21,6 @@ set block [ord::get_db_block]
 global_placement -density $place_density -skip_nesterov_place
 global_placement -density $place_density -skip_initial_place -overflow 0.3
 
-# Pins take their final order from the placed cells, inside the regions that
-# the floorplan gave them.
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_end
-
 # ------------------------------------------------------------------------------
 # Clock domains
 # ------------------------------------------------------------------------------
@@ -94,9 +90,9 @@ dict for {name inst} $by_name {
 # Chains
 # ------------------------------------------------------------------------------
 
-# Elements in chain order: the largest domain first, then the others, south to
-# north within each. At most a few chains join two trees, and those hops are
-# timed on tclk like every other.
+# Elements in chain order: the largest domain first, then the others, west to
+# east within each, so that each chain takes a column of the strip. At most a
+# few chains join two trees, and those hops are timed on tclk like every other.
 proc by_size {a b} {
   return [expr {[llength [dict get $::domains $b]] - [llength [dict get $::domains $a]]}]
 }
@@ -113,7 +109,7 @@ foreach root [lsort -command by_size [dict keys $domains]] {
     set box [$inst getBBox]
     lappend located [list [$box yMin] [$box xMin] $root $unit]
   }
-  lappend elements {*}[lsort -integer -index 0 $located]
+  lappend elements {*}[lsort -integer -index 1 [lsort -integer -index 0 $located]]
 }
 
 # Consecutive elements fill each chain to its share of the flops, so chains
@@ -134,20 +130,21 @@ if {[dict size $groups] != $scan_chains} {
   error "scan: [dict size $groups] chains formed, not $scan_chains"
 }
 
-# Within a chain, each tree's flops are visited in a serpentine of rows.
-set row_step [expr {round($scan_row_height * [$block getDbUnitsPerMicron])}]
-proc serpentine {group} {
-  set rows {}
-  set bottom [tcl::mathfunc::min {*}[lmap element $group {lindex $element 0}]]
-  foreach element $group {
-    lassign $element y x root unit
-    set row [expr {($y - $bottom) / $::row_step}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend rows [list $row $key $unit]
-  }
+# Within a chain, each tree's flops run south along the western half of the
+# column and back north along the eastern half. Both ends of the chain then
+# lie at the north edge, next to the scan pins, which keeps the ports' mclk
+# paths short in the functional mode.
+proc loop {group} {
+  set half    [expr {([llength $group] + 1) / 2}]
+  set by_x    [lsort -integer -index 1 [lsort -integer -index 0 $group]]
+  set west    [lrange $by_x 0 [expr {$half - 1}]]
+  set east    [lrange $by_x $half end]
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
-    lappend ordered [lindex $item 2]
+  foreach element [lsort -integer -decreasing -index 0 [lsort -integer -decreasing -index 1 $west]] {
+    lappend ordered [lindex $element 3]
+  }
+  foreach element [lsort -integer -index 0 [lsort -integer -index 1 $east]] {
+    lappend ordered [lindex $element 3]
   }
   return $ordered
 }
@@ -162,10 +159,10 @@ dict for {chain group} $groups {
   # The smaller trees' flops go in the middle of a chain that they share, so
   # that both ends of every chain, and so scan_in and scan_out, stay on the
   # largest tree.
-  set units [serpentine [dict get $roots [lindex [dict keys $roots] 0]]]
+  set units [loop [dict get $roots [lindex [dict keys $roots] 0]]]
   set middle {}
   foreach root [lrange [dict keys $roots] 1 end] {
-    lappend middle {*}[serpentine [dict get $roots $root]]
+    lappend middle {*}[loop [dict get $roots $root]]
   }
   set half [expr {[llength $units] / 2}]
   set units [concat [lrange $units 0 [expr {$half - 1}]] $middle [lrange $units $half end]]
@@ -195,6 +192,10 @@ dict for {chain group} $groups {
   }
 }
 close $report
+
+# Pins take their final order from the placed cells and the chains, inside
+# the regions that the floorplan gave them.
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_end
 
 # Tie cells left without loads by the scan outputs
 foreach inst [$block getInsts] {

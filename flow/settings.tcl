@@ -117,8 +117,6 @@ set scan_exclude   {*rst_async_q* *rst_sync_q*}
 set sync_first     {*meta_q*}
 set sync_stage_map {meta_q sync_q}
 
-set scan_row_height 2.0
-
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
