@@ -321,9 +321,15 @@ nets, with SE on scan_en.
 
 After a first, wirelength-driven placement the flops are stitched into 24
 chains from scan_in[i] to scan_out[i]. The largest clock tree's flops are
-taken first and then the others, each from south to north, and cut into 24
-chains of equal length, each a band of the strip visited in a serpentine of
-2 um rows. The pclk tree's flops fall into the last chain, where they are
+taken first and then the others, each from west to east, and cut into 24
+chains of equal length, each a column of the strip. A chain runs south along
+the western half of its column and back north along the eastern half, and
+the pins are placed after stitching, so that both ends of a chain lie at the
+north edge beside its scan_in and scan_out. The scan ports have mclk budgets
+of half the period in the functional mode, and with chains in south-to-north
+bands the wires from the north edge to the southern chains' ends missed them
+by up to 184 ps at placement (scan_out[3] on the floorplan of run 09). The
+pclk tree's flops fall into the last chain, where they are
 stitched in its middle, so that both ends of every chain, and with them the
 scan ports, stay on the mclk tree. Those two hops between trees are timed on
 tclk like every other. A synchronizer's first stage shifts straight into its
