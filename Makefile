@@ -41,6 +41,18 @@ define stage
 	@$(2) > $(BUILD)/$(1).log 2>&1 || { tail -n 40 $(BUILD)/$(1).log; exit 1; }
 endef
 
+# OpenROAD can crash while it tears the detailed router down at exit (signal
+# 11 in ~TritonRoute under jemalloc), after the stage has written its
+# database. A routing stage is kept only if its log holds the line that the
+# script prints after write_db.
+define router_stage
+	@echo "$(1): $(BUILD)/$(1).log"
+	@$(2) > $(BUILD)/$(1).log 2>&1 || \
+	  { grep -q '$(3)' $(BUILD)/$(1).log && \
+	    echo "$(1): openroad failed after writing its database, which is kept"; } || \
+	  { tail -n 40 $(BUILD)/$(1).log; exit 1; }
+endef
+
 .PHONY: all synth floorplan scan global place cts route eco final gds views signoff \
         picture lanes check-floorplan early lockdesign ci model bench clean-flow FORCE
 
@@ -117,7 +129,7 @@ $(BUILD)/routed.stamp: $(BUILD)/cts.odb flow/route.tcl $(SETUP) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
-	$(call stage,routed,$(ROUTER_ENV) $(TIMED) $(OPENROAD) flow/route.tcl)
+	$(call router_stage,routed,$(ROUTER_ENV) $(TIMED) $(OPENROAD) flow/route.tcl,^time: routed at)
 	@cat $(BUILD)/routed_summary.rpt
 
 $(BUILD)/extract.stamp: $(BUILD)/routed.odb flow/extract.tcl $(SETUP) FORCE
@@ -131,7 +143,7 @@ $(BUILD)/eco.stamp: $(BUILD)/routed.spef flow/eco.tcl $(SETUP) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(call stage,eco,$(ROUTER_ENV) $(TIMED) $(OPENROAD) flow/eco.tcl)
+	$(call router_stage,eco,$(ROUTER_ENV) $(TIMED) $(OPENROAD) flow/eco.tcl,^eco: database written)
 
 # ECO=0 finishes the router's database without the ECO.
 ECO ?= 1
@@ -229,13 +241,16 @@ SIGNOFF_STEPS := signoff-clock signoff-hold signoff-vt signoff-scan signoff-four
                  signoff-floorplan
 VIEW_JOBS     := 4
 
-.PHONY: signoff-build signoff-command $(SIGNOFF_STEPS)
+.PHONY: signoff-build signoff-checks signoff-command $(SIGNOFF_STEPS)
 
 # The command runs beside the project's own scripts, which take a few threads
 # of their own, and its output follows theirs.
 signoff:
+	@$(MAKE) --no-print-directory signoff-build
+	@$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-build || exit 1; \
 	failed=""; \
 	( $(MAKE) --no-print-directory signoff-command > $(BUILD)/signoff_command.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_command.rc ) & \

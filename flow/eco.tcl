@@ -117,3 +117,4 @@ check_supplies
 # ------------------------------------------------------------------------------
 
 write_db $build/eco.odb
+puts "eco: database written"
