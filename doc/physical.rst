@@ -433,6 +433,11 @@ its RC table, since the technology LEF has none. Without them the flow read
 The GDS is streamed from the final DEF with the technology and cell LEFs
 loaded, so that a flipped cell is placed by its outline.
 
+OpenROAD can crash with signal 11 while it tears the detailed router down at
+exit, after the stage has written its database (run 09). The routed and eco
+stages therefore keep their database when the stage's log holds the line
+that the script prints after write_db, and fail otherwise.
+
 The global and placed stages stop the flow on a constraint that names nothing,
 an unconstrained endpoint or unclocked register, a macro that is not fixed,
 inside the core, on the grid, apart from the others and in R0, and a supply
