@@ -425,9 +425,10 @@ views        flow/views.tcl            views/               LEF, SPEF and Libert
 
 Repair at global route and in the ECO holds test_mode and scan_en at 0 for
 setup, as after the tree, and frees them for hold. The ECO's setup repair
-only resizes cells and swaps their flavour and pins, because a routed
-database read from disk has no global routes to build new buffer trees on
-(RSZ-0074). Extraction gives the cut layers the kit's via resistances from
+only resizes cells and swaps pins, because a routed database read from disk
+has no global routes to build new buffer trees on (RSZ-0074), and a
+threshold swap on the extracted database of run 09 crashed OpenROAD (signal
+11 in replaceCell). Extraction gives the cut layers the kit's via resistances from
 its RC table, since the technology LEF has none. Without them the flow read
 +59 ps of setup slack on the layout of run 08, where sign-off read -76 ps.
 The GDS is streamed from the final DEF with the technology and cell LEFs

@@ -49,13 +49,15 @@ global_route -start_incremental
 
 # Setup repair holds the test pins at their functional values, as after the
 # tree, and hold repair sees every mode's paths together. Setup repair only
-# sizes cells and swaps their threshold flavour and pins: new buffer trees
-# would need global routes, which a routed database read from disk lacks
-# (RSZ-0074 on the first rebuffered net).
+# sizes cells and swaps pins. New buffer trees would need global routes, which
+# a routed database read from disk lacks (RSZ-0074 on the first rebuffered
+# net), and a threshold swap crashed OpenROAD in replaceCell on the extracted
+# database of run 09 (signal 11 in findPort).
 if {$setup_before < 0} {
   hold_test_pins 1
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns $eco_repair_tns \
-    -max_passes $eco_setup_passes -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    -max_passes $eco_setup_passes -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_vt_swap -skip_crit_vt_swap
   hold_test_pins 0
 }
 unset_dont_use [get_lib_cells */HB*]
