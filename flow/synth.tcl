@@ -33,6 +33,14 @@ setattr -unset init
 
 hierarchy -check -top $design
 
+# Register arrays are mapped to one flop per element before the generic
+# passes. As memories, memory_share and opt_mem_widen pack elements into wide
+# words under new names, and memory_dff copies address registers into read
+# ports, which memory_map brings back as unnamed flops.
+yosys proc
+memory_collect
+memory_map
+
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
