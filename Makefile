@@ -54,7 +54,7 @@ define router_stage
 endef
 
 .PHONY: all synth floorplan scan global place cts route eco final gds views signoff \
-        picture lanes check-floorplan early lockdesign ci model bench clean-flow FORCE
+        picture picture-final lanes check-floorplan early lockdesign ci model bench clean-flow FORCE
 
 all: place
 
@@ -214,8 +214,9 @@ $(VIEW_DIR)/%.sdc: $(VIEW_DIR)/views.stamp
 $(VIEW_DIR)/dorab_ddc.v: $(VIEW_DIR)/views.stamp
 	cp $(BUILD)/final.v $@
 
-# Picture of the placed design
+# Pictures of the placed and the final design
 picture: $(BUILD)/placed.png
+picture-final: $(BUILD)/final.png
 
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LEFS    := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -224,6 +225,12 @@ LEFS    := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_22
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/placed.def -rd png=$@ -rd lefs="$(LEFS)" \
+	  2>&1 | grep -v "^Warning" || true
+	@test -s $@
+
+$(BUILD)/final.png: $(BUILD)/final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/final.def -rd png=$@ -rd lefs="$(LEFS)" \
+	  -rd wires="M5 M6 M7" -rd size=500x2000 \
 	  2>&1 | grep -v "^Warning" || true
 	@test -s $@
 

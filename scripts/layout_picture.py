@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG -rd lefs="A B C"
+#   optional: -rd wires="M2 M3 M4 M5 M6 M7" -rd size=520x2000
 
 import re
 
@@ -40,7 +41,17 @@ for instance in top.each_inst():
     top.shapes(target).insert(instance.dcplx_trans * pya.DBox(0, 0, width, height))
 top.clear_insts()
 
-shown = {"CELLS": (0x8a8a8a, 0xcfcfcf, 0), "SRAMS": (0x2050b0, 0x90b0e8, 0), "M7": (0xb03030, 0xe08080, 0)}
+# Routing layers drawn over the cells, lower ones first
+palette = {"M2": 0x3080c0, "M3": 0x30a040, "M4": 0xc08020, "M5": 0x8040c0, "M6": 0x20a0a0, "M7": 0xb03030}
+wire_layers = globals().get("wires", "M7").split()
+shown = {"CELLS": (0x8a8a8a, 0xcfcfcf, 0), "SRAMS": (0x2050b0, 0x90b0e8, 0)}
+for name in wire_layers:
+    shown[name] = (palette[name], palette[name], 0)
+
+# Where wires are asked for, the cells would hide them
+if "wires" in globals():
+    del shown["CELLS"]
+width_px, height_px = (int(value) for value in globals().get("size", "260x1000").split("x"))
 for index in layout.layer_indexes():
     name = layout.get_info(index).name
     if name not in shown:
@@ -70,7 +81,7 @@ while not layer.at_end():
         properties.frame_color = frame
         properties.fill_color = fill
         properties.dither_pattern = dither
-        properties.transparent = name == "M7"
+        properties.transparent = name in wire_layers
         properties.visible = True
     else:
         properties.visible = False
@@ -78,4 +89,4 @@ while not layer.at_end():
     layer.next()
 
 view.zoom_fit()
-view.save_image(png, 260, 1000)
+view.save_image(png, width_px, height_px)
