@@ -22,4 +22,5 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold Ove
 07  `Clock tree <07_cts.rst>`_           clock tree   -284     -130     -5.8 ---      ---    hold cells 4.55%, setup
                                                                                              -16.8 ps after repair
 08  `Sign-off <08_first_signoff.rst>`_   routed       -181     ---      -47  0        13     24,161 um2, 58%
+09  `Clean run <09_clean_signoff.rst>`_  sign-off     -37.8    -1.742   -6.4 0        4      24,127 um2, 58%, no ECO
 === ==================================== ============ ======== ======== ==== ======== ====== ==========================
