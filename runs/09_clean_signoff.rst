@@ -119,13 +119,25 @@ Causes and fixes
   Run on this run's routed database and constraints, its repair then ran
   through: flow setup from -37.8 ps to -16.7 ps (4 endpoints left) with 135
   cells sized up and 38 pin swaps, and hold from -6.4 ps to +5.1 ps with 42
-  hold buffers, after which 351 nets were rerouted.
+  hold buffers, after which 351 nets were rerouted. Its detailed route
+  ended at the same 4 markers (27 minutes on 12 threads, 22.7 GB), and the
+  finished database, judged by ``signoff run --only slack,electrical,clocks``
+  with the constraints of this run, read::
+
+      fail setup/func/SS: -0.02759 ns (at least 0), u_mesh_port.state_q[0][0]$_SDFFCE_PP0P_/QN to u_pair_buf.g_bank[1].wdata_q[200]$_DFF_P_/D; 79 of 48282 endpoints miss, by 0.5541 ns in all
+      OPEN  slack        68 of 69 items passed, 689 s
+      fail slew/func/SS: 51 pins over; worst u_seq.u_trk_table.g_fields[1].u_fields_cg.u_icg_clone2/SE 0.4294 ns (at most 0.32)
+
+  so the ECO cleared hold in every mode and corner and took setup from
+  -37.8 ps (204 endpoints) to -27.6 ps (79 endpoints). This database is a
+  trial beside run 09, not part of it.
 - lvs: the row is removed.
 
 Not done
 ========
 
-The ECO result was not used, and the run was not repeated with
+The ECO trial's database did not go through the whole sign-off, and the
+run was not repeated with
 ``--record``, so ``runs/signoff.csv`` has no row. The DRC deck ran on 93 of
 the die's 462 windows, as the command samples them. The skew of the
 free-register tree, the slow leaf of ``skid_valid_q``, the test-enable slew

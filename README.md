@@ -113,7 +113,9 @@ Open, each in signoff/pending with its figure:
 
 - Setup (-37.8 ps) and hold (-6.4 ps) at sign-off, because the ECO crashed
   in run 09. Without threshold swaps it now runs, and on run 09's routed
-  database it took flow setup to -16.7 ps and hold to +5.1 ps.
+  database it cleared hold and left setup at -27.6 ps (79 endpoints) in
+  signoff's slack check, a trial outside the run. The worst paths are
+  fanouts to the bank write data through RVT buffers.
 - mclk skew (110.6 ps), one port-path register 71.3 ps from the mean on a
   slow leaf of the free-register tree, 6 clock pins over 60 ps at TT, and
   49 test-enable pins over the slew limit at SS.
