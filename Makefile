@@ -142,8 +142,13 @@ $(BUILD)/routed.spef: $(BUILD)/extract.stamp
 $(BUILD)/eco.stamp: $(BUILD)/routed.spef flow/eco.tcl $(SETUP) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
+# The ECO runs under glibc's allocator. With jemalloc preloaded it crashed
+# with signal 11 twice on the routed database of run 10, at different points
+# after its repair (detailed placement's grid, the router reading the design);
+# without it the same script ran through placement and into routing. It
+# reroutes only the nets that it touched, so its router stays small.
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(call router_stage,eco,$(ROUTER_ENV) $(TIMED) $(OPENROAD) flow/eco.tcl,^eco: database written)
+	$(call router_stage,eco,$(TIMED) $(OPENROAD) flow/eco.tcl,^eco: database written)
 
 # ECO=0 finishes the router's database without the ECO.
 ECO ?= 1
