@@ -156,10 +156,10 @@ set_thread_count $route_threads
 for {set attempt 1} {1} {incr attempt} {
   set route_log $build/eco_route_$attempt.log
   set failed [catch {
-    tee -file $route_log {detailed_route \
+    tee -file $route_log [list detailed_route \
       -output_drc $build/eco_drc.rpt \
       -droute_end_iter $route_end_iteration \
-      -verbose 1}
+      -verbose 1]
   } message]
   if {!$failed} break
   set file [open $route_log]
