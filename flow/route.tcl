@@ -117,12 +117,16 @@ proc legalize_and_reroute {report} {
 }
 
 if {$route_repair} {
-  # Electrical and setup repair hold the test pins at their functional
-  # values, as after the tree: with the root muxes' select free, a port
-  # budget's reference pin behind them makes every timing update very slow.
-  # Test-mode paths have a 10 ns period and need no setup repair.
-  hold_test_pins 1
+  # Electrical and setup repair hold test_mode at its functional value, as
+  # after the tree: with the root muxes' select free, a port budget's
+  # reference pin behind them makes every timing update very slow. scan_en
+  # stays free for electrical repair, since a constant net is not repaired:
+  # with it held, its nets to the clock gates' test enables kept up to 428 ps
+  # of slew at SS in run 09, against the limit of 320. Test-mode paths have a
+  # 10 ns period and need no setup repair.
+  hold_test_pins 1 test_mode
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  hold_test_pins 1
   legalize_and_reroute $build/route_congestion_design.rpt
 
   # Setup repair works the worst endpoints only. A design that misses by

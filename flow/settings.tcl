@@ -197,7 +197,10 @@ set route_congestion_iterations 100
 # Repair on global-route parasitics, off (ROUTE_REPAIR=0) only for a trial
 # route of a tree whose timing is known to be open
 set route_repair        [expr {!([info exists ::env(ROUTE_REPAIR)] && !$::env(ROUTE_REPAIR))}]
-set route_slew_margin   10
+# The worst scan-enable pin of run 09 read 368 ps of slew on global-route
+# parasitics and 428 ps extracted (+16%), so repair there aims 20% under the
+# limit.
+set route_slew_margin   20
 set route_cap_margin    10
 set route_setup_margin  0
 set route_repair_tns    0

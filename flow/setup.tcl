@@ -66,8 +66,8 @@ proc apply_parasitics {} {
 }
 
 # The test pins at their functional values (1), or free again (0)
-proc hold_test_pins {held} {
-  foreach port {test_mode scan_en} {
+proc hold_test_pins {held {ports {test_mode scan_en}}} {
+  foreach port $ports {
     if {$held} {
       set_case_analysis 0 [get_ports $port]
     } else {
