@@ -75,6 +75,19 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A new or resized cell keeps a site free on each side, because one abutting
+# an untouched flop left the flop's scan pin without an access point, which
+# stopped the router (DRT-1231 in run 10).
+set moving {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend moving {*}[get_cells [$inst getName]]
+  }
+}
+puts "eco: [llength $moving] new or resized cells to legalize"
+if {[llength $moving]} {
+  set_placement_padding -instances $moving -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -169,6 +182,10 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed route failed: $message"
   }
   foreach {line pin} $pins {
+    if {[info exists seen($pin)]} {
+      error "eco: pin $pin still has no access point after its cell's nets were rerouted"
+    }
+    set seen($pin) 1
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} {
       error "eco: no cell for pin $pin"
