@@ -424,7 +424,10 @@ views        flow/views.tcl            views/               LEF, SPEF and Libert
 ============ ========================= ==================== ======================
 
 Repair at global route and in the ECO holds test_mode and scan_en at 0 for
-setup, as after the tree, and frees them for hold. The ECO's setup repair
+setup, as after the tree, and frees them for hold. Electrical repair at
+global route holds only test_mode, because a net held constant is not
+repaired: with scan_en held, its nets to the clock gates' test enables kept
+up to 428 ps of slew in run 09, against the limit of 320 ps. The ECO's setup repair
 only resizes cells and swaps pins, because a routed database read from disk
 has no global routes to build new buffer trees on (RSZ-0074), and a
 threshold swap on the extracted database of run 09 crashed OpenROAD (signal
@@ -438,6 +441,15 @@ OpenROAD can crash with signal 11 while it tears the detailed router down at
 exit, after the stage has written its database (run 09). The routed and eco
 stages therefore keep their database when the stage's log holds the line
 that the script prints after write_db, and fail otherwise.
+
+The ECO runs under glibc's allocator, because with jemalloc preloaded it
+crashed twice at different points after its repair (run 10). In legalization
+each new or resized cell keeps one free site on each side, and the nets of
+the cells beside a changed one are rerouted with its own, since a cell placed
+against an untouched flop left that flop's scan pin without an access point
+and stopped the router (DRT-1231, run 10). The router is run again, at most
+five times, when a pin without access is new; a pin that repeats stops the
+stage.
 
 The global and placed stages stop the flow on a constraint that names nothing,
 an unconstrained endpoint or unclocked register, a macro that is not fixed,
