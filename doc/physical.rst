@@ -424,18 +424,18 @@ views        flow/views.tcl            views/               LEF, SPEF and Libert
 ============ ========================= ==================== ======================
 
 Repair at global route and in the ECO holds test_mode and scan_en at 0 for
-setup, as after the tree, and frees them for hold. Electrical repair at
-global route holds only test_mode, because a net held constant is not
-repaired: with scan_en held, its nets to the clock gates' test enables kept
-up to 428 ps of slew in run 09, against the limit of 320 ps. The ECO's setup repair
-only resizes cells and swaps pins, because a routed database read from disk
-has no global routes to build new buffer trees on (RSZ-0074), and a
-threshold swap on the extracted database of run 09 crashed OpenROAD (signal
-11 in replaceCell). Extraction gives the cut layers the kit's via resistances from
-its RC table, since the technology LEF has none. Without them the flow read
-+59 ps of setup slack on the layout of run 08, where sign-off read -76 ps.
-The GDS is streamed from the final DEF with the technology and cell LEFs
-loaded, so that a flipped cell is placed by its outline.
+setup, as after the tree, and frees them for hold. Electrical repair at global
+route holds only test_mode, because a net held constant is not repaired: with
+scan_en held, its nets to the clock gates' test enables kept up to 428 ps of
+slew in run 09, against the limit of 320 ps. The ECO's setup repair only
+resizes cells and swaps pins, because a routed database read from disk has no
+global routes to build new buffer trees on (RSZ-0074), and a threshold swap on
+the extracted database of run 09 crashed OpenROAD (signal 11 in replaceCell).
+Extraction gives the cut layers the kit's via resistances from its RC table,
+since the technology LEF has none. Without them the flow read +59 ps of setup
+slack on the layout of run 08, where sign-off read -76 ps. The GDS is streamed
+from the final DEF with the technology and cell LEFs loaded, so that a flipped
+cell is placed by its outline.
 
 OpenROAD can crash with signal 11 while it tears the detailed router down at
 exit, after the stage has written its database (run 09). The routed and eco
@@ -449,7 +449,9 @@ the cells beside a changed one are rerouted with its own, since a cell placed
 against an untouched flop left that flop's scan pin without an access point
 and stopped the router (DRT-1231, run 10). The router is run again, at most
 five times, when a pin without access is new; a pin that repeats stops the
-stage.
+stage. The padding did not cure the stop of run 10: on that run's routed
+database the router lost the same pin's access with it, and then another
+flop's scan-in pin.
 
 The global and placed stages stop the flow on a constraint that names nothing,
 an unconstrained endpoint or unclocked register, a macro that is not fixed,

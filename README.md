@@ -16,44 +16,46 @@ SRAMs, planned at about 50,000 cells.
 
 The targets come from the requirements and the specification's limits in
 `signoff/dorab_ddc.limits.toml`. The block is not signed off. The figures
-below come from run 09 (runs/09_clean_signoff.rst), the first `make signoff`
-from a clean checkout: commit 443da42 built through detailed routing, and
-commit 12b2bb8, which keeps a routed database after OpenROAD's crash at
-exit, took it on to GDS, the views and every check. The ECO stage crashed
-in that run, so the routed database was finished without it (`ECO=0`).
-Commits after 12b2bb8 fix the faults that run 09 found, and have not yet had
-a whole run.
+below come from run 10 (its record in runs/ is titled "10 make signoff from
+a clean checkout, second run"), the second `make signoff` from a clean
+checkout: commit eb0eac5 built every stage through extraction without a
+stop, the ECO stage then stopped (signal 11, DRT-1231 twice and a script
+error, at commits
+eb0eac5 to 30b6929), and the checkout at 30b6929, which differs only in the
+ECO's rule and script, finished the routed database without it (`ECO=0`) to
+GDS, the views and every check. Run 09's figures are in its record. Commits
+after 30b6929 have not had a whole run.
 
-| Target                                   | Specification                             | Measured (run 09)                          |
+| Target                                   | Specification                             | Measured (run 10)                          |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
-| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup slack >= 0                  | -37.8 ps, 204 endpoints (open)             |
-| Hold, SS, TT and FF                      | clean in func, shift and capture          | -6.4 ps at FF, 7 SRAM inputs (open)        |
+| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup slack >= 0                  | -55.4 ps, 532 endpoints, no ECO (open)     |
+| Hold, SS, TT and FF                      | clean in func, shift and capture          | -13.2 ps at FF, 4 endpoints (open)         |
 | Old-format read rate                     | >= 1.0 line per cycle                     | 1.0                                        |
 | Lockstep decode rate                     | <= 4.0 cycles per lockstep codeword       | 4.0                                        |
 | Old-format read latency                  | <= 6 cycles                               | 5                                          |
 | Lockstep read latency                    | <= 14 cycles                              | 11                                         |
-| Cells                                    | about 50,000 (limit 100,000)              | 90,541 logic cells, signoff count (open)   |
+| Cells                                    | about 50,000 (limit 100,000)              | 90,292 logic cells (open against the plan) |
 | Starting utilization                     | 52%                                       | 52.1% at the floorplan, 57.5% final        |
-| mclk skew                                | <= 80 ps                                  | 110.6 ps at SS (open)                      |
-| mclk arrival at port registers, SS       | 330 to 350 ps                             | 349.5 ps                                   |
-| Port-path registers                      | within 25 ps of the mean, every corner    | 71.3 ps at SS, one register (open)         |
-| Clock-pin slew at TT                     | <= 60 ps                                  | 75.5 ps, 6 pins (open)                     |
-| Port budgets                             | half the period on every port in func     | scan ports at 0 ps (failed; fixed since)   |
-| SLVT cells                               | <= 35% of cells                           | 3.34%                                      |
-| Hold buffers and delay cells             | <= 8% of standard-cell area               | 3.52%                                      |
-| Static IR drop, 3 mW per SRAM            | <= 3% per rail                            | 0.88%                                      |
-| Scan                                     | 24 chains, every chain flushed            | 24 chains of 969 or 970, all flushed       |
+| mclk skew                                | <= 80 ps                                  | 117.5 ps at SS (open)                      |
+| mclk arrival at port registers, SS       | 330 to 350 ps                             | 350.0 ps                                   |
+| Port-path registers                      | within 25 ps of the mean, every corner    | 86.9 ps at SS, one register (open)         |
+| Clock-pin slew at TT                     | <= 60 ps                                  | 73.0 ps; 18 pins in signoff (open)         |
+| Port budgets                             | half the period on every port in func     | passes (sdc, 34 of 34)                     |
+| SLVT cells                               | <= 35% of cells                           | 3.07%                                      |
+| Hold buffers and delay cells             | <= 8% of standard-cell area               | 3.46%                                      |
+| Static IR drop, 3 mW per SRAM            | <= 3% per rail                            | 0.59%                                      |
+| Scan                                     | 24 chains, every chain flushed            | 24 chains of 968 or 969, all flushed       |
 | Routing                                  | no overflow, no router marker             | no overflow; 4 markers at SRAM pins (open) |
-| DRC                                      | no class of error beyond a stock block's  | 1 V1.S.2 marker (open)                     |
+| DRC                                      | no class of error beyond a stock block's  | none on the 93 sampled windows             |
 | LVS                                      | connections traced                        | passes                                     |
-| RTL against netlist                      | proved, or held by random runs            | 4,613 registers differ (open; fixed since) |
+| RTL against netlist                      | proved, or held by random runs            | passes (531 of 71,736 points by random runs) |
 | Coverage                                 | 90% of lines and branches                 | 97.3% of lines, 98.4% of branches          |
 
-The sign-off verdict of run 09 was `SIGNOFF FAIL`: 19 checks passed, lvs
-failed only on its stale pending row, sdc failed on the scan ports' budgets,
-and rtl, routing, drc, slack, clocks, electrical and record stayed open on
-their pending rows. The electrical check found 49 pins over the slew limit
-at SS, worst 428 ps at the test enable of clock-gate clones.
+The sign-off verdict of run 10 was `SIGNOFF FAIL`: 21 checks passed, rtl
+and drc failed only because their pending rows had nothing left to cover
+(the rows are removed), and routing, slack, clocks, electrical and record
+stayed open on their pending rows. The electrical check found 168 pins over
+the slew limit at SS, worst 363 ps at a bank write-data register.
 
 ## Tools
 
@@ -82,9 +84,13 @@ at SS, worst 428 ps at the test enable of clock-gate clones.
     make model          # the Murphi models, outside CI
     make bench          # every testbench run, outside signoff
 
-`make signoff` takes about four hours on 8 threads (run 09). `ECO=0`
-finishes the routed database without the ECO. The documents start at
-`doc/index.rst`, and the project's own checks are described in
+`make signoff` takes about three and a half hours on 8 threads: in run 10,
+101 minutes through extraction, 11 minutes for the final database, GDS and
+views, and 73 minutes of checks, with the ECO's time on top (27 minutes in
+the trial on run 09's database). `ECO=0` finishes the routed database
+without the ECO; pass it to every later make command on such a build (`make
+picture-final ECO=0` too), or make runs the ECO again. The documents start
+at `doc/index.rst`, and the project's own checks are described in
 `doc/checks.rst`. The block is one flat level, so there is no separate
 flat-timing script: signoff's timing is the flat timing. Only the verdict
 `SIGNOFF PASS` of the `signoff` command signs the block off.
@@ -103,34 +109,41 @@ Closed:
 - The full-size RTL with LANES = 2, and the RTL freeze: the RTL is frozen at
   the version of run 09 (specification, section 14.1), and a later change
   needs a reason from a report, a review or a failing test.
-- The whole flow to GDS and the hand-off views, and `make signoff` from a
-  clean checkout (run 09), with the project's scripts for the clock tree,
-  hold buffers, SLVT share, scan flush, four-state reset and floorplan.
-- LVS, IR drop, power, crossings, equivalence to the synthesized netlist,
-  gate-level simulation, hold-buffer share and SLVT share pass in run 09.
+- The whole flow to GDS and the hand-off views with the project's scripts
+  for the clock tree, hold buffers, SLVT share, scan flush, four-state reset
+  and floorplan.
+- In run 10: rtl against the RTL (which failed in run 09), sdc (the scan-port
+  budgets, which failed in run 09), DRC on the sampled windows, LVS, IR drop,
+  power, crossings, equivalence, gate-level simulation, mutants, hold-buffer
+  share and SLVT share.
 
 Open, each in signoff/pending with its figure:
 
-- Setup (-37.8 ps) and hold (-6.4 ps) at sign-off, because the ECO crashed
-  in run 09. Without threshold swaps it now runs, and on run 09's routed
-  database it cleared hold and left setup at -27.6 ps (79 endpoints) in
-  signoff's slack check, a trial outside the run. The worst paths are
-  fanouts to the bank write data through RVT buffers.
-- mclk skew (110.6 ps), one port-path register 71.3 ps from the mean on a
-  slow leaf of the free-register tree, 6 clock pins over 60 ps at TT, and
-  49 test-enable pins over the slew limit at SS.
-- 4 router markers at SRAM pins and 1 DRC marker.
-- The rtl check (4,613 registers differ in run 09). Synthesis now maps
-  register arrays to flops first, which passed rtl on the synthesized,
-  scan and placed databases but not yet on a final one.
-- The sdc failure of run 09 (scan ports at 0 ps in func): the budgets are
-  455 ps again and the chains end at the north edge, checked to placement
-  and the clock tree, not yet to sign-off.
-- runs/signoff.csv has no row, because run 09 was not repeated with
+- One `make signoff` from a clean checkout that runs through without a
+  stop. Run 10 ran through extraction and stopped in the ECO stage; run 09
+  stopped at the router's exit and in the ECO.
+- The ECO stage. Its repair works (run 10: setup -55.4 to -17.4 ps, hold
+  met with 65 buffers), but its detailed route stopped on DRT-1231 at a
+  flop beside the cells it placed. Commit 3dcc73f keeps a free site beside
+  each new or resized cell, but on run 10's routed database the router
+  still stopped on DRT-1231 at the same pin, and its retry at another
+  flop's scan-in pin, so the cause is not the placement of the new cells.
+- Setup (-55.4 ps, 532 endpoints) and hold (-13.2 ps) at sign-off, without
+  the ECO. The worst paths end at the bank write data.
+- 168 pins over the slew limit at SS in run 10, 164 of them test-enable
+  pins on scan_en nets, which repair at global route held constant. Commit 87e57e0 repairs them there;
+  on run 10's tree it buffered 29 nets, not yet judged after extraction.
+- mclk skew (117.5 ps), one port-path register 86.9 ps from the mean on a
+  late leaf of the free-register tree, and 18 clock pins over 60 ps at TT.
+- 4 router markers at the lowest pin of the four upper SRAMs. Mirroring
+  those SRAMs was tried to the clock tree (run 10's record) and is not in
+  the flow.
+- runs/signoff.csv has no row, because no run was repeated with
   `--record`.
-- The block has 90,541 logic cells against the planned 50,000.
-- The review of the timing changes (doc/design_review.rst, section 3) found
-  three open faults: an old-format read can take about 9 cycles during a
-  migration when its line slot waits behind a migration half (T2), LANES = 3
-  is no longer safe (T1), and direct writes to one subchannel run at one in
-  three cycles (T3). T2 and T3 are reasons for RTL changes after the freeze.
+- The block has 90,292 logic cells against the planned 50,000.
+- The review of the timing changes (Dorab-DDC design review, section 3)
+  found three open faults: an old-format read can take about 9 cycles during
+  a migration when its line slot waits behind a migration half (T2),
+  LANES = 3 is no longer safe (T1), and direct writes to one subchannel run
+  at one in three cycles (T3). T2 and T3 are reasons for RTL changes after
+  the freeze.
