@@ -285,7 +285,8 @@ signoff-build:
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views THREADS=2
 
 signoff-command:
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D flow=$(BUILD)
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D flow=$(BUILD) \
+	  $(if $(filter 1,$(RECORD)),--record)
 
 signoff-clock:
 	$(CHECK_ENV) $(OPENROAD) scripts/clock_report.tcl

@@ -444,14 +444,15 @@ that the script prints after write_db, and fail otherwise.
 
 The ECO runs under glibc's allocator, because with jemalloc preloaded it
 crashed twice at different points after its repair (run 10). In legalization
-each new or resized cell keeps one free site on each side, and the nets of
-the cells beside a changed one are rerouted with its own, since a cell placed
-against an untouched flop left that flop's scan pin without an access point
-and stopped the router (DRT-1231, run 10). The router is run again, at most
-five times, when a pin without access is new; a pin that repeats stops the
-stage. The padding did not cure the stop of run 10: on that run's routed
-database the router lost the same pin's access with it, and then another
-flop's scan-in pin.
+each new or resized cell keeps one free site on each side. Routed on the kept
+wires of the routing stage, run 10's ECO stopped three times on DRT-1231 (a
+pin without access point) at scan inputs of flops that repair had not
+touched: once as it was, once with the nets of the changed cells' row
+neighbours rerouted too, and once with the padding, where rerouting the failing
+cell's nets moved the stop to two other flops. The ECO therefore removes every
+signal net's wires after the incremental global route and routes them all
+again on their guides, as the routing stage did; that costs the pin access
+and a full detailed route, about 40 minutes at 12 threads.
 
 The global and placed stages stop the flow on a constraint that names nothing,
 an unconstrained endpoint or unclocked register, a macro that is not fixed,

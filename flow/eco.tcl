@@ -108,97 +108,42 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A cell beside a new, resized or moved one can lose its pins' access points
-# while its nets keep their wires, and the router then stops (DRT-1231 on
-# u_seq.u_trk_table.g_fields[30].pair_field_q[28]/SI in run 10). The nets of
-# every cell in the same row within 0.3 um of a changed one are rerouted too.
-proc bin_key {x y} {
-  return "[expr {$x / 2000}],[expr {$y / 2000}]"
-}
-set margin [$block micronsToDbu 0.3]
-set bins {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [$box yMin]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [$box yMax]
-  for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
-    for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
-      dict lappend bins "$bx,$by" [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set key [bin_key [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {![dict exists $bins $key]} continue
-  foreach area [dict get $bins $key] {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] $net
-          incr neighbours
-        }
-      }
-      break
-    }
-  }
-}
-
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rerouted, $neighbours of them on neighbouring cells"
+puts "eco: [dict size $touched] nets on new, resized or moved cells"
 
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
-# A pin that still has no access point stops the router. Its cell's nets lose
-# their wires, and the router runs again, at most five times.
-set_thread_count $route_threads
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $build/eco_route_$attempt.log
-  set failed [catch {
-    tee -file $route_log [list detailed_route \
-      -output_drc $build/eco_drc.rpt \
-      -droute_end_iter $route_end_iteration \
-      -verbose 1]
-  } message]
-  if {!$failed} break
-  set file [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {![llength $pins] || $attempt >= 5} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    if {[info exists seen($pin)]} {
-      error "eco: pin $pin still has no access point after its cell's nets were rerouted"
-    }
-    set seen($pin) 1
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: attempt $attempt, pin $pin without access, its cell's nets rerouted"
+# Every signal net then loses its wires and is routed again on its guides, the
+# new global routes for the changed nets and the routing stage's for the rest.
+# Routed incrementally on the kept wires, run 10's ECO stopped on DRT-1231 (a
+# pin without access point) at scan inputs of flops that repair had not
+# touched, three times: also after the nets of the changed cells' row
+# neighbours were rerouted, and again after the failing cell's nets were
+# rerouted, at two other flops (runs/10_clean_signoff.rst). A full route
+# from the guides sees the pins as the routing stage did, which routed the
+# same cells without that error.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
+puts "eco: every signal net routed again on its guides ($rerouted nets lost their wires)"
+
+set_thread_count $route_threads
+tee -file $build/eco_route.log [list detailed_route \
+  -output_drc $build/eco_drc.rpt \
+  -droute_end_iter $route_end_iteration \
+  -drc_report_iter_step 10 \
+  -verbose 1]
 set_thread_count $threads
 
 check_antennas -report_file $build/eco_antennas.rpt

@@ -80,14 +80,15 @@ the slew limit at SS, worst 363 ps at a bank write-data register.
     make gds views      # ECO, final database, GDS and the hand-off views
     make signoff        # everything from an empty build folder, then every check
     make signoff-checks # the sign-off command and the own scripts on a built folder
+                        # (RECORD=1 on either also writes runs/signoff.csv)
     make picture-final  # runs/layout.png style picture of the final design
     make model          # the Murphi models, outside CI
     make bench          # every testbench run, outside signoff
 
 `make signoff` takes about three and a half hours on 8 threads: in run 10,
 101 minutes through extraction, 11 minutes for the final database, GDS and
-views, and 73 minutes of checks, with the ECO's time on top (27 minutes in
-the trial on run 09's database). `ECO=0` finishes the routed database
+views, and 73 minutes of checks, with the ECO's time on top (its repair, then
+a full detailed route of about 40 minutes at 12 threads). `ECO=0` finishes the routed database
 without the ECO; pass it to every later make command on such a build (`make
 picture-final ECO=0` too), or make runs the ECO again. The documents start
 at `doc/index.rst`, and the project's own checks are described in
