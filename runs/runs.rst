@@ -24,4 +24,9 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 08  `Sign-off <08_first_signoff.rst>`_   routed       -181     ---      -47   0        13     24,161 um2, 58%
 09  `Clean run <09_clean_signoff.rst>`_  sign-off     -37.8    -1.742   -6.4  0        4      24,127 um2, 58%, no ECO
 10  `Second run <10_clean_signoff.rst>`_ sign-off     -55.4    -6.641   -13.2 0        4      24,113 um2, 58%, no ECO
+11  `Third run <11_clean_signoff.rst>`_  sign-off     -29.0    -1.056   2.8   0        4      24,139 um2, 58%, with ECO
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
+
+``runs/signoff.csv`` holds the figures of run 11 as ``signoff run --record``
+wrote them (``make signoff RECORD=1``); it is not edited by hand. The
+sign-off command's record check compares later runs with it.
