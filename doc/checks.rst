@@ -263,10 +263,16 @@ clock_report.tcl  Flow's tree on the placement of run 05 (run      Insertion 333
                   07), func at SS, TT and FF, placement            107.8 ps, port spread 66.1 ps, 156
                   parasitics                                       pins over 60 ps at TT, FAIL
 hold_report.tcl   The same database                                4.55% of standard-cell area, pass
+All six scripts   Final database of run 11 (``make signoff`` from  Clock report FAIL on 18 misses
+                  a clean checkout), the SPEF of each corner       (skew 112.2 ps at SS, one port
+                                                                   register 82.8 ps from the mean;
+                                                                   insertion 349.8 ps and clock-pin
+                                                                   slew 54.7 ps at TT pass); hold
+                                                                   cells 3.48%, SLVT 3.04%, 24
+                                                                   chains flushed, four-state clean,
+                                                                   floorplan check passes
 ================= ================================================ ===================================
 
-Not yet run: any script on a routed or final database, the clock report
-in shift and capture on the flow's own tree, with a SPEF or with parasitics
-extracted from routing, and the slew check against a limit that the
-committed SDCs set. The clock report has not yet been seen to pass, since no
-tree built so far meets its targets.
+The clock report has not yet been seen to pass, since no tree built so far
+meets its skew and port-register targets. Runs 09 and 10 ran the six
+scripts on their final databases too; their figures are in their records.

@@ -91,18 +91,22 @@ mclk comes from the memory PLL, is shared with the controllers and enters the
 block at the middle of its west edge. The block's tree is built to a
 two-sided insertion target so that its port registers are clocked with the
 controllers. The figures at each corner are given in the following table
-and are filled in from the routed runs. The SS window is the target, and the
-TT and FF figures are for the owners of the controllers and the mesh stop to
-match.
+and are filled in from the routed runs: the mean and the largest distance
+from it are the sign-off command's, the skew is the project's clock report's.
+The SS window is the target, and the TT and FF figures are for the owners of
+the controllers and the mesh stop to match. The spread and the skew miss
+their targets in run 11, because of one late port register
+(``g_port[0].u_port.skid_valid_q``).
 
 ============ ============================ ============= ========= ===============
 Corner       Mean arrival at port         Port-path     Skew      Run
              registers                    spread
 ============ ============================ ============= ========= ===============
-SS           target 330 to 350 ps,        target 25 ps  target    ---
-             not yet measured                           80 ps
-TT           not yet measured             ---           ---       ---
-FF           not yet measured             ---           ---       ---
+SS           350.1 ps (target 330 to      82.6 ps       112.2 ps  11
+             350 ps)                      (target 25)   (target
+                                                        80)
+TT           268.4 ps                     74.4 ps       100.1 ps  11
+FF           222.3 ps                     69.2 ps       93.0 ps   11
 ============ ============================ ============= ========= ===============
 
 The block's clock can arrive up to 20 ps earlier than the controllers' at SS
