@@ -19,8 +19,9 @@ The targets come from the requirements and the specification's limits in
 below come from run 11 (its record in runs/ is titled "11 make signoff from
 a clean checkout, run through"): `make signoff THREADS=8 ROUTE_THREADS=12
 RECORD=1` from a clean checkout of commit bd9142d, which ran from synthesis
-through the ECO, GDS, the views and every check without a stop. Earlier
-runs' figures are in their records.
+through the ECO, GDS, the views and every check without a stop. The
+commits after bd9142d change only records and documents. Earlier runs'
+figures are in their records.
 
 | Target                                   | Specification                             | Measured (run 11)                          |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
