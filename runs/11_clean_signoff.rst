@@ -130,12 +130,18 @@ Causes and fixes
 - routing: the four markers lie where the lower SRAM's M4 obstruction meets
   the upper SRAM's lowest pin (48 nm above its edge). A 2.16 um space
   between the two SRAMs of a column (the height step that keeps the pins on
-  the M4 tracks) was tried beside the run on 3 threads, to the clock tree
-  only: placement read -16.8 ps and the tree -21.8 ps, against -3.4 and
+  the M4 tracks) was tried beside the run on 3 threads, to the clock tree:
+  placement read -16.8 ps and the tree -21.8 ps, against -3.4 and
   -12.7 ps for the same flow without the space on 3 threads (the same
-  figures as this run's on 8). It was not routed, since
-  the run's own routing and sign-off needed the memory, and it is not in
-  the flow.
+  figures as this run's on 8). After the run, its routing stage (3
+  threads, 10 for routing, jemalloc) stopped twice at the router's first
+  pin access: on DRT-0297 right after it (``inst place28296 not found in
+  db``, an instance that the database holds), and on signal 11 inside it
+  (``drt::io::Parser::postProcess``). Under glibc's allocator (12 threads
+  for routing) the same stage passed pin access
+  and global route without overflow, and its repair there took setup from
+  -52.5 to -6.5 ps; its detailed route did not finish within the session,
+  so the markers are not yet judged. The space is not in the flow.
 
 Not done
 ========
@@ -143,4 +149,4 @@ Not done
 The DRC deck ran on 93 of the die's 462 windows, as the command samples
 them. The skew of the free-register tree, the late leaf of ``skid_valid_q``
 and the setup paths into the bank write data have no fix that has run. The
-SRAM space has not been routed.
+SRAM space has not been routed to the end.

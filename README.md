@@ -134,8 +134,9 @@ Open, each in signoff/pending with its figure:
   against 25, on a late leaf of the free-register tree.
 - 4 router markers (M4 spacing) at the lowest pin of the four upper SRAMs,
   against the lower SRAM's obstruction. A 2.16 um space between the SRAMs
-  of a column was tried to the clock tree only and is not in the flow;
-  mirroring the upper SRAMs was tried in run 10's record.
+  of a column was tried to global route (run 11's record), not yet to the
+  end of routing, and is not in the flow; mirroring the upper SRAMs was
+  tried in run 10's record.
 - The block has 90,292 logic cells against the planned 50,000.
 - The review of the timing changes (Dorab-DDC design review, section 3)
   found three open faults: an old-format read can take about 9 cycles during
