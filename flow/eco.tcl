@@ -10,6 +10,16 @@ read_db $build/routed.odb
 apply_dont_use
 apply_parasitics
 
+# The routed database's parasitics come from a session of their own. One set
+# of extraction rules serves both corners. They are read ahead of the
+# constraints, because each port budget takes its reference register from the
+# clock arrivals at that moment. Read after, the reference came from the
+# database's unextracted arrivals, and run 13's ECO saw +6.2 ps of hold at
+# test-mode inputs where sign-off found -5.9 ps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/routed.spef
+}
+
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 
@@ -19,16 +29,26 @@ set block [ord::get_db_block]
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-# The routed database's parasitics come from a session of their own. One set
-# of extraction rules serves both corners.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/routed.spef
-}
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-if {$setup_before >= 0 && $hold_before >= 0} {
+# Clock gates whose registers see more clock slew at SS than the trim stage's
+# target, which a faster flavour of the gate does not always cure
+set slow_gates {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $trim_clock_slew} continue
+  set iterm  [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    dict set slow_gates [$driver getName] $driver
+  }
+}
+puts "eco: [dict size $slow_gates] clock gates with register clock pins over $trim_clock_slew ps at SS"
+
+if {$setup_before >= 0 && $hold_before >= 0 && ![dict size $slow_gates]} {
   puts "eco: no violation, the routed database is kept"
   file copy -force $build/routed.odb $build/eco.odb
   file copy -force $build/routed_drc.rpt $build/eco_drc.rpt
@@ -36,16 +56,75 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 }
 
 # ------------------------------------------------------------------------------
-# Repair
+# Edits
 # ------------------------------------------------------------------------------
 
-# Masters and places before repair, to find the cells that it touches
+# Masters and places before the edits, to find the cells that they touch
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+
+# Each slow gate is halved. The registers beyond the middle of the longer side
+# of their box move to a copy of the gate, placed at their centre. Run 13's
+# tracker-field gate drove 24 registers spread over 25 x 35 um, with 82.7 ps
+# at SS and 72.9 ps at TT, where sign-off allows 60 ps, although its cell was
+# already SLVT. The halves are split before repair, so that hold repair sees
+# the new clock arrivals, but their nets have no parasitics until the trim
+# stage reads this stage's extraction.
+proc halves {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width > $height ? 0 : 1}]
+  set keyed  [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+  set keyed  [lsort -integer -index 0 $keyed]
+  set cut    [expr {[llength $keyed] / 2}]
+  return [list [lmap item [lrange $keyed 0 [expr {$cut - 1}]] {lindex $item 1}] \
+               [lmap item [lrange $keyed $cut end] {lindex $item 1}]]
+}
+
+foreach driver [dict values $slow_gates] {
+  set net   [[$driver findITerm GCLK] getNet]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [halves $sinks] kept moved
+  set copy     [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_half"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_half"]
+  $copy_net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $copy_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  puts "eco: [$driver getName] halved, [llength $moved] of [llength $sinks] registers on [$copy getName]"
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 
 # Setup repair holds the test pins at their functional values, as after the
 # tree, and hold repair sees every mode's paths together. Setup repair only
@@ -62,6 +141,36 @@ if {$setup_before < 0} {
 }
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Endpoints that hold repair leaves under its margin (RSZ-0064) get delay
+# cells of their own ahead of the pin, one a round, where setup has room. On
+# run 13's routed database, repair left the mesh-stop write data into
+# u_mesh_port.g_line[0].data_q at -6.9 ps in the test modes, unchanged, and
+# one HB1xp67 ahead of the pin took it to 0.0 ps and cost 29 ps of setup at SS.
+set hold_setup_room 60
+set mended 0
+for {set round 1} {$round <= 6} {incr round} {
+  # The endpoints are listed before any slack is read, because a new search
+  # leaves the path ends dangling (signal 11).
+  set ends [lmap path_end [find_timing_paths -path_delay min -slack_max $route_hold_margin \
+                             -group_path_count 1000 -endpoint_path_count 1] {$path_end pin}]
+  set pins {}
+  foreach pin $ends {
+    if {[sta::sta_to_db_pin $pin] ne "NULL" && [get_property $pin slack_max] > $hold_setup_room} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} break
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold$mended -net_name eco_hold_net$mended
+    incr mended
+  }
+  puts "eco: hold round $round, [llength $pins] endpoints under $route_hold_margin ps got a delay cell"
+}
+puts [format "eco: %d delay cells ahead of endpoints, hold now %.1f ps" $mended [worst_slack -min]]
 apply_dont_use
 
 # Cells that repair left as they were stay where they are, so that only new

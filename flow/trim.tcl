@@ -15,12 +15,13 @@ read_db $build/eco.odb
 apply_dont_use
 apply_parasitics
 
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-
+# Parasitics ahead of the constraints, as in the ECO stage
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco.spef
 }
+
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
