@@ -496,8 +496,10 @@ routed       flow/route.tcl            routed.odb           Global route, repair
                                                             detailed route
 extract      flow/extract.tcl          routed.spef          Parasitics of the
                                                             routed database
-eco          flow/eco.tcl              eco.odb              Repair on extracted
-                                                            timing, rerouting
+eco          flow/eco.tcl              eco.odb              Slow clock leaves
+                                                            halved, repair on
+                                                            extracted timing,
+                                                            rerouting
 eco_extract  flow/extract.tcl          eco.spef             Parasitics of the
                                                             ECO's database
 trim         flow/trim.tcl,            trim.odb             Threshold swaps on
@@ -573,10 +575,42 @@ of u_mesh_port.g_line[0].u_line_cg and its clones, whose cells were all
 SLVT. A path still under the target that ends at a clock gate's enable now
 gets a faster gate, because the ICGx8DC's setup time at SS is about 15 ps
 shorter in SLVT than in LVT, and the rerun reached +7.9 ps in the flow and
-+10.5 ps at sign-off. Its hold check reads the flow's constraints, whose
-test-mode port budgets count from another reference register than
-sign-off's (run 13's record), so it did not see the port-input hold misses
-of shift and capture.
++10.5 ps at sign-off.
+
+In run 13 the ECO and the trim stage read the constraints before the
+parasitics. Each port budget takes its reference register from the clock
+arrivals at the moment the constraints are read, which were then the
+unextracted ones, so the flow counted the test-mode budgets from
+u_regs.rdata_q[0] while sign-off, one corner a session on its own
+extraction, counted them from a register nearer the mean. The flow read
++6.2 ps of hold in shift at FF where sign-off found -5.9 ps at port inputs.
+Both stages now read the parasitics first. On run 13's final database, with
+sign-off's own extraction, the flow then read -5.3 ps at FF and -7.3 ps at
+SS in capture, against sign-off's -5.9 and -7.8 ps. The scan flops' D-pin
+checks are conditioned on SE low in the kit's libraries, so the flow's shift
+mode, with scan_en held at 1, drops them and read +6.2 ps on the same
+database. Sign-off reads the same slack in shift as in capture, and the
+flow's capture mode stands in for both.
+
+Hold repair in the ECO left the mesh-stop write data into
+u_mesh_port.g_line[0].data_q at -6.9 ps, unchanged (RSZ-0064), on run 13's
+routed database. Each endpoint still under the repair's margin afterwards
+gets an HB1xp67 ahead of its pin, where its setup slack exceeds 60 ps, and
+the step repeats up to six times. On that database two rounds placed 48
+cells and took hold to +5.0 ps. The endpoints are listed before any slack
+is read, because a new search left the path ends of the first one dangling
+(signal 11).
+
+A clock gate whose registers see more than 67 ps of clock slew at SS on the
+routed extraction is halved in the ECO, before repair. The registers beyond
+the middle of the longer side of their box move to a copy of the gate at
+their centre, which legalization then places. In run 13 one tracker-field
+gate, u_seq.u_trk_table.g_fields[18].u_fields_cg.u_icg, drove 24 registers
+over 25 by 35 um with 82.7 ps at SS and 72.9 ps at TT, against sign-off's
+60 ps, although its cell was SLVT after the trim stage. On run 13's routed
+database seven gates were halved. The new clock nets have no parasitics
+until the ECO's extraction, so their effect on hold is seen first by the
+trim stage.
 
 The routing stage swaps flavours in the same way after its hold repair and
 legalization, up to the setup margin of its repair, because in run 12 those
