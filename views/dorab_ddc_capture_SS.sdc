@@ -44,13 +44,13 @@ set_load 5 [all_outputs]
 # tclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean tclk arrival at SS, u_ls_codec.g_lane[0].g_tagged.u_lane.s1_data[56]$_DFF_P_/CLK,
-# is reached 564.7 ps late and 483.4 ps early. Input delays below add
+# The register nearest the mean tclk arrival at SS, u_seq.u_trk_table.older_q[3][4]$_SDFFCE_PP0P_/CLK,
+# is reached 563.6 ps late and 487.9 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Every port, scan ports and resets included
-set_input_delay  -clock tclk -max 5564.7 [all_inputs -no_clocks]
-set_input_delay  -clock tclk -min 483.4 [all_inputs -no_clocks]
-set_output_delay -clock tclk -max 4435.3 [all_outputs]
-set_output_delay -clock tclk -min -483.4 [all_outputs]
+set_input_delay  -clock tclk -max 5563.6 [all_inputs -no_clocks]
+set_input_delay  -clock tclk -min 487.9 [all_inputs -no_clocks]
+set_output_delay -clock tclk -max 4436.4 [all_outputs]
+set_output_delay -clock tclk -min -487.9 [all_outputs]

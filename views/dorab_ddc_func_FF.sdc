@@ -45,50 +45,50 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at FF, g_port[1].u_port.skid_data_q[268]$_DFF_P_/CLK,
-# is reached 234.6 ps late and 197.6 ps early. Input delays below add
+# The register nearest the mean mclk arrival at FF, g_port[1].u_port.u_tag_fifo.g_entry[35].entry_q[8]$_DFF_P_/CLK,
+# is reached 234.1 ps late and 197.9 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 599.6 $west_in
-set_input_delay  -clock mclk -min 217.6 $west_in
-set_output_delay -clock mclk -max 130.4 $west_out
-set_output_delay -clock mclk -min -197.6 $west_out
+set_input_delay  -clock mclk -max 599.1 $west_in
+set_input_delay  -clock mclk -min 217.9 $west_in
+set_output_delay -clock mclk -max 130.9 $west_out
+set_output_delay -clock mclk -min -197.9 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 689.6 $east_in
-set_input_delay  -clock mclk -min 217.6 $east_in
-set_output_delay -clock mclk -max 220.4 $east_out
-set_output_delay -clock mclk -min -197.6 $east_out
+set_input_delay  -clock mclk -max 689.1 $east_in
+set_input_delay  -clock mclk -min 217.9 $east_in
+set_output_delay -clock mclk -max 220.9 $east_out
+set_output_delay -clock mclk -min -197.9 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 689.6 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 197.6 [get_ports scan_in*]
-set_output_delay -clock mclk -max 220.4 [get_ports scan_out*]
-set_output_delay -clock mclk -min -197.6 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 689.1 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 197.9 [get_ports scan_in*]
+set_output_delay -clock mclk -max 220.9 [get_ports scan_out*]
+set_output_delay -clock mclk -min -197.9 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface
 # ------------------------------------------------------------------------------
 
 # The register nearest the mean pclk arrival at FF, u_apb_bridge.wdata_hold_q[30]$_SDFF_PN0_/CLK,
-# is reached 224.9 ps late and 196.9 ps early. Input delays below add
+# is reached 225.3 ps late and 197.3 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # APB3 and its interrupt, north end
 set apb_in  [get_ports apb_* -filter "direction == input"]
 set apb_out [get_ports apb_* -filter "direction == output"]
-set_input_delay  -clock pclk -max 5224.9 $apb_in
-set_input_delay  -clock pclk -min 216.9 $apb_in
-set_output_delay -clock pclk -max 4775.1 $apb_out
-set_output_delay -clock pclk -min -196.9 $apb_out
+set_input_delay  -clock pclk -max 5225.3 $apb_in
+set_input_delay  -clock pclk -min 217.3 $apb_in
+set_output_delay -clock pclk -max 4774.7 $apb_out
+set_output_delay -clock pclk -min -197.3 $apb_out
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -45,8 +45,8 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at TT, g_port[1].u_port.stage_beat_q[1]$_SDFF_PN0_/CLK,
-# is reached 284.0 ps late and 238.6 ps early. Input delays below add
+# The register nearest the mean mclk arrival at TT, g_port[1].u_port.u_wd_fifo.head_q[264]$_DFF_P_/CLK,
+# is reached 284.0 ps late and 238.2 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
@@ -54,41 +54,41 @@ set_load 5 [all_outputs]
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
 set_input_delay  -clock mclk -max 649.0 $west_in
-set_input_delay  -clock mclk -min 258.6 $west_in
+set_input_delay  -clock mclk -min 258.2 $west_in
 set_output_delay -clock mclk -max 81.0 $west_out
-set_output_delay -clock mclk -min -238.6 $west_out
+set_output_delay -clock mclk -min -238.2 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
 set_input_delay  -clock mclk -max 739.0 $east_in
-set_input_delay  -clock mclk -min 258.6 $east_in
+set_input_delay  -clock mclk -min 258.2 $east_in
 set_output_delay -clock mclk -max 171.0 $east_out
-set_output_delay -clock mclk -min -238.6 $east_out
+set_output_delay -clock mclk -min -238.2 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
 set_input_delay  -clock mclk -max 739.0 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 238.6 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 238.2 [get_ports scan_in*]
 set_output_delay -clock mclk -max 171.0 [get_ports scan_out*]
-set_output_delay -clock mclk -min -238.6 [get_ports scan_out*]
+set_output_delay -clock mclk -min -238.2 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean pclk arrival at TT, u_apb_bridge.addr_hold_q[11]$_SDFF_PN0_/CLK,
-# is reached 284.5 ps late and 248.8 ps early. Input delays below add
+# The register nearest the mean pclk arrival at TT, u_apb_bridge.prdata_q[15]$_SDFF_PP0_/CLK,
+# is reached 285.1 ps late and 249.3 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # APB3 and its interrupt, north end
 set apb_in  [get_ports apb_* -filter "direction == input"]
 set apb_out [get_ports apb_* -filter "direction == output"]
-set_input_delay  -clock pclk -max 5284.5 $apb_in
-set_input_delay  -clock pclk -min 268.8 $apb_in
-set_output_delay -clock pclk -max 4715.5 $apb_out
-set_output_delay -clock pclk -min -248.8 $apb_out
+set_input_delay  -clock pclk -max 5285.1 $apb_in
+set_input_delay  -clock pclk -min 269.3 $apb_in
+set_output_delay -clock pclk -max 4714.9 $apb_out
+set_output_delay -clock pclk -min -249.3 $apb_out
 
 # ------------------------------------------------------------------------------
 # Resets
