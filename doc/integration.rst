@@ -107,23 +107,21 @@ mclk comes from the memory PLL, is shared with the controllers and enters the
 block at the middle of its west edge. The block's tree is built to a
 two-sided insertion target so that its port registers are clocked with the
 controllers. The figures at each corner are given in the following table,
-from the project's clock report on the final layout of run 13: the mean
+from the project's clock report on the final layout of run 14: the mean
 arrival at the 3,712 port registers, the largest distance of a port
 register from it, and the skew over all registers. The SS window is the
 target. The TT and FF figures are the arrivals that the owners of the
-controllers and the mesh stop must match. The port-register spread misses
-its target at SS by 0.7 ps, on one late register
-(``g_port[0].u_port.u_wd_fifo.read_q[0]``).
+controllers and the mesh stop must match.
 
 ============ ============================ ============= ========= ===============
 Corner       Mean arrival at port         Port-path     Skew      Run
              registers                    spread
 ============ ============================ ============= ========= ===============
-SS           342.5 ps (target 330 to      25.7 ps       67.6 ps   13
+SS           343.0 ps (target 330 to      24.0 ps       64.9 ps   14
              350 ps)                      (target 25)   (target
                                                         80)
-TT           263.0 ps                     21.8 ps       56.7 ps   13
-FF           217.8 ps                     20.5 ps       51.2 ps   13
+TT           263.5 ps                     22.3 ps       55.8 ps   14
+FF           218.3 ps                     21.4 ps       50.8 ps   14
 ============ ============================ ============= ========= ===============
 
 The block's clock can arrive up to 20 ps earlier than the controllers' at SS
@@ -412,23 +410,24 @@ class's endpoints on the hand-off views twice, as built and with every hold
 cell's delay annotated to zero. The mode and corner that needs a class is
 the one where its endpoints fail hold by the most without the cells. The
 annotation leaves the cells' input load and slew in place, so that figure is
-close, not exact. The classes of run 11 are given in the following table.
+close, not exact. The classes of run 14 are given in the following table.
 
 =================================== ====== ======== ======== =========== ===========
 Class                               Cells  Share    Budget   Needed in   Without, ps
 =================================== ====== ======== ======== =========== ===========
-West inputs                         1,206  0.67%    1.29%    shift SS    -66.5
-SRAM inputs                         130    0.07%    0.86%    shift FF    -32.2
-Scan hops                           3,715  2.06%    3.14%    shift SS    -99.6
-Capture crossings and configuration 116    0.06%    1.14%    shift FF    -93.6
-Other functional                    1,100  0.61%    1.57%    shift SS    -75.8
-Total                               6,267  3.48%    8.00%
+West inputs                         1,156  0.59%    1.29%    shift SS    -71.8
+SRAM inputs                         182    0.09%    0.86%    func FF     -35.9
+Scan hops                           4,584  2.36%    3.14%    shift SS    -78.1
+Capture crossings and configuration 69     0.04%    1.14%    shift SS    -44.6
+Other functional                    1,380  0.70%    1.57%    shift SS    -98.9
+Total                               7,371  3.78%    8.00%
 =================================== ====== ======== ======== =========== ===========
 
-Every class fails hold without its cells in all nine modes and corners, and
-by the most in scan shift, whose constraints give every input a minimum
-delay of 0 ps where func gives the west and east links 20 ps. With the cells
-the worst hold slack of their endpoints is 3.3 ps (scan hops, shift at FF).
+Without their cells, all classes fail hold at every corner in shift and
+capture, except the SRAM inputs at SS. All but the SRAM inputs need them
+most in scan shift, whose constraints give every input a minimum delay of 0 ps where func
+gives the west and east links 20 ps. With the cells the worst hold slack of
+their endpoints is 3.1 ps (west inputs, shift and capture at FF).
 The report also gives each class's worst slack by mode and corner, as built
 and without the cells.
 
@@ -437,24 +436,17 @@ and without the cells.
 7 Known limits
 ==============
 
-The block is not signed off. The items in the following table are open in
-run 13. The pending list of the project gives each with its figure.
+The block is signed off in run 14 (SIGNOFF PASS). The items in the
+following table are the limits that remain. The pending list of the project
+gives the open one with its figure.
 
 =============================================== ===============================
 Limit                                           Effect on the neighbours
 =============================================== ===============================
-Hold in shift and capture misses at port        Scan shift and capture from
-inputs by up to 7.8 ps at SS (scan_in[22] to    the chip's test controller
-the first flop of its chain) and 5.9 ps at FF   must hold those inputs 8 ps
-(ms_wd_data to u_mesh_port.g_line[0].data_q,    past the tclk edge (budget 0
-44 endpoints). Functional hold is met.          ps) until it is repaired.
-The registers of one tracker-field clock gate   None at the pins. The slew
-(u_seq.u_trk_table.g_fields[18]) see up to      limit protects the block's own
-72.9 ps of clock slew at TT, against 60         registers.
-One port-path register                          The controllers see that
-(``g_port[0].u_port.u_wd_fifo.read_q[0]``)      register clocked 0.7 ps
-is 25.7 ps late against the port-register       outside the band at SS.
-mean at SS, against 25
+One V1 corner pair of 18.4 nm against the       None at the pins. A whole-die
+deck's 23 nm (V1.S.2), by the project's count   DRC of the chip would flag it
+over the whole die, at (69.64, 314.66) um,      until the block is routed
+outside the sign-off's sampled DRC windows      again with the fix.
 Only LANES = 2 is delivered, and LANES = 3 is   None. The views are built with
 refused at elaboration (design review, T1)      two lanes.
 SRAM timing rests on a typical-corner view      Every timing figure through the

@@ -192,7 +192,9 @@ it fits. Registers of one gate can lie along the whole strip, and without
 these steps a copy drove 16 registers over 168 um with 150 ps of slew at
 their clock pins (run 08). Every copy is an ICGx8DC, the strongest gate of
 the kit, because it drives its registers without a buffer and the slew at
-their clock pins must stay within 60 ps at TT.
+their clock pins must stay within 60 ps at TT. A gate whose registers still
+see more than 67 ps at SS on the routed extraction is halved once more in
+the ECO (section 8.1), which took three gates in run 14.
 
 The ungated registers on the mclk root are grouped in the same way, at most
 24 within 60 um, and each group gets a BUFx12 in its middle as its leaf

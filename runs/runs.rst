@@ -33,6 +33,7 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 11  `Third run <11_clean_signoff.rst>`_  sign-off     -29.0    -1.056   2.8   0        4      24,139 um2, 58%
 12  `RTL change <12_rtl_change.rst>`_    sign-off     -22.8    -0.089   0.3   0        0      25,627 um2, 61%
 13  `Trim <13_trim.rst>`_                sign-off     +10.5    0        -5.9  0        0      25,593 um2, 61%
+14  `Hold fix <14_hold_leaves.rst>`_      sign-off     +10.2    0        +1.1  0        0      25,610 um2, 61%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
@@ -43,9 +44,11 @@ stock clock tree, and its record gives 57.1% utilization with fillers, so it
 has no comparable figure. Run 07's record gives the hold cells' share of
 standard-cell area (4.55%) in place of the design area. Runs 09 and 10 ended
 without the ECO, and run 11 with it. Run 12 ended with the ECO, and run 13
-with the ECO and the trim stage. Run 13's hold figure is the worst of every
-mode at FF, in shift and capture (func: +3.4 ps in the flow's timing).
+with the ECO and the trim stage, as did run 14. The hold figures of runs 13
+and 14 are the worst of every mode at FF, from sign-off (run 13: shift and
+capture, func +3.4 ps; run 14: func, shift and capture alike). Run 14 is the
+first with the verdict SIGNOFF PASS.
 
-``runs/signoff.csv`` holds the figures of run 13 as ``signoff run --record``
+``runs/signoff.csv`` holds the figures of run 14 as ``signoff run --record``
 wrote them (``make signoff RECORD=1``); it is not edited by hand. The
 sign-off command's record check compares later runs with it.
