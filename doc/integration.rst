@@ -318,16 +318,16 @@ to its -max budget and the early arrival to its -min budget, and an output
 delay subtracts them, as the timer does with a reference register. The
 arrival differs by corner, so there is one file for each mode and corner.
 Everything else, exceptions and their reasons included, is the mode's own
-text. The arrivals of run 11 are given in the following table.
+text. The arrivals of run 14 are given in the following table.
 
 ======= ====== ============= ============= =============
 Mode    Clock  SS, ps        TT, ps        FF, ps
                (late/early)  (late/early)  (late/early)
 ======= ====== ============= ============= =============
-func    mclk   381.2/318.9   291.1/245.6   241.6/203.1
-func    pclk   303.7/266.3   223.6/196.6   176.9/155.8
-shift   tclk   558.3/476.3   421.9/359.9   346.1/296.2
-capture tclk   558.3/476.3   421.9/359.9   346.1/296.2
+func    mclk   370.8/310.2   284.0/238.2   234.1/197.9
+func    pclk   386.8/337.3   285.1/249.3   225.3/197.3
+shift   tclk   563.6/487.9   428.4/365.8   350.2/300.8
+capture tclk   563.6/487.9   428.4/365.8   350.2/300.8
 ======= ====== ============= ============= =============
 
 Flat timing with these files must read two settings beside them, as the
@@ -366,38 +366,45 @@ sign-off command's figure of the same build. It then reads each model and
 compares the clock insertion, the largest input setup and the latest clock
 to output with flat timing read the same way as the model (no driving cell,
 no derates, 5 fF on the output). Every figure must lie within 1 ps. The
-results on run 11's final database are given in the following table.
+results on run 14's final database are given in the following table.
 
 ======= ================================ ========== ========== =======
 Mode    Figure                           Views, ps  Flat or    Diff,
                                                     sign-off,  ps
                                                     ps
 ======= ================================ ========== ========== =======
-func    Worst setup slack                -29.02     -29.02     0.00
-func    Worst hold slack                 17.76      17.72      0.04
-shift   Worst setup slack                4396.46    4396.50    -0.04
-shift   Worst hold slack                 15.03      15.07      -0.04
-capture Worst setup slack                4396.46    4396.50    -0.04
-capture Worst hold slack                 15.03      15.07      -0.04
-func    mclk insertion, earliest/latest  302.93/    302.93/    0.00
-                                         437.79     437.79
-func    pclk insertion, earliest/latest  268.47/    268.47/    0.00
-                                         284.33     284.33
-func    apb_psel setup                   129.87     129.87     0.00
-func    sc0_wd_valid clock to output     840.45     841.19     -0.74
-shift   tclk insertion, earliest/latest  372.96/    372.96/    0.00
-                                         550.21     550.21
-shift   apb_psel setup                   25.38      25.38      0.00
-shift   sc0_wd_valid clock to output     909.79     910.54     -0.74
+func    Worst setup slack                10.25      10.21      0.04
+func    Worst hold slack                 29.61      29.61      0.00
+shift   Worst setup slack                4336.40    4336.39    0.01
+shift   Worst hold slack                 13.36      13.34      0.03
+capture Worst setup slack                4336.40    4336.39    0.01
+capture Worst hold slack                 13.36      13.34      0.03
+func    mclk insertion, earliest/latest  289.30/    289.30/    0.00
+                                         377.56     377.56
+func    pclk insertion, earliest/latest  343.83/    343.83/    0.00
+                                         361.31     361.31
+func    apb_psel setup                   198.02     198.02     0.00
+func    sc0_rd_ready clock to output     747.69     749.72     -2.03
+shift   tclk insertion, earliest/latest  408.79/    408.79/    0.00
+                                         500.10     500.10
+shift   apb_psel setup                   82.34      82.34      0.00
+shift   apb_pready clock to output       859.04     859.38     -0.35
 ======= ================================ ========== ========== =======
+
+The func model's latest clock to output, at sc0_rd_ready, is 2.03 ps
+earlier than flat timing, outside the 1 ps tolerance, so ``make
+views-check`` fails on run 14 (run 11: 0.74 ps at sc0_wd_valid). The cause
+has not been traced. Until it is, a top-level setup check through that
+output should allow 2 ps more than the model gives.
 
 The capture model gave the same figures as the shift model.
 
-The func model's clock to output was also timed with the model instantiated
-in a one-cell netlist in OpenSTA, which gave the same 840.45 ps at 5 fF. The
-models were checked against flat timing at SS only. At TT and FF they were
-only read, to see that each has its own corner's delays (sc0_wd_valid in
-func: 840.45 ps at SS, 611.84 ps at TT and 482.83 ps at FF).
+On run 11's models, the func model's clock to output was also timed with
+the model instantiated in a one-cell netlist in OpenSTA, which gave the same
+840.45 ps at 5 fF, and the TT and FF models were read to see that each has
+its own corner's delays (sc0_wd_valid in func: 840.45 ps at SS, 611.84 ps at
+TT and 482.83 ps at FF). Those two steps were not repeated on run 14. The
+models are checked against flat timing at SS only.
 
 6.4 Hold buffers
 ----------------

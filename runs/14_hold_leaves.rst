@@ -151,5 +151,10 @@ because that stage reads its constraints before extraction and so counts
 the port budgets from a reference register picked on unextracted arrivals;
 it is not a sign-off figure, and the stage was not changed in this run.
 
+``make views-check``, run on the same build after the checks, failed on
+one figure: the func model's latest clock to output, at sc0_rd_ready, read
+747.69 ps against 749.72 ps in flat timing (tolerance 1 ps). The slack of
+every mode and every other model figure agreed within 0.35 ps.
+
 The verdict was followed by ``signoff run --release`` on the same build
 (its verdict is added here when it ends).

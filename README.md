@@ -154,6 +154,11 @@ Open:
   drc passes; in signoff/pending. The cause is traced to the M1 stub of the
   ICGx8DC clock pin (physical design document, section 8.5); the proposed
   blockage has not been routed.
+- `make views-check` fails on one figure of run 14: the func model's latest
+  clock to output (sc0_rd_ready) is 2.03 ps earlier than flat timing,
+  against a tolerance of 1 ps. Every other figure of the three modes lies
+  within 0.35 ps. The cause has not been traced; the integration notes
+  (section 6.3) ask for 2 ps of allowance on that output.
 - Route entry: +4.5 ps at SS against the flow's own target of +15 ps after
   two different attempts (run 12 repair margin, run 13 threshold swaps,
   which do not move its worst path, a clock-gate enable). The trim stage
