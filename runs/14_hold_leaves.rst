@@ -156,5 +156,12 @@ one figure: the func model's latest clock to output, at sc0_rd_ready, read
 747.69 ps against 749.72 ps in flat timing (tolerance 1 ps). The slack of
 every mode and every other model figure agreed within 0.35 ps.
 
-The verdict was followed by ``signoff run --release`` on the same build
-(its verdict is added here when it ends).
+The verdict was followed by ``signoff run signoff/dorab_ddc.toml --release
+-j 8`` on the same build, with its own output folder, from 01:44 to 02:45
+UTC. Its record check compared the figures with the committed
+runs/signoff.csv (20 of 20 within 2%), and its verdict was::
+
+    SIGNOFF PASS dorab_ddc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock item is not applicable in the clone, which lies outside the
+project's own checkout; ``signoff lock`` in the checkout gave LOCK PASS.

@@ -21,7 +21,7 @@ and split leaves") gave `SIGNOFF PASS`, 28 checks passed. It is `make
 signoff THREADS=8 ROUTE_THREADS=12 RECORD=1` from a clean checkout of commit
 b5227ef, into which commit 0547870 (the ECO and trim stages) was pulled
 before the ECO and a21ec38 (views and pending rows, no flow input) before
-the checks. Every figure below comes from that run. `signoff run signoff/dorab_ddc.toml --release` on that build was started after the verdict; its result follows in the run record.
+the checks. Every figure below comes from that run. `signoff run signoff/dorab_ddc.toml --release` on that build then gave `SIGNOFF PASS`, 29 passed, with the record check holding its figures within 2% of runs/signoff.csv.
 
 | Target                                   | Specification                             | Measured (run 14)                          |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
