@@ -148,7 +148,7 @@ $(BUILD)/eco.stamp: $(BUILD)/routed.spef flow/eco.tcl $(SETUP) FORCE
 # with signal 11 twice on the routed database of run 10, at different points
 # after its repair (detailed placement's grid, the router reading the design);
 # without it the same script ran through placement and into routing. It
-# reroutes only the nets that it touched, so its router stays small.
+# routes every signal net again on its guides (flow/eco.tcl gives why).
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call router_stage,eco,$(TIMED) $(OPENROAD) flow/eco.tcl,^eco: database written)
 

@@ -247,6 +247,68 @@ foreach net [$block getNets] {
 }
 puts "eco: every signal net routed again on its guides ($rerouted nets lost their wires)"
 
+# V1 keep-outs at the clock gates' clock pins. The kit's deck wants 23 nm
+# between the corners of two V1 cuts whose facing edges have M2 end caps
+# (V1.S.2), while the technology LEF gives the router only the 18 nm cut
+# spacing. Runs 12 to 14 left such pairs where pin access took a VIA12 on the
+# M1 stub of an ICGx8DC clock pin, 18 nm above one of the pin's own cuts and
+# 4 or 10 nm beside it (physical design document, section 8.5). Each own V1
+# cut of a clock gate's CLK pin gets a V1 obstruction grown by the difference
+# of the two spacings for this route, so that the router keeps its cuts at
+# least 23 nm from the cell's. The obstructions go once the route is done.
+set v1_layer [[ord::get_db_tech] findLayer V1]
+set v1_corner_spacing [ord::microns_to_dbu 0.023]
+set v1_grow [expr {$v1_corner_spacing - [$v1_layer getSpacing]}]
+if {$v1_grow <= 0} {
+  error "eco: V1 keep-out growth of $v1_grow from the LEF spacing [$v1_layer getSpacing]"
+}
+set v1_keepouts {}
+set v1_gates 0
+set v1_cuts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  if {![dict exists $v1_cuts [$master getName]]} {
+    set cuts {}
+    set mterm [$master findMTerm CLK]
+    if {$mterm eq "NULL"} {
+      error "eco: clock gate [$master getName] has no CLK pin"
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+          lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    dict set v1_cuts [$master getName] $cuts
+  }
+  set cuts [dict get $v1_cuts [$master getName]]
+  if {![llength $cuts]} continue
+  incr v1_gates
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  foreach cut $cuts {
+    lassign $cut xl yl xh yh
+    switch -- $orient {
+      R0   { set rect [list [expr {$x0 + $xl}] [expr {$y0 + $yl}] [expr {$x0 + $xh}] [expr {$y0 + $yh}]] }
+      MX   { set rect [list [expr {$x0 + $xl}] [expr {$y0 + $height - $yh}] [expr {$x0 + $xh}] [expr {$y0 + $height - $yl}]] }
+      MY   { set rect [list [expr {$x0 + $width - $xh}] [expr {$y0 + $yl}] [expr {$x0 + $width - $xl}] [expr {$y0 + $yh}]] }
+      R180 { set rect [list [expr {$x0 + $width - $xh}] [expr {$y0 + $height - $yh}] [expr {$x0 + $width - $xl}] [expr {$y0 + $height - $yl}]] }
+      default { error "eco: [$inst getName] has orientation $orient, which is not handled" }
+    }
+    lassign $rect rxl ryl rxh ryh
+    lappend v1_keepouts [odb::dbObstruction_create $block $v1_layer \
+      [expr {$rxl - $v1_grow}] [expr {$ryl - $v1_grow}] [expr {$rxh + $v1_grow}] [expr {$ryh + $v1_grow}]]
+  }
+}
+puts "eco: [llength $v1_keepouts] V1 keep-outs of $v1_grow database units around the CLK cuts of $v1_gates clock gates"
+
 set_thread_count $route_threads
 tee -file $build/eco_route.log [list detailed_route \
   -output_drc $build/eco_drc.rpt \
@@ -254,6 +316,11 @@ tee -file $build/eco_route.log [list detailed_route \
   -drc_report_iter_step 10 \
   -verbose 1]
 set_thread_count $threads
+
+foreach keepout $v1_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+puts "eco: V1 keep-outs removed"
 
 check_antennas -report_file $build/eco_antennas.rpt
 check_supplies

@@ -12,9 +12,6 @@ read_db $build/$routed.odb
 apply_dont_use
 apply_parasitics
 
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-
 # ------------------------------------------------------------------------------
 # Fillers
 # ------------------------------------------------------------------------------
@@ -55,8 +52,20 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $build/final.v
 # Extracted timing
 # ------------------------------------------------------------------------------
 
+# The parasitics are read for each corner ahead of the constraints, as in the
+# ECO, so that each port budget takes its reference register from extracted
+# clock arrivals. With the constraints read first, run 14's report showed
+# -77.4 ps of hold at port inputs where sign-off found +1.1 ps.
 set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+
 set report $build/final_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full > $report
 report_checks -path_delay min -corner fast -group_path_count 5 -format full >> $report
