@@ -35,12 +35,15 @@ tests/unit/lanes/run.sh         make check-lanes             Elaboration at LANE
 scripts/check_floorplan.tcl     make check-floorplan         Settings, floorplan and placed      Any miss of the targets in
                                                              database against the floorplan and  section 5
                                                              scan targets
-scripts/clock_report.tcl        make signoff-clock           mclk skew, insertion, port-register Skew over 80 ps, insertion outside
-                                                             spread, clock slew, nine corners    330 to 350 ps at SS in func, a
-                                                             and modes                           port-path register more than 25 ps
-                                                                                                 from the mean, a clock pin over
-                                                                                                 60 ps at TT, a tree pin over the
-                                                                                                 SDC's limit, no tree
+scripts/clock_report.tcl        make signoff-clock           mclk skew, insertion, port-register Skew over 80 ps (mclk tree; tclk
+                                                             spread, clock slew, nine corners    over all trees in shift and
+                                                             and modes; tclk skew over the       capture), insertion outside 330 to
+                                                             registers of all trees              350 ps at SS in func, a port-path
+                                                                                                 register more than 25 ps from the
+                                                                                                 mean, a clock pin over 60 ps at
+                                                                                                 TT, a tree pin over the SDC's
+                                                                                                 limit, tclk missing a register,
+                                                                                                 no tree
 scripts/hold_report.tcl         make hold-report             Hold buffers and delay cells by     More than 8% of standard-cell
                                                              class, on the hand-off views in     area, negative hold slack at an
                                                              nine modes and corners              endpoint of a class, no tree,
@@ -398,6 +401,9 @@ scripts/clock_report.tcl    The flow's scan database, before the    FAIL in all 
 \                           Tree of run 02 with one register of     Skew 379.3 ps, the register 315.9 ps from
                             a write-data FIFO moved onto the root   the mean, insertion 387.6 ps, FAIL
                             net
+\                           Run 14's tree before the pclk tree is   tclk skew over all trees 217.1 ps at SS in
+                            balanced (cts_tree.odb), shift at SS    shift, from u_apb_bridge.prdata_q[9] to a
+                                                                    write-data FIFO register, FAIL
 scripts/hold_report.tcl     A views folder that does not exist      FAIL, no hand-off constraints
 \                           Before it timed the views: the flow's   FAIL, no clock tree
                             scan database

@@ -393,9 +393,21 @@ shift   apb_pready clock to output       859.04     859.38     -0.35
 
 The func model's latest clock to output, at sc0_rd_ready, is 2.03 ps
 earlier than flat timing, outside the 1 ps tolerance, so ``make
-views-check`` fails on run 14 (run 11: 0.74 ps at sc0_wd_valid). The cause
-has not been traced. Until it is, a top-level setup check through that
-output should allow 2 ps more than the model gives.
+views-check`` fails on run 14 (run 11: 0.74 ps at sc0_wd_valid). The
+difference lies in the port's own wire. Flat timing's worst path to the
+port starts at the reset synchronizer's u_mrst_sync.rst_async_q[1] and ends
+in the output buffer output2048 (BUFx2), which stands 35 um from the port
+and drives it through 1.2 kOhm of wire (3.98 fF, the model pin's
+capacitance): 740.73 ps at the buffer's output and 8.99 ps of wire to the
+port. The same session with that net's resistances set to 1 mOhm in a copy
+of the SPEF, so that the wire is a lumped load, gave 745.72 ps at the port,
+1.97 ps earlier than the model. The model thus carries about half of the
+4.0 ps that the wire's resistance adds, which points at the reduction of
+that wire in ``write_timing_model``; its code was not read. On run 14's
+final database 98 of the 1,317 output ports have their driver more than
+20 um away (up to 107 um, at sc0_wd_data[231]); the flow does not place
+port buffers at their ports. Until it does, a top-level setup check through
+an output should allow 2 ps more than the model gives.
 
 The capture model gave the same figures as the shift model.
 

@@ -337,8 +337,16 @@ the port-path registers are those that the sc0, sc1 and ms ports reach or
 are reached from. Parasitics come from a SPEF next to the database, from
 extraction on a routed database, or else from placement with the clock wire
 RC of M5. A database whose clock nets still drive more than 200 pins fails
-as having no tree. It counts only the registers below the mclk root, so the
-skew on tclk across both trees is not part of it. ``make hold-report`` gives
+as having no tree. In shift and capture it also takes tclk's skew over every
+register of the three trees, since tclk reaches the registers of the mclk
+and pclk trees through their root muxes, and holds it to the same 80 ps;
+tclk must reach every register of the trees. On run 14's final database
+and SPEF, at SS in shift, that figure is 64.9 ps over all 26,273 registers,
+from a tracker field register to a pair-buffer register, the same as the
+mclk tree's skew. On run 14's tree before the pclk tree is balanced
+(``cts_tree.odb``, placement parasitics) it is 217.1 ps, from an APB
+read-data register to a write-data FIFO register, and the script fails.
+``make hold-report`` gives
 the area of the hold buffers and delay cells by sink class against 8% of the
 standard-cell area, timed on the hand-off views. The sign-off scripts
 document gives both checks in full.

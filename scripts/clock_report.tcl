@@ -18,6 +18,11 @@ set port_spread      25.0
 set insertion_corner SS
 set insertion_mode   func
 
+# In the test modes the test clock reaches every register of the three trees,
+# and its skew over all of them is held to the same limit.
+set test_clock       tclk
+set test_modes       {shift capture}
+
 # Slew at the registers' and SRAMs' clock pins, judged at the typical corner
 set pin_slew_limit   60.0
 set pin_slew_corner  TT
@@ -160,10 +165,14 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   set fanout 0
   set tree_pins {}
   set sink_pins {}
+  set all_registers {}
   foreach port {mclk pclk tclk} {
     set tree [trace_tree $port]
     lappend tree_pins {*}[dict get $tree pins]
     lappend sink_pins {*}[dict get $tree sinks]
+    foreach pin [dict get $tree registers] {
+      dict set all_registers [get_full_name [$pin instance]] $pin
+    }
     if {[dict get $tree fanout] > $fanout} {
       set fanout [dict get $tree fanout]
       dict set result widest [dict get $tree widest]
@@ -253,6 +262,30 @@ if {[info exists ::env(CLOCK_SESSION)]} {
       if {$time == $late} { dict set result latest_register $name }
     }
   }
+
+  # Skew of each clock over every register that it reaches, below any of the
+  # three roots. In the test modes tclk reaches the registers of the mclk and
+  # the pclk trees through their root muxes, so its figure spans both trees.
+  set by_clock {}
+  dict for {name pin} $all_registers {
+    dict for {clock time} [pin_latency $pin] {
+      dict set by_clock $clock $name $time
+    }
+  }
+  set clock_skews {}
+  dict for {clock times} $by_clock {
+    set values [dict values $times]
+    set early [tcl::mathfunc::min {*}$values]
+    set late  [tcl::mathfunc::max {*}$values]
+    set entry [list registers [dict size $times] skew [expr {$late - $early}]]
+    dict for {name time} $times {
+      if {$time == $early} { lappend entry earliest_register $name }
+      if {$time == $late} { lappend entry latest_register $name }
+    }
+    dict set clock_skews $clock $entry
+  }
+  dict set result clock_skews $clock_skews
+  dict set result all_registers [dict size $all_registers]
 
   # Port-path registers of the subchannel and mesh-stop links
   set inputs  [get_ports $west_east -filter "direction == input"]
@@ -405,8 +438,8 @@ proc figure {result key {format %.1f}} {
 }
 
 line ""
-line [format "%-6s %-8s %-6s %9s %8s %10s %10s %10s %12s" \
-  Corner Mode Clock Registers "Skew" "Port regs" "Insertion" "Port dev" "Clock slew"]
+line [format "%-6s %-8s %-6s %9s %8s %10s %10s %10s %12s %10s" \
+  Corner Mode Clock Registers "Skew" "Port regs" "Insertion" "Port dev" "Clock slew" "Test skew"]
 dict for {corner by_mode} $results {
   dict for {mode result} $by_mode {
     set where "$corner $mode"
@@ -468,7 +501,27 @@ dict for {corner by_mode} $results {
       }
     }
 
-    line "$row [format %12s $slew]"
+    set test_skew "---"
+    if {$mode in $test_modes} {
+      set skews [dict get $result clock_skews]
+      if {![dict exists $skews $test_clock]} {
+        miss "$where: $test_clock reaches no register"
+      } else {
+        set entry [dict get $skews $test_clock]
+        set test_skew [format %.1f [dict get $entry skew]]
+        if {[dict get $entry registers] < [dict get $result all_registers]} {
+          miss "$where: $test_clock reaches [dict get $entry registers] of the trees'\
+            [dict get $result all_registers] registers"
+        }
+        if {[dict get $entry skew] > $skew_limit} {
+          miss [format "%s: %s skew over the registers of all trees %.1f ps over %.0f ps, from %s to %s" \
+            $where $test_clock [dict get $entry skew] $skew_limit \
+            [dict get $entry earliest_register] [dict get $entry latest_register]]
+        }
+      }
+    }
+
+    line "$row [format %12s $slew] [format %10s $test_skew]"
   }
 }
 
@@ -484,7 +537,7 @@ dict for {corner by_mode} $results {
 if {[dict size $parasitics]} {
   line "Parasitics: [join [dict keys $parasitics] {, }]"
 }
-line "Limits: skew $skew_limit ps, insertion $insertion_low to $insertion_high ps at\
+line "Limits: skew $skew_limit ps (mclk tree; $test_clock over all trees in [join $test_modes { and }]), insertion $insertion_low to $insertion_high ps at\
   $insertion_corner $insertion_mode, port-path registers within $port_spread ps of their mean,\
   clock-pin slew $pin_slew_limit ps at $pin_slew_corner"
 line ""
