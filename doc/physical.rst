@@ -509,13 +509,16 @@ extract      flow/extract.tcl          routed.spef          Parasitics of the
 eco          flow/eco.tcl              eco.odb              Slow clock leaves
                                                             halved, repair on
                                                             extracted timing,
-                                                            rerouting
+                                                            rerouting with V1
+                                                            keep-outs (8.5)
 eco_extract  flow/extract.tcl          eco.spef             Parasitics of the
                                                             ECO's database
 trim         flow/trim.tcl,            trim.odb             Threshold swaps on
              swap.tcl                                       extracted timing
 final        flow/finish.tcl           final.odb, .def, .v  Fillers, checks,
                                                             extracted report
+                                                            (parasitics before
+                                                            constraints)
 gds          scripts/gds_stream.py     final.gds            KLayout stream-out
 views        flow/views.tcl,           views/               LEF, SPEF, stand-alone
              view_sdc.tcl,                                  SDC and Liberty of each
@@ -816,10 +819,22 @@ above, and one of them has no end cap on the routed cut. The kit's deck,
 run on flat 3 x 3 um clips of the final GDS around each of the 26, gave
 V1.S.2 at exactly the three pairs of the table.
 
-The flow does not avoid the pattern yet, so the final database of a run
-should be counted with the script. Rerouting the three nets alone is not
-cheap on this block. A detailed route of run 12's ECO database with their
-wires removed and V1 blockages over the three cell cuts rerouted the whole
-die, with 19 minutes of pin access and 15 minutes for its first pass at 3
-threads, grew to 23 GB under glibc's allocator, and was stopped in its second
-pass with 7 markers left.
+Rerouting the three nets alone is not cheap on this block. A detailed route
+of run 12's ECO database with their wires removed and V1 blockages over the
+three cell cuts rerouted the whole die, with 19 minutes of pin access and 15
+minutes for its first pass at 3 threads, grew to 23 GB under glibc's
+allocator, and was stopped in its second pass with 7 markers left.
+
+The ECO stage routes every signal net again in any case (section 8.1), so
+the fix stands there, at the cause. Before its detailed route, each own V1
+cut of a clock gate's CLK pin gets a V1 obstruction grown by 5 nm, the
+difference between the deck's 23 nm corner spacing and the LEF's 18 nm cut
+spacing, so that the router keeps its cuts 23 nm from the cell's. The
+obstructions are removed once the route is done, so no view holds them.
+Runs 13 and 14 still had one pair each, since their ECOs routed without
+them. Run 15 restarted at the ECO from run 14's routed database with 8,262
+keep-outs over the 1,377 gates: the router's passes ran as in run 14 (26,261
+markers after the first pass against 26,251, none after the sixth), and the
+script counted no pair on the ECO's database (4,340,115 V1 cuts). Only the
+clock pins of clock gates are covered, because every pair found was there;
+the script still counts the whole die on each final database.
