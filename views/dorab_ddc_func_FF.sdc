@@ -45,33 +45,33 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at FF, g_port[1].u_port.u_tag_fifo.g_entry[35].entry_q[8]$_DFF_P_/CLK,
-# is reached 234.1 ps late and 197.9 ps early. Input delays below add
+# The register nearest the mean mclk arrival at FF, u_resp_mux.rd_data_q[175]$_DFF_P_/CLK,
+# is reached 233.4 ps late and 198.6 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 599.1 $west_in
-set_input_delay  -clock mclk -min 217.9 $west_in
-set_output_delay -clock mclk -max 130.9 $west_out
-set_output_delay -clock mclk -min -197.9 $west_out
+set_input_delay  -clock mclk -max 598.4 $west_in
+set_input_delay  -clock mclk -min 218.6 $west_in
+set_output_delay -clock mclk -max 131.6 $west_out
+set_output_delay -clock mclk -min -198.6 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 689.1 $east_in
-set_input_delay  -clock mclk -min 217.9 $east_in
-set_output_delay -clock mclk -max 220.9 $east_out
-set_output_delay -clock mclk -min -197.9 $east_out
+set_input_delay  -clock mclk -max 688.4 $east_in
+set_input_delay  -clock mclk -min 218.6 $east_in
+set_output_delay -clock mclk -max 221.6 $east_out
+set_output_delay -clock mclk -min -198.6 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 689.1 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 197.9 [get_ports scan_in*]
-set_output_delay -clock mclk -max 220.9 [get_ports scan_out*]
-set_output_delay -clock mclk -min -197.9 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 688.4 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 198.6 [get_ports scan_in*]
+set_output_delay -clock mclk -max 221.6 [get_ports scan_out*]
+set_output_delay -clock mclk -min -198.6 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface

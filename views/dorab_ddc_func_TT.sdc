@@ -45,33 +45,33 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at TT, g_port[1].u_port.u_wd_fifo.head_q[264]$_DFF_P_/CLK,
-# is reached 284.0 ps late and 238.2 ps early. Input delays below add
+# The register nearest the mean mclk arrival at TT, u_seq.u_cmd_sched.job_pair_q[0][27]$_SDFFCE_PN0P_/CLK,
+# is reached 282.4 ps late and 239.8 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 649.0 $west_in
-set_input_delay  -clock mclk -min 258.2 $west_in
-set_output_delay -clock mclk -max 81.0 $west_out
-set_output_delay -clock mclk -min -238.2 $west_out
+set_input_delay  -clock mclk -max 647.4 $west_in
+set_input_delay  -clock mclk -min 259.8 $west_in
+set_output_delay -clock mclk -max 82.6 $west_out
+set_output_delay -clock mclk -min -239.8 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 739.0 $east_in
-set_input_delay  -clock mclk -min 258.2 $east_in
-set_output_delay -clock mclk -max 171.0 $east_out
-set_output_delay -clock mclk -min -238.2 $east_out
+set_input_delay  -clock mclk -max 737.4 $east_in
+set_input_delay  -clock mclk -min 259.8 $east_in
+set_output_delay -clock mclk -max 172.6 $east_out
+set_output_delay -clock mclk -min -239.8 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 739.0 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 238.2 [get_ports scan_in*]
-set_output_delay -clock mclk -max 171.0 [get_ports scan_out*]
-set_output_delay -clock mclk -min -238.2 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 737.4 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 239.8 [get_ports scan_in*]
+set_output_delay -clock mclk -max 172.6 [get_ports scan_out*]
+set_output_delay -clock mclk -min -239.8 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface
