@@ -482,11 +482,18 @@ fourstate/run.sh  RTL with the changes after the freeze            FOURSTATE PAS
 lanes/run.sh      RTL with the refusal (section 14.1 of the        Yosys and Verilator accept LANES =
                   specification)                                   2 and stop at LANES = 3 with the
                                                                    refusal's message, pass
+All seven scripts Final database of run 15 (``make                 Every script passes: skew 64.8 ps
+                  signoff-checks``), the SPEF of each corner       at SS (tclk over all trees alike),
+                                                                   port spread 24.0 ps, clock-pin
+                                                                   slew 58.2 ps at TT, hold cells
+                                                                   3.78%, SLVT 1.56%, 24 chains
+                                                                   flushed, four-state clean,
+                                                                   floorplan met, no V1 pair
+view_timing.tcl   Hand-off views of run 15, func, shift and        Slack within 0.05 ps of sign-off;
+                  capture at SS                                    func model's clock to output at
+                                                                   sc0_rd_ready 2.03 ps early, FAIL
 ================= ================================================ ===================================
 
-The clock report has not yet been seen to pass, since no tree built so far
-meets its skew and port-register targets. Runs 09 and 10 ran the six
-scripts on their final databases too, and their figures are in their
-records. No full run has been made since run 11 with the RTL changes after
-the freeze, the current clock tree and the SRAM space, so the checks of a
-database have not run on them.
+Runs 09 to 14 ran the scripts on their final databases too, and their
+figures are in their records. Run 14 was the first whose clock report
+passed, and run 15 the first in which every script of a database passed.

@@ -107,7 +107,7 @@ mclk comes from the memory PLL, is shared with the controllers and enters the
 block at the middle of its west edge. The block's tree is built to a
 two-sided insertion target so that its port registers are clocked with the
 controllers. The figures at each corner are given in the following table,
-from the project's clock report on the final layout of run 14: the mean
+from the project's clock report on the final layout of run 15: the mean
 arrival at the 3,712 port registers, the largest distance of a port
 register from it, and the skew over all registers. The SS window is the
 target. The TT and FF figures are the arrivals that the owners of the
@@ -117,11 +117,11 @@ controllers and the mesh stop must match.
 Corner       Mean arrival at port         Port-path     Skew      Run
              registers                    spread
 ============ ============================ ============= ========= ===============
-SS           343.0 ps (target 330 to      24.0 ps       64.9 ps   14
+SS           343.0 ps (target 330 to      24.0 ps       64.8 ps   15
              350 ps)                      (target 25)   (target
                                                         80)
-TT           263.5 ps                     22.3 ps       55.8 ps   14
-FF           218.3 ps                     21.4 ps       50.8 ps   14
+TT           263.5 ps                     22.3 ps       55.8 ps   15
+FF           218.3 ps                     21.4 ps       50.8 ps   15
 ============ ============================ ============= ========= ===============
 
 The block's clock can arrive up to 20 ps earlier than the controllers' at SS
@@ -318,16 +318,16 @@ to its -max budget and the early arrival to its -min budget, and an output
 delay subtracts them, as the timer does with a reference register. The
 arrival differs by corner, so there is one file for each mode and corner.
 Everything else, exceptions and their reasons included, is the mode's own
-text. The arrivals of run 14 are given in the following table.
+text. The arrivals of run 15 are given in the following table.
 
 ======= ====== ============= ============= =============
 Mode    Clock  SS, ps        TT, ps        FF, ps
                (late/early)  (late/early)  (late/early)
 ======= ====== ============= ============= =============
-func    mclk   370.8/310.2   284.0/238.2   234.1/197.9
+func    mclk   370.8/310.2   282.4/239.8   233.4/198.6
 func    pclk   386.8/337.3   285.1/249.3   225.3/197.3
-shift   tclk   563.6/487.9   428.4/365.8   350.2/300.8
-capture tclk   563.6/487.9   428.4/365.8   350.2/300.8
+shift   tclk   566.4/485.0   426.8/367.4   350.5/300.5
+capture tclk   566.4/485.0   426.8/367.4   350.5/300.5
 ======= ====== ============= ============= =============
 
 Flat timing with these files must read two settings beside them, as the
@@ -366,7 +366,7 @@ sign-off command's figure of the same build. It then reads each model and
 compares the clock insertion, the largest input setup and the latest clock
 to output with flat timing read the same way as the model (no driving cell,
 no derates, 5 fF on the output). Every figure must lie within 1 ps. The
-results on run 14's final database are given in the following table.
+results on run 15's final database are given in the following table.
 
 ======= ================================ ========== ========== =======
 Mode    Figure                           Views, ps  Flat or    Diff,
@@ -375,16 +375,16 @@ Mode    Figure                           Views, ps  Flat or    Diff,
 ======= ================================ ========== ========== =======
 func    Worst setup slack                10.25      10.21      0.04
 func    Worst hold slack                 29.61      29.61      0.00
-shift   Worst setup slack                4336.40    4336.39    0.01
-shift   Worst hold slack                 13.36      13.34      0.03
-capture Worst setup slack                4336.40    4336.39    0.01
-capture Worst hold slack                 13.36      13.34      0.03
+shift   Worst setup slack                4333.60    4333.55    0.05
+shift   Worst hold slack                 10.46      10.50      -0.03
+capture Worst setup slack                4333.60    4333.55    0.05
+capture Worst hold slack                 10.46      10.50      -0.03
 func    mclk insertion, earliest/latest  289.30/    289.30/    0.00
                                          377.56     377.56
 func    pclk insertion, earliest/latest  343.83/    343.83/    0.00
                                          361.31     361.31
 func    apb_psel setup                   198.02     198.02     0.00
-func    sc0_rd_ready clock to output     747.69     749.72     -2.03
+func    sc0_rd_ready clock to output     747.68     749.71     -2.03
 shift   tclk insertion, earliest/latest  408.79/    408.79/    0.00
                                          500.10     500.10
 shift   apb_psel setup                   82.34      82.34      0.00
@@ -393,8 +393,9 @@ shift   apb_pready clock to output       859.04     859.38     -0.35
 
 The func model's latest clock to output, at sc0_rd_ready, is 2.03 ps
 earlier than flat timing, outside the 1 ps tolerance, so ``make
-views-check`` fails on run 14 (run 11: 0.74 ps at sc0_wd_valid). The
-difference lies in the port's own wire. Flat timing's worst path to the
+views-check`` fails on runs 14 and 15 alike (run 11: 0.74 ps at
+sc0_wd_valid). The difference lies in the port's own wire, as the following
+trace on run 14's views shows. Flat timing's worst path to the
 port starts at the reset synchronizer's u_mrst_sync.rst_async_q[1] and ends
 in the output buffer output2048 (BUFx2), which stands 35 um from the port
 and drives it through 1.2 kOhm of wire (3.98 fF, the model pin's
@@ -415,7 +416,7 @@ On run 11's models, the func model's clock to output was also timed with
 the model instantiated in a one-cell netlist in OpenSTA, which gave the same
 840.45 ps at 5 fF, and the TT and FF models were read to see that each has
 its own corner's delays (sc0_wd_valid in func: 840.45 ps at SS, 611.84 ps at
-TT and 482.83 ps at FF). Those two steps were not repeated on run 14. The
+TT and 482.83 ps at FF). Those two steps were not repeated on runs 14 and 15. The
 models are checked against flat timing at SS only.
 
 6.4 Hold buffers
@@ -429,16 +430,16 @@ class's endpoints on the hand-off views twice, as built and with every hold
 cell's delay annotated to zero. The mode and corner that needs a class is
 the one where its endpoints fail hold by the most without the cells. The
 annotation leaves the cells' input load and slew in place, so that figure is
-close, not exact. The classes of run 14 are given in the following table.
+close, not exact. The classes of run 15 are given in the following table.
 
 =================================== ====== ======== ======== =========== ===========
 Class                               Cells  Share    Budget   Needed in   Without, ps
 =================================== ====== ======== ======== =========== ===========
-West inputs                         1,156  0.59%    1.29%    shift SS    -71.8
-SRAM inputs                         182    0.09%    0.86%    func FF     -35.9
-Scan hops                           4,584  2.36%    3.14%    shift SS    -78.1
-Capture crossings and configuration 69     0.04%    1.14%    shift SS    -44.6
-Other functional                    1,380  0.70%    1.57%    shift SS    -98.9
+West inputs                         1,156  0.59%    1.29%    shift SS    -74.7
+SRAM inputs                         182    0.09%    0.86%    shift FF    -35.9
+Scan hops                           4,584  2.36%    3.14%    shift SS    -81.0
+Capture crossings and configuration 69     0.04%    1.14%    shift SS    -47.5
+Other functional                    1,380  0.70%    1.57%    shift SS    -101.8
 Total                               7,371  3.78%    8.00%
 =================================== ====== ======== ======== =========== ===========
 
@@ -446,7 +447,9 @@ Without their cells, all classes fail hold at every corner in shift and
 capture, except the SRAM inputs at SS. All but the SRAM inputs need them
 most in scan shift, whose constraints give every input a minimum delay of 0 ps where func
 gives the west and east links 20 ps. With the cells the worst hold slack of
-their endpoints is 3.1 ps (west inputs, shift and capture at FF).
+their endpoints is 2.8 ps (west inputs, shift and capture at FF). The SRAM
+inputs fail by 35.9 ps at FF in every mode without their cells, and the
+mode that the report names is the lowest by less than 0.05 ps.
 The report also gives each class's worst slack by mode and corner, as built
 and without the cells.
 
@@ -455,17 +458,20 @@ and without the cells.
 7 Known limits
 ==============
 
-The block is signed off in run 14 (SIGNOFF PASS). The items in the
-following table are the limits that remain. The pending list of the project
-gives the open one with its figure.
+The block is signed off in run 15 (SIGNOFF PASS), as it was in run 14. The
+items in the following table are the limits that remain. The project's
+pending list gives the open ones with their figures.
 
 =============================================== ===============================
 Limit                                           Effect on the neighbours
 =============================================== ===============================
-One V1 corner pair of 18.4 nm against the       None at the pins. A whole-die
-deck's 23 nm (V1.S.2), by the project's count   DRC of the chip would flag it
-over the whole die, at (69.64, 314.66) um,      until the block is routed
-outside the sign-off's sampled DRC windows      again with the fix.
+Hold at FF is met by +1.1 ps at sign-off        A top that times the block flat
+(run 15)                                        can read hold inside it a few
+                                                ps differently; the margin
+                                                leaves little room for that.
+The func model's clock to output lies 2.03 ps   A top's setup check through
+early at sc0_rd_ready (section 6.3), through    an output should allow 2 ps
+the port's 1.2 kOhm output wire                 more than the model gives.
 Only LANES = 2 is delivered, and LANES = 3 is   None. The views are built with
 refused at elaboration (design review, T1)      two lanes.
 SRAM timing rests on a typical-corner view      Every timing figure through the

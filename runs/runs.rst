@@ -34,6 +34,7 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 12  `RTL change <12_rtl_change.rst>`_    sign-off     -22.8    -0.089   0.3   0        0      25,627 um2, 61%
 13  `Trim <13_trim.rst>`_                sign-off     +10.5    0        -5.9  0        0      25,593 um2, 61%
 14  `Hold fix <14_hold_leaves.rst>`_      sign-off     +10.2    0        +1.1  0        0      25,610 um2, 61%
+15  `V1 keep-outs <15_v1_keepouts.rst>`_ sign-off     +10.2    0        +1.1  0        0      25,610 um2, 61%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
@@ -46,9 +47,12 @@ standard-cell area (4.55%) in place of the design area. Runs 09 and 10 ended
 without the ECO, and run 11 with it. Run 12 ended with the ECO, and run 13
 with the ECO and the trim stage, as did run 14. The hold figures of runs 13
 and 14 are the worst of every mode at FF, from sign-off (run 13: shift and
-capture, func +3.4 ps; run 14: func, shift and capture alike). Run 14 is the
-first with the verdict SIGNOFF PASS.
+capture, func +3.4 ps; runs 14 and 15: func, shift and capture alike). Run
+14 is the first with the verdict SIGNOFF PASS. Run 15 restarted at the ECO
+from run 14's routed database, and its DRC column counts router markers, as
+in the earlier rows; it is the first run without a V1 corner pair over the
+whole die.
 
-``runs/signoff.csv`` holds the figures of run 14 as ``signoff run --record``
+``runs/signoff.csv`` holds the figures of run 15 as ``signoff run --record``
 wrote them (``make signoff RECORD=1``); it is not edited by hand. The
 sign-off command's record check compares later runs with it.

@@ -12,8 +12,8 @@ dorab_ddc,exceptions,12
 dorab_ddc,hold_slack_ns,0.001052
 dorab_ddc,max_delays_ns,0.909
 dorab_ddc,period_ns,0.909
-dorab_ddc,power_mw,87.3157
-dorab_ddc,setup_slack_ns,0.010205
+dorab_ddc,power_mw,87.3155
+dorab_ddc,setup_slack_ns,0.010208
 dorab_ddc,synth_cells,102380
 dorab_ddc,timed_endpoints,167472
-dorab_ddc,wire_length_um,1.1834e+06
+dorab_ddc,wire_length_um,1.18341e+06
