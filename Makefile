@@ -164,7 +164,7 @@ $(BUILD)/trim.stamp: $(BUILD)/eco.spef flow/trim.tcl flow/swap.tcl $(SETUP) FORC
 
 $(BUILD)/trim.odb: $(BUILD)/trim.stamp
 	$(call stage,trim,$(TIMED) $(OPENROAD) flow/trim.tcl)
-	@tail -n +2 $(BUILD)/trim_summary.rpt | head -n 1
+	@sed -n 2p $(BUILD)/trim_summary.rpt
 
 # ECO=0 finishes the router's database without the ECO and the swaps.
 ECO ?= 1

@@ -94,8 +94,19 @@ Not closed in this run
 ======================
 
 The route entry is run 14's, since the routing stage did not run again:
-+4.5 ps at SS against the flow's +15 ps. The hold margin at FF stays at
-+1.1 ps. An ECO that repairs hold to 10 ps was started beside the checks in
-another clone and was killed by the kernel for memory (its detailed route
-at 23.9 GB beside the sign-off's 15 GB); its hold repair had inserted 907
-buffers where this run's inserted 166.
++4.5 ps at SS against the flow's +15 ps.
+
+The hold margin at FF stays at +1.1 ps. An ECO that repairs hold to 10 ps
+instead of 5 (commit 8a90b7d, on a branch) was run on the same routed
+database in another clone. Its first attempt, started beside this run's
+checks, was stopped by the kernel for memory (its detailed route at 23.9 GB
+beside the sign-off's 15 GB). Run again alone, it inserted 907 hold buffers
+and 63 delay cells where this run inserted 166 and 42, and reached +10.0 ps
+before its full detailed route, which took hold at FF to +2.6 ps. The trim
+stage then gave setup +10.5 ps at SS with 375 swaps and left hold at
++2.6 ps. The full reroute thus takes 4 to 7 ps of hold whatever the repair
+margin, and five times the buffers gained 1.5 ps, so the variant was not
+adopted and its checks were not run. The Makefile's trim recipe failed on
+that run with status 141, after the stage had written its database, because
+``tail`` was cut off by ``head`` under pipefail; it now prints the line with
+``sed``.

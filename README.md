@@ -176,9 +176,11 @@ Open:
   which do not move its worst path, a clock-gate enable fed by the
   ms_wd_valid input). The trim stage after the ECO carries what the entry
   lacks; in signoff/pending.
-- Hold at FF is met by only +1.1 ps. An ECO that repairs hold to 10 ps,
-  whose first attempt the kernel stopped for memory, has not yet given a
-  result.
+- Hold at FF is met by only +1.1 ps. The ECO's full detailed route takes
+  4 to 7 ps of the repaired hold: an ECO that repairs to 10 ps in place of
+  5 ps gave +2.6 ps at FF with 907 hold buffers in place of 166 (run 15's
+  record), and was not adopted. A hold repair after that route is not yet
+  written.
 - Two mutant survivors: the RS(10,8) decoder's output gate enable, which no
   port of the block can see (killed in the RS(10,8) unit bench), and the
   reset value of the APB read-data hold register, which reaches apb_prdata
