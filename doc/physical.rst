@@ -690,6 +690,16 @@ session of its own without the pin access step, read +3.6 ps at
 ``u_ls_encoder.held_check[59]``. Slack on global-route parasitics is
 therefore good to about 10 ps only.
 
+The entry of runs 14 and 15 (+4.5 ps) is limited by no single structure.
+Run 14's database after the repair, timed with placement parasitics, has
+its 35 worst endpoints below zero (down to -12.7 ps) in five groups: the
+lockstep encoder's check bits behind its stage-valid register (six XNOR
+levels), the tracker table's class fields written from the mesh port's
+request address, the mesh line clock gates' enables from ms_wd_valid, the
+mesh write data into the line registers, and the Forney terms of the first
+tagged lane. A further attempt needs to move all five, for example by
+useful skew on their capture registers or by RTL retiming.
+
 The routing stage's first pin access can crash under jemalloc with 3
 threads. In the SRAM-space trial it stopped twice, once on DRT-0297 (``inst
 place28296 not found in db``, an instance that the database holds) and once

@@ -174,8 +174,9 @@ Open:
 - Route entry: +4.5 ps at SS against the flow's own target of +15 ps after
   two different attempts (run 12 repair margin, run 13 threshold swaps,
   which do not move its worst path, a clock-gate enable fed by the
-  ms_wd_valid input). The trim stage after the ECO carries what the entry
-  lacks; in signoff/pending.
+  ms_wd_valid input). Five groups of paths share the shortfall, none
+  dominant (physical design document, section 8.2). The trim stage after
+  the ECO carries what the entry lacks; in signoff/pending.
 - Hold at FF is met by only +1.1 ps. The ECO's full detailed route takes
   4 to 7 ps of the repaired hold: an ECO that repairs to 10 ps in place of
   5 ps gave +2.6 ps at FF with 907 hold buffers in place of 166 (run 15's
