@@ -87,8 +87,18 @@ Verdict                          PASS, 28 passed   PASS, 28 passed
 ================================ ================= =================
 
 The excerpts of the reports are in ``runs/15_reports.txt``, and
-``runs/signoff.csv`` holds the figures that ``--record`` wrote. The sign-off
-command's ``--release`` run was not repeated on this build.
+``runs/signoff.csv`` holds the figures that ``--record`` wrote.
+
+The verdict was followed by ``signoff run signoff/dorab_ddc.toml --release
+-j 8`` on the same build, with its own output folder, from 06:12 to 07:07
+UTC, beside a CI dry run for its first 23 minutes. Its record check compared
+the figures with the committed runs/signoff.csv (20 of 20 within 2%), and
+its verdict was::
+
+    SIGNOFF PASS dorab_ddc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock item is not applicable in the clone; ``signoff lock`` in the
+project's checkout gave LOCK PASS.
 
 Not closed in this run
 ======================

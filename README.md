@@ -22,11 +22,12 @@ later stage of `make signoff THREADS=8 ROUTE_THREADS=12 RECORD=1` on a clean
 clone of commit 19a5be0, restarted from run 14's routed database, whose
 inputs that commit leaves unchanged; the checks ran on 4d52489, which adds
 this run's views and the clock report's test-clock skew. Every figure below
-comes from run 15. Release 1.0 is run 14, `make signoff` from a clean
-checkout of b5227ef (with 0547870 pulled before its ECO), on whose build
-`signoff run signoff/dorab_ddc.toml --release` gave `SIGNOFF PASS`, 29
-passed. Run 14 had the same timing figures and one V1 corner pair over the
-whole die, which run 15 removed. `--release` was not repeated on run 15.
+comes from run 15. Release 1.1 is run 15: `signoff run
+signoff/dorab_ddc.toml --release` on its build gave `SIGNOFF PASS`, 29
+passed, with the record check holding 20 of 20 figures within 2% of
+runs/signoff.csv. Release 1.0 was run 14, `make signoff` from a clean
+checkout of b5227ef (with 0547870 pulled before its ECO), which had the
+same timing figures and one V1 corner pair over the whole die.
 
 | Target                                   | Specification                             | Measured (run 15) |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
@@ -122,6 +123,8 @@ verdict `SIGNOFF PASS` of the `signoff` command signs the block off.
 
 Closed:
 
+- Release 1.1: `signoff run --release` on run 15's build, `SIGNOFF PASS`
+  with 29 passed.
 - Sign-off: `SIGNOFF PASS` in run 15, as in run 14, with setup met in every
   mode and corner (+10.2 ps at SS in func), hold met in func, shift and
   capture at SS, TT and FF (+1.1 ps at FF), and every project script
