@@ -33,6 +33,38 @@ set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
+# Outputs whose last cell sits more than port_reach from the port, measured
+# from its output pin to the port pin
+set port_reach [ord::microns_to_dbu 10]
+set far_outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  lassign [$driver getAvgXY] placed x y
+  if {!$found || !$placed} {
+    error "eco: no location for output [$bterm getName] or its driver"
+  }
+  if {abs($x - $port_x) + abs($y - $port_y) <= $port_reach} continue
+
+  # Ports beside an SRAM keep their driver, since no cell fits there
+  set blocked 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$port_x >= [$box xMin] - $port_reach && $port_x <= [$box xMax] + $port_reach &&
+        $port_y >= [$box yMin] - $port_reach && $port_y <= [$box yMax] + $port_reach} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    lappend far_outputs $bterm
+  }
+}
+puts "eco: [llength $far_outputs] outputs driven from more than [ord::dbu_to_microns $port_reach] um"
+
 # Clock gates whose registers see more clock slew at SS than the trim stage's
 # target, which a faster flavour of the gate does not always cure
 set slow_gates {}
@@ -48,7 +80,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "eco: [dict size $slow_gates] clock gates with register clock pins over $trim_clock_slew ps at SS"
 
-if {$setup_before >= 0 && $hold_before >= 0 && ![dict size $slow_gates]} {
+if {$setup_before >= 0 && $hold_before >= 0 && ![dict size $slow_gates] && ![llength $far_outputs]} {
   puts "eco: no violation, the routed database is kept"
   file copy -force $build/routed.odb $build/eco.odb
   file copy -force $build/routed_drc.rpt $build/eco_drc.rpt
@@ -120,6 +152,37 @@ foreach driver [dict values $slow_gates] {
   $copy setPlacementStatus PLACED
   puts "eco: [$driver getName] halved, [llength $moved] of [llength $sinks] registers on [$copy getName]"
 }
+
+# ------------------------------------------------------------------------------
+# Output buffers
+# ------------------------------------------------------------------------------
+
+# A far output gets a buffer of its own at the port, and its old driver now
+# drives the long wire inside. The hand-off timing model carries only about
+# half the delay of a long wire between the last cell and the port: run 15's
+# func model read sc0_rd_ready's clock to output 2.03 ps earlier than flat
+# timing, over a 35 um wire of 1.2 kOhm from its port buffer.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set index 0
+foreach bterm $far_outputs {
+  set net    [$bterm getNet]
+  set inner  [odb::dbNet_create $block "eco_port_net$index"]
+  set buffer [odb::dbInst_create $block $port_buffer "eco_port$index"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max($port_y - [$port_buffer getHeight] / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "eco: $index output buffers placed at their ports"
 global_connect
 
 # ------------------------------------------------------------------------------
