@@ -29,7 +29,8 @@ runs=(
 rtl=$(ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$')
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cells=${CELL_MODELS:-$(ls tb/cells/*.sv 2>/dev/null || echo "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT_201020.v")}
-bench="tb/ddc_tb_pkg.sv tb/sc_ctrl_model.sv tb/mesh_stop_model.sv tb/apb_master.sv tb/dorab_ddc_tb.sv"
+bench="tb/ddc_tb_pkg.sv tb/sc_ctrl_model.sv tb/mesh_stop_model.sv tb/apb_master.sv tb/pipeline_gate_check.sv
+       tb/gate_cell_check.sv tb/dorab_ddc_tb.sv"
 
 mkdir -p "$out"
 echo "build: verilator into $out/obj"
