@@ -67,16 +67,51 @@ module apb_master (
       fail("apb_pready high while prst_n is asserted");
   end
 
-  // Read data between transfers
-  // The bridge clears apb_prdata at the third pclk edge after prst_n falls,
-  // and an access in flight can still load it before then, so the check
-  // pauses for those edges. At power-up there is no falling edge and the
-  // reset synchronizer clears at the first edge instead, one edge later.
+  // Read data in every cycle
+  // Between transfers apb_prdata holds the result of the last access that
+  // ended. During an access it may also show zero or the access's own read
+  // data (interface specification, section 2.4). The first other value seen
+  // is judged when the access ends, and a read that ends with PSLVERR has
+  // known data only for ID. The bridge clears apb_prdata at the third pclk
+  // edge after prst_n falls, and an access in flight can still load it before
+  // then, so the check pauses for those edges. At power-up there is no
+  // falling edge and the reset synchronizer clears at the first edge instead,
+  // one edge later.
   logic [31:0] held_data = '0;
   int          prst_edges = -1;
+  bit          in_access = 1'b0;
+  bit          access_other = 1'b0;
+  logic [31:0] access_value = '0;
+  bit          access_cleared = 1'b0;
+  int          cleared_in_wait = 0;
+  int          reads_unjudged = 0;
 
-  always @(negedge prst_n)
+  function automatic void judge_access(input bit write, input logic [11:0] address, input bit okay,
+                                       input logic [31:0] final_data);
+    if (access_other) begin
+      if (write)
+        fail($sformatf("apb_prdata %08h during a write to %03h, expected %08h or zero", access_value, address,
+                       held_data));
+      else if (okay && access_value !== final_data)
+        fail($sformatf("apb_prdata %08h during a read of %03h that returned %08h", access_value, address,
+                       final_data));
+      else if (!okay && address == REG_ID && access_value !== ID_VALUE)
+        fail($sformatf("apb_prdata %08h during a read of ID that ended without data", access_value));
+      else if (!okay && address != REG_ID)
+        reads_unjudged++;
+    end
+    if (access_cleared && !okay)
+      cleared_in_wait++;
+    in_access      = 1'b0;
+    access_other   = 1'b0;
+    access_cleared = 1'b0;
+  endfunction
+
+  always @(negedge prst_n) begin
     prst_edges = 0;
+    if (in_access)
+      judge_access(pwrite, paddr, 1'b0, '0);
+  end
 
   always @(posedge pclk) begin
     if (prst_edges < 5)
@@ -85,8 +120,32 @@ module apb_master (
       held_data = '0;
     if (prst_edges >= 4 && !psel && prdata !== held_data)
       fail($sformatf("apb_prdata %08h between transfers, expected %08h", prdata, held_data));
-    if (psel && penable && pready)
+
+    // An access dropped without a ready cycle
+    if (in_access && !psel)
+      judge_access(pwrite, paddr, 1'b0, '0);
+
+    if (prst_edges >= 4 && psel) begin
+      in_access = 1'b1;
+      if (prdata !== '0 && prdata !== held_data) begin
+        if (!access_other) begin
+          access_other = 1'b1;
+          access_value = prdata;
+        end else if (prdata !== access_value) begin
+          fail($sformatf("apb_prdata %08h and %08h in one access to %03h", access_value, prdata, paddr));
+        end
+      end
+      // An ID read never returns zero, so zero in a wait state after a
+      // nonzero result is held data that a channel reset has cleared
+      if (penable && !pready && !pwrite && paddr == REG_ID && held_data != '0 && prdata === '0)
+        access_cleared = 1'b1;
+    end
+
+    if (psel && penable && pready) begin
+      if (in_access)
+        judge_access(pwrite, paddr, !pslverr, prdata);
       held_data = (pwrite || pslverr) ? '0 : prdata;
+    end
   end
 
   // Signals change a little after the edge that the task has waited for

@@ -1470,6 +1470,43 @@ module dorab_ddc_tb;
       end
       drain();
     end
+
+    read_crossing_sweep();
+  endtask
+
+  // mrst_n at its minimum length, falling at 1.13 ns steps across a read of ID
+  // from its setup edge until after its acknowledge would have returned. Where
+  // the reset clears the acknowledge after the APB side has sampled it, the
+  // bridge still captures the cleared read data and shows it in the wait
+  // states before the abort. Each read follows a read of ID, so that the
+  // cleared data differs from the held result, and the sweep fails unless it
+  // has seen that case.
+  task automatic read_crossing_sweep();
+    logic [31:0] rdata;
+    int          result;
+    int          cleared_before;
+    realtime     offset_ns;
+    cleared_before = u_apb.cleared_in_wait;
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 32; step++) begin
+      reg_expect(REG_ID, ID_VALUE);
+      offset_ns = 9.0 + 1.13 * step;
+      fork
+        reg_access(1'b0, REG_ID, 32'd0, rdata, result);
+        begin
+          @(posedge apb_psel);
+          #(offset_ns * 1ns);
+          pulse_resets(1'b1, 1'b0, mrst_min_ns);
+        end
+      join
+      if (result == OKAY && rdata != ID_VALUE)
+        fail($sformatf("ID read across a channel reset at +%0.2f ns returned %08h with OKAY", offset_ns, rdata));
+      first_access_after_channel_reset(1'b0);
+    end
+    $display("APB    read crossing sweep: %0d of 32 reads showed cleared held data in a wait state",
+             u_apb.cleared_in_wait - cleared_before);
+    if (u_apb.cleared_in_wait == cleared_before)
+      fail("read crossing sweep never saw cleared held data captured before the abort");
   endtask
 
   // ===========================================================================
@@ -2477,6 +2514,8 @@ module dorab_ddc_tb;
     $display("SUMMARY migrated pairs %0d, read-modify-writes %0d, poisoned halves %0d, APB accesses %0d, cycles %0d",
              migrated_pairs, rmw_pairs, poisoned_halves, u_apb.accesses, cycle);
     gate_check_summary();
+    $display("APB    %0d reads showed cleared held data in a wait state, %0d reads ending without data not judged",
+             u_apb.cleared_in_wait, u_apb.reads_unjudged);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
