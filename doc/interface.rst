@@ -187,7 +187,12 @@ ended, or zero when none has ended since the pclk reset. The result is the
 read data of a read that ended without error, and zero for a write or an
 access that ended with PSLVERR. prst_n sets apb_prdata to zero at the third
 pclk edge after its fall, and before that edge an access in flight can still
-load it. apb_prdata is unspecified in the wait states of an access.
+load it.
+
+During an access apb_prdata holds that result or changes to zero or to the
+read data of the access itself. The read data can appear some cycles before
+apb_pready rises, and also in a read that then ends with PSLVERR because of a
+channel reset. apb_prdata never carries any other value, in any cycle.
 
 
 ==============
