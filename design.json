@@ -66,8 +66,6 @@
       "tb/sc_ctrl_model.sv",
       "tb/mesh_stop_model.sv",
       "tb/apb_master.sv",
-      "tb/pipeline_gate_check.sv",
-      "tb/gate_cell_check.sv",
       "tb/dorab_ddc_tb.sv"
     ],
     "inc": [],

@@ -77,78 +77,12 @@ package ddc_tb_pkg;
   // ---------------------------------------------------------------------------
   // Pipeline clock gates
   // ---------------------------------------------------------------------------
-  // Units 0 to 7 are the RS(10,8) decoders (4 x port + decoder) and units 8
-  // and 9 the lockstep decoder lanes. Stage 0 is the gate at a unit's input.
-  localparam int GATE_UNITS    = 10;
-  localparam int GATE_STAGES   = 5;
-  localparam int DECODER_UNITS = 8;
+  // Eight RS(10,8) decoders and two lockstep decoder lanes
+  localparam int GATE_UNITS = 10;
 
-  // mclk edges since mrst_n was last low. The internal reset follows the pin
-  // through four synchronizer flops, so the cell checks wait for eight edges.
-  int unsigned channel_run_edges = 0;
-
-  int unsigned     rtl_gate_units = 0;
-  longint unsigned rtl_gate_checks = 0;
-  bit              cell_gate_found  [GATE_UNITS][GATE_STAGES];
-  logic            cell_gate_now    [GATE_UNITS][GATE_STAGES];
-  logic            cell_gate_before [GATE_UNITS][GATE_STAGES];
-  longint unsigned cell_gate_checks = 0;
-  longint unsigned cell_gate_opened = 0;
-
-  function automatic int gate_stages(input int unit);
-    return (unit < DECODER_UNITS) ? 2 : 5;
-  endfunction
-
-  // Position of part in text, or -1
-  function automatic int text_find(input string text, input string part);
-    /*verilator no_inline_task*/
-    /*verilator unroll_disable*/
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return i;
-    return -1;
-  endfunction
-
-  // The index in brackets after part, for example 1 for "g_port[" in
-  // "g_port[1].u_port", or -1
-  function automatic int text_index(input string text, input string part);
-    int place;
-    place = text_find(text, part);
-    if (place < 0 || place + part.len() >= text.len())
-      return -1;
-    return text.getc(place + part.len()) - "0";
-  endfunction
-
-  // Unit and stage of a clock-gate cell from its instance path, or -1
-  function automatic void gate_place(input string path, output int unit, output int stage);
-    int port;
-    int decoder;
-    int lane;
-    unit  = -1;
-    stage = -1;
-    port    = text_index(path, "g_port[");
-    decoder = text_index(path, "g_dec[");
-    lane    = text_index(path, "g_lane[");
-    if (text_find(path, "u_dec.u_syn_gate.u_icg") >= 0)
-      stage = 0;
-    else if (text_find(path, "u_dec.u_out_gate.u_icg") >= 0)
-      stage = 1;
-    if (stage >= 0) begin
-      if (port >= 0 && port < 2 && decoder >= 0 && decoder < 4)
-        unit = 4 * port + decoder;
-      else
-        stage = -1;
-      return;
-    end
-    /*verilator unroll_disable*/
-    for (int k = 1; k <= GATE_STAGES; k++)
-      if (text_find(path, $sformatf("u_lane.u_s%0d_gate.u_icg", k)) >= 0)
-        stage = k - 1;
-    if (stage >= 0 && lane >= 0 && lane < GATE_UNITS - DECODER_UNITS)
-      unit = DECODER_UNITS + lane;
-    else
-      stage = -1;
-  endfunction
+  int unsigned     gate_units = 0;
+  longint unsigned gate_checks = 0;
+  longint unsigned gate_loads = 0;
 
   // ---------------------------------------------------------------------------
   // GF(2^8), x^8 + x^4 + x^3 + x^2 + 1

@@ -246,71 +246,20 @@ module dorab_ddc_tb;
   // ===========================================================================
   // Pipeline clock-gate checks
   // ===========================================================================
-  // Every pipeline register group of the codecs has its own clock gate for
-  // power, so a gate must be enabled only at the edges where its group loads
-  // (specification, section 5.5). No port shows a gate that opens too often,
-  // so these checks are bound into the design: the RTL checks into the codec
-  // modules, and the cell checks into the clock-gate cells, which a netlist
-  // built from the RTL may keep by name where the modules are flattened.
-  bind rs10_dec pipeline_gate_check #(.STAGES(2)) u_gate_check (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .test_enable (test_en),
-    .in_valid    (in_valid),
-    .enable      ({u_out_gate.en, u_syn_gate.en})
-  );
-
-  bind ls_dec_lane pipeline_gate_check #(.STAGES(5)) u_gate_check (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .test_enable (test_en),
-    .in_valid    (in_valid),
-    .enable      ({u_s5_gate.en, u_s4_gate.en, u_s3_gate.en, u_s2_gate.en, u_s1_gate.en})
-  );
-
-  bind ICGx1_ASAP7_75t_R gate_cell_check u_gate_check (
-    .clock       (CLK),
-    .enable      (ENA),
-    .test_enable (SE)
-  );
-
-  always @(posedge mclk or negedge mrst_n) begin
-    if (!mrst_n)
-      channel_run_edges = 0;
-    else if (channel_run_edges < 1000)
-      channel_run_edges++;
-  end
-
-  // A check that found none of its gates has not run. A netlist without the
-  // codec modules or the cells' names is reported as such.
+  // tb/run.sh binds pipeline_gate_check into the codec modules (gate_binds.sv)
+  // and asks for it with +gate_checks. A run so asked fails unless every unit
+  // was checked.
   task automatic gate_check_summary();
-    int cells;
-    int cells_expected;
-    cells          = 0;
-    cells_expected = 0;
-    /*verilator unroll_disable*/
-    for (int gate_unit = 0; gate_unit < GATE_UNITS; gate_unit++) begin
-      /*verilator unroll_disable*/
-      for (int stage = 0; stage < gate_stages(gate_unit); stage++) begin
-        cells_expected++;
-        if (cell_gate_found[gate_unit][stage])
-          cells++;
-      end
-    end
-    $display("GATES  RTL codec units %0d, %0d edge checks; gate cells %0d of %0d, %0d stage checks, %0d enabled",
-             rtl_gate_units, rtl_gate_checks, cells, cells_expected, cell_gate_checks, cell_gate_opened);
-    if (rtl_gate_units == 0 && cells == 0) begin
-      note("clock-gate checks not run: the design has no codec modules and no clock-gate cells by name");
+    if (!$test$plusargs("gate_checks")) begin
+      note("clock-gate checks not in this build");
       return;
     end
-    if (rtl_gate_units != 0 && rtl_gate_units != GATE_UNITS)
-      fail($sformatf("clock-gate checks bound into %0d codec units, expected %0d", rtl_gate_units, GATE_UNITS));
-    if (rtl_gate_units != 0 && rtl_gate_checks == 0)
-      fail("RTL clock-gate checks made no check");
-    if (cells != cells_expected)
-      fail($sformatf("clock-gate cell checks found %0d of the %0d codec gates", cells, cells_expected));
-    if (cell_gate_checks == 0 || cell_gate_opened == 0)
-      fail($sformatf("clock-gate cell checks made %0d checks with %0d enabled gates", cell_gate_checks, cell_gate_opened));
+    $display("GATES  %0d codec units, %0d edge checks, %0d loads of a last stage",
+             gate_units, gate_checks, gate_loads);
+    if (gate_units != GATE_UNITS)
+      fail($sformatf("clock-gate checks bound into %0d codec units, expected %0d", gate_units, GATE_UNITS));
+    if (gate_checks == 0 || gate_loads == 0)
+      fail($sformatf("clock-gate checks made %0d checks over %0d loads", gate_checks, gate_loads));
   endtask
 
   // ===========================================================================

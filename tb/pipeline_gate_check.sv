@@ -25,13 +25,15 @@ module pipeline_gate_check #(
   bit                armed = 1'b0;
 
   initial
-    rtl_gate_units++;
+    gate_units++;
 
   always @(posedge clock) begin
     loads    = {taken_q, in_valid};
     expected = (reset_n === 1'b1) ? loads : '1;
     if (armed && test_enable === 1'b0) begin
-      rtl_gate_checks++;
+      gate_checks++;
+      if (reset_n === 1'b1 && loads[STAGES-1] === 1'b1)
+        gate_loads++;
       if (enable !== expected)
         fail($sformatf("%m: clock-gate enables %b, expected %b (stages loading %b, reset_n %b)",
                        enable, expected, loads, reset_n));

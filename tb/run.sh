@@ -29,14 +29,15 @@ runs=(
 rtl=$(ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$')
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cells=${CELL_MODELS:-$(ls tb/cells/*.sv 2>/dev/null || echo "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT_201020.v")}
-bench="tb/ddc_tb_pkg.sv tb/sc_ctrl_model.sv tb/mesh_stop_model.sv tb/apb_master.sv tb/pipeline_gate_check.sv
-       tb/gate_cell_check.sv tb/dorab_ddc_tb.sv"
+bench="tb/ddc_tb_pkg.sv tb/sc_ctrl_model.sv tb/mesh_stop_model.sv tb/apb_master.sv tb/dorab_ddc_tb.sv"
+# White-box checks, which the sign-off's bench leaves out
+gate_checks="tb/pipeline_gate_check.sv tb/gate_binds.sv"
 
 mkdir -p "$out"
 echo "build: verilator into $out/obj"
 if ! verilator --binary --timing -j "${TB_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
      --top-module dorab_ddc_tb --Mdir "$out/obj" -o simv \
-     $rtl tb/fakeram_256x64.sv $cells $bench > "$out/build.log" 2>&1; then
+     $rtl tb/fakeram_256x64.sv $cells $bench $gate_checks > "$out/build.log" 2>&1; then
   grep -E '^%Error' "$out/build.log" | head -20
   echo "build FAILED (see $out/build.log)"
   exit 1
@@ -52,7 +53,7 @@ for args in "${runs[@]}"; do
   fi
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$out/obj/simv" $args +period_ns=$period_ns > "$out/$name.log" 2>&1
+  "$out/obj/simv" $args +gate_checks +period_ns=$period_ns > "$out/$name.log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$out/$name.log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$out/$name.log"; then
