@@ -56,7 +56,7 @@ same timing figures and one V1 corner pair over the whole die.
 | DRC                                      | no class of error beyond a stock block's  | clean on the 93 sampled windows; no V1.S.2 pair over the whole die by the project's count |
 | LVS                                      | connections traced                        | passes                                     |
 | RTL against netlist                      | proved, or held by random runs            | passes                                     |
-| Coverage and mutants                     | 90% of lines and branches; every mutant caught or explained | 97.39% and 98.51%; 28 of 30 mutants caught, two survivors explained |
+| Coverage and mutants                     | 90% of lines and branches; every mutant caught or explained | 97.39% and 98.51%; 29 of 30 mutants caught, one survivor explained (bench of commit f7bbc06) |
 
 ## Tools
 
@@ -143,9 +143,10 @@ Closed:
   port for room in the hold or spare (F1). test=timing_review measures the
   held-returns case at 6 cycles (limit 6).
 - The testbench with the reset cases of the requirements. On the RTL of run
-  14 the coverage and mutants checks pass (97.39% of lines, 98.51% of
-  branches; 28 of 30 mutants caught, with two survivors listed below), and
-  the bench, gate-level runs and equivalence pass.
+  14 the bench, gate-level runs and equivalence pass. With the bench of
+  commit f7bbc06 the bench, coverage and mutants checks pass (97.39% of
+  lines, 98.51% of branches; 29 of 30 mutants caught, with one survivor
+  listed below), and its gate-level runs have not been repeated.
 - The clock tree: skew of 64.8 ps at SS, also for tclk over the registers
   of all three trees in shift and capture, a mean port-register arrival of
   343.0 ps, port-path registers within 24.0 ps and clock-pin slew of
@@ -185,10 +186,11 @@ Open:
   5 ps gave +2.6 ps at FF with 907 hold buffers in place of 166 (run 15's
   record), and was not adopted. A hold repair after that route is not yet
   written.
-- Two mutant survivors: the RS(10,8) decoder's output gate enable, which no
-  port of the block can see (killed in the RS(10,8) unit bench), and the
-  reset value of the APB read-data hold register, which reaches apb_prdata
-  only in a cycle that the interface leaves unspecified.
+- One mutant survivor: the RS(10,8) decoder's output gate enable, which no
+  port of the block can see. The clock-gate checks that `tb/run.sh` binds
+  into the codec modules catch it, and so does the RS(10,8) unit bench, but
+  the sign-off's bench may not reach inside the design (verification
+  document, section 8).
 - Review findings F2 and A1 are not shown by their tests, whose limits the
   verification document gives. The Murphi models do not contain the pair
   buffer's migration-first rule, hold, spare and the migration room rule.
