@@ -75,6 +75,16 @@ package ddc_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Pipeline clock gates
+  // ---------------------------------------------------------------------------
+  // Eight RS(10,8) decoders and two lockstep decoder lanes
+  localparam int GATE_UNITS = 10;
+
+  int unsigned     gate_units = 0;
+  longint unsigned gate_checks = 0;
+  longint unsigned gate_loads = 0;
+
+  // ---------------------------------------------------------------------------
   // GF(2^8), x^8 + x^4 + x^3 + x^2 + 1
   // ---------------------------------------------------------------------------
   logic [7:0] gf_exp [0:511];
