@@ -405,7 +405,7 @@ check-lanes:
 
 # The flow runs in its own folder, placed by wirelength and without setup
 # repair, which its checks do not need.
-CI_STEPS := ci-bench ci-lanes ci-flow ci-early ci-floorplan
+CI_STEPS := ci-bench ci-gates ci-lanes ci-flow ci-early ci-floorplan
 CI_FLOW  := BUILD=build/ci FLOW_CI=1
 
 .PHONY: $(CI_STEPS)
@@ -426,6 +426,11 @@ ci:
 
 ci-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# The project's own bench runs with the clock-gate checks, which sign-off's
+# bench may not bind into the design.
+ci-gates:
+	TB_OUT=build/ci/tb tb/run.sh
 
 ci-lanes:
 	$(MAKE) --no-print-directory check-lanes
