@@ -698,7 +698,8 @@ levels), the tracker table's class fields written from the mesh port's
 request address, the mesh line clock gates' enables from ms_wd_valid, the
 mesh write data into the line registers, and the Forney terms of the first
 tagged lane. A further attempt needs to move all five, for example by
-useful skew on their capture registers or by RTL retiming.
+useful skew on their capture registers or by RTL retiming. Useful skew was
+tried as the third attempt (section 8.2.1).
 
 The routing stage's first pin access can crash under jemalloc with 3
 threads. In the SRAM-space trial it stopped twice, once on DRT-0297 (``inst
@@ -731,6 +732,115 @@ session's earlier steps (constraints, the trunk rule and the layer
 adjustments). Its cause inside the router is not known. The routing stage
 should not be run with 3 threads. The detailed route of the trial's global-
 route database passed its own pin access under jemalloc with 6 threads.
+
+8.2.1 Useful skew at the route entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third attempt at the entry target delayed the clocks of setup-critical
+capture registers once the tree was built, so that setup repair and the
+routing stage start with more slack on their paths. It was tried on run 14's
+placed database, with the tree stage (``make cts THREADS=4``) and the
+routing stage's steps up to its entry line in a session that stopped there,
+on 4 threads. Up to the new step the tree stage printed the same lines as
+run 14's. The attempt missed the target, and the step is not part of the
+flow.
+
+The step ran in the tree stage after electrical repair and the second
+reading of the constraints, ahead of setup repair, on placement parasitics
+with clock wires as M5. Every register endpoint under +15 ps at SS, with the
+test pins held as for setup repair, was a candidate. Port-path registers,
+the port budgets' reference registers and the clock gates were left out,
+because a gate delays all its registers and the mesh line gates drive
+port-path registers. A candidate was kept where three conditions held after
+the delay. Its own launched paths kept 15 ps of setup slack at SS, its hold
+slack over all modes (test pins free) kept the routing stage's 5 ps hold
+margin at both corners, and its clock stayed 15 ps inside the 80 ps skew
+limit on mclk at SS and FF and on tclk at SS. Each leaf then got one BUFx4,
+the cell of the port band, ahead of at most 12 of its kept registers,
+inserted with ``insert_buffer -load_pins``. After a new estimate each moved register was
+checked again with its measured delay, and one that broke a condition, or
+whose clock pin saw more than 67 ps of slew at SS, went back to its leaf.
+
+The following table gives the candidates and what became of them.
+
+=============================================== =========
+Capture registers                               Count
+=============================================== =========
+Under +15 ps at SS, before setup repair         2,303
+On a port path, or a reference register         176
+Without room on their own launched paths        182
+Without room in hold                            973
+Outside the skew limit                          208
+Beyond a leaf's 12                              157
+Moved back after the measurement                154
+Delayed                                         453
+=============================================== =========
+
+A BUFx4 with its registers gave 32.9 ps at SS, where the selection had
+assumed the port band's 26.6 ps, so 143 registers went back for the skew
+limit and 11 for their launched paths. The 453 delayed registers hang on 68
+buffers and are 32.9 ps later at SS and 18.5 ps at FF on average. Of these,
+252 are the tracker table's order matrix (``older_q``) and 89 the stage
+registers of subchannel port 1. Of the five groups, only the Forney terms
+(13 registers), six of the encoder's check bits and four of its output
+beats were delayed. Of the 60 check-bit and 61 output-beat registers under
+the target, 47 and 54 were held back by the hold slack of their scan input
+alone, which hold repair had not yet raised. Each of the 64 class-field
+registers under the target lacked setup slack on its own launched paths.
+
+The clock report on the trial's tree database, from placement and therefore
+indicative only, read 68.0 ps of skew at SS against 67.6 ps on run 14's
+tree, and every other figure the same. Both trees show there the same two
+misses, a port-path register 27.0 ps from the mean and 353.3 ps of insertion
+at SS, where run 14's final layout passed on its extracted parasitics.
+
+The following table compares the trial with run 14. Slacks are at SS and
+hold at FF, on placement parasitics in the tree stage and on global-route
+parasitics in the routing stage.
+
+============================================= ========== ==========
+Figure                                        Run 14     Trial
+============================================= ========== ==========
+Tree stage, setup after setup repair          +0.06 ps   +0.19 ps
+Tree stage, setup at its end                  -1.11 ps   -1.11 ps
+Tree stage, hold at its end                   -14.06 ps  -14.06 ps
+Delay cells (HB4xp67) after the tree stage    7,001      6,995
+Setup before repair                           -34.6 ps   -38.7 ps
+Endpoints under the 25 ps repair margin       1,838      1,972
+Setup after setup repair                      +4.7 ps    -4.4 ps
+Hold endpoints before hold repair             207        608
+Setup after hold repair and reroute           +4.5 ps    -32.6 ps
+Cells swapped                                 641        1,509
+Entry setup                                   +4.5 ps    -4.7 ps
+Entry TNS                                     0.0 ps     -20.8 ps
+Entry hold                                    -4.4 ps    -7.3 ps
+============================================= ========== ==========
+
+The trial's line was::
+
+    route entry: setup -4.7 ps at SS (u_mesh_port.g_line[0].u_line_cg.u_icg_clone20/ENA), TNS -20.8 ps, hold -7.3 ps at FF on global-route parasitics, target setup +15 ps MISSED
+
+Each of the trial's 20 worst endpoints at the entry starts at the input
+ms_wd_valid. Nineteen are enables of the mesh line gates and their copies
+(line 0 from -4.6 ps, line 1 from +5.2 ps) and one is
+``u_mesh_port.awaiting_q[5]`` at +10.1 ps. The twentieth lies at +15.8 ps,
+and no path of the other four groups lies below it.
+
+Useful skew cannot move the group that now limits the entry. The enable
+comes from an input port whose budget counts from the register mean, and
+the gate's copies drive the line registers that capture ms_wd_data, which
+must stay within 25 ps of the port-path mean. Delaying a copy would delay
+them too. The entry is therefore limited by this one port path, which needs
+a change to the path itself, in the mesh port's RTL or in the placement of
+its gates near the east edge. Useful skew is also held back by the scan
+hops. Before hold repair the scan input has the least hold slack of most
+capture registers, and a register whose own launched paths are critical
+(the class fields) has no room at all.
+
+The routing stage's first pin access also crashed once in this work under
+jemalloc with 4 threads, on run 14's tree database (signal 11 in
+``drt::io::Parser::postProcess``, as in the table above). The same command
+passed when it was run again, so 4 threads do not avoid the fault.
 
 8.3 Floorplan check
 -------------------
