@@ -699,7 +699,8 @@ request address, the mesh line clock gates' enables from ms_wd_valid, the
 mesh write data into the line registers, and the Forney terms of the first
 tagged lane. A further attempt needs to move all five, for example by
 useful skew on their capture registers or by RTL retiming. Useful skew was
-tried as the third attempt (section 8.2.1).
+tried as the third attempt (section 8.2.1), which also found that on
+global-route parasitics only the mesh line gates' enables lie under +25 ps.
 
 The routing stage's first pin access can crash under jemalloc with 3
 threads. In the SRAM-space trial it stopped twice, once on DRT-0297 (``inst
@@ -794,9 +795,12 @@ tree, and every other figure the same. Both trees show there the same two
 misses, a port-path register 27.0 ps from the mean and 353.3 ps of insertion
 at SS, where run 14's final layout passed on its extracted parasitics.
 
-The following table compares the trial with run 14. Slacks are at SS and
-hold at FF, on placement parasitics in the tree stage and on global-route
-parasitics in the routing stage.
+As a control, run 14's tree database was taken through the same routing
+steps on 4 threads, where run 14 had used 8. It gave run 14's figures to
+the last digit, entry line included, so the differences below come from the
+skew and not from the thread count. The following table compares the trial
+with run 14. Slacks are at SS and hold at FF, on placement parasitics in the
+tree stage and on global-route parasitics in the routing stage.
 
 ============================================= ========== ==========
 Figure                                        Run 14     Trial
@@ -809,12 +813,17 @@ Setup before repair                           -34.6 ps   -38.7 ps
 Endpoints under the 25 ps repair margin       1,838      1,972
 Setup after setup repair                      +4.7 ps    -4.4 ps
 Hold endpoints before hold repair             207        608
+Hold buffers from hold repair                 180        about 450
 Setup after hold repair and reroute           +4.5 ps    -32.6 ps
 Cells swapped                                 641        1,509
 Entry setup                                   +4.5 ps    -4.7 ps
 Entry TNS                                     0.0 ps     -20.8 ps
 Entry hold                                    -4.4 ps    -7.3 ps
 ============================================= ========== ==========
+
+The trial's hold repair printed no buffer count. Its figure follows from
+the cell counts of the legalizations around the setup and hold repairs and
+from the setup repair's own report.
 
 The trial's line was::
 
@@ -826,16 +835,37 @@ ms_wd_valid. Nineteen are enables of the mesh line gates and their copies
 ``u_mesh_port.awaiting_q[5]`` at +10.1 ps. The twentieth lies at +15.8 ps,
 and no path of the other four groups lies below it.
 
-Useful skew cannot move the group that now limits the entry. The enable
+The control shows that this was already so without the skew. At run 14's
+entry the 20 worst endpoints are all mesh line gate enables from
+ms_wd_valid, from +4.6 ps to +18.9 ps, and the worst endpoint of each other
+group lies above +25 ps, as the following table gives. The five groups of
+section 8.2 come from placement parasitics, on which run 14's repaired
+database reads +5.5 ps with clock wires as M5 (the figure of -12.7 ps was
+read with the platform's clock wire resistance).
+
+============================================ =================
+Group at run 14's entry (control)            Worst setup
+============================================ =================
+Mesh line gate enables from ms_wd_valid      +4.6 ps
+Lockstep encoder check bits                  +25.1 ps
+Lockstep encoder output beats                +25.2 ps
+Mesh write data into the line registers      +25.3 ps
+Tracker table class fields                   +26.1 ps
+Forney terms of the first tagged lane        +26.2 ps
+============================================ =================
+
+Useful skew cannot move the group that limits the entry. The enable
 comes from an input port whose budget counts from the register mean, and
 the gate's copies drive the line registers that capture ms_wd_data, which
 must stay within 25 ps of the port-path mean. Delaying a copy would delay
 them too. The entry is therefore limited by this one port path, which needs
 a change to the path itself, in the mesh port's RTL or in the placement of
-its gates near the east edge. Useful skew is also held back by the scan
-hops. Before hold repair the scan input has the least hold slack of most
-capture registers, and a register whose own launched paths are critical
-(the class fields) has no room at all.
+its gates near the east edge. Skewing other registers only took slack
+from it, because repair, hold repair and legalization then ran on a
+different design. Useful skew is also held back by the scan hops. Before
+hold repair the scan input has the least hold slack of most capture
+registers, and a register whose own launched paths are critical (the class
+fields) has no room at all.
 
 The routing stage's first pin access also crashed once in this work under
 jemalloc with 4 threads, on run 14's tree database (signal 11 in
