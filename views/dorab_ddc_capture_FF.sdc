@@ -44,13 +44,13 @@ set_load 5 [all_outputs]
 # tclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean tclk arrival at FF, g_port[1].u_port.g_dec[1].u_dec.out_data[16]$_DFF_P_/CLK,
-# is reached 350.5 ps late and 300.5 ps early. Input delays below add
+# The register nearest the mean tclk arrival at FF, g_port[0].u_port.skid_data_q[133]$_DFF_P_/CLK,
+# is reached 349.8 ps late and 300.2 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Every port, scan ports and resets included
-set_input_delay  -clock tclk -max 5350.5 [all_inputs -no_clocks]
-set_input_delay  -clock tclk -min 300.5 [all_inputs -no_clocks]
-set_output_delay -clock tclk -max 4649.5 [all_outputs]
-set_output_delay -clock tclk -min -300.5 [all_outputs]
+set_input_delay  -clock tclk -max 5349.8 [all_inputs -no_clocks]
+set_input_delay  -clock tclk -min 300.2 [all_inputs -no_clocks]
+set_output_delay -clock tclk -max 4650.2 [all_outputs]
+set_output_delay -clock tclk -min -300.2 [all_outputs]
