@@ -85,6 +85,35 @@ package ddc_tb_pkg;
   longint unsigned gate_loads = 0;
 
   // ---------------------------------------------------------------------------
+  // Halves of discarded pairs
+  // ---------------------------------------------------------------------------
+  // Where a half was when the discard walk cleared its migration slot
+  localparam int AT_LINK  = 0;
+  localparam int AT_SLOT  = 1;
+  localparam int AT_SPARE = 2;
+  localparam int AT_HOLD  = 3;
+
+  int unsigned     discard_units = 0;
+  int unsigned     discarded_halves = 0;
+  int unsigned     late_halves = 0;
+  int unsigned     late_at [0:3] = '{0, 0, 0, 0};
+  int unsigned     slots_reserved = 0;
+  int unsigned     writebacks_checked = 0;
+
+  function automatic int unsigned late_in_port();
+    return late_at[AT_SLOT] + late_at[AT_SPARE] + late_at[AT_HOLD];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Write-data stage
+  // ---------------------------------------------------------------------------
+  int unsigned     write_data_units = 0;
+  longint unsigned write_data_cycles = 0;
+  int unsigned     direct_beside_writeback = 0;
+  int unsigned     direct_beside_migration = 0;
+  longint unsigned direct_short_cycles = 0;
+
+  // ---------------------------------------------------------------------------
   // GF(2^8), x^8 + x^4 + x^3 + x^2 + 1
   // ---------------------------------------------------------------------------
   logic [7:0] gf_exp [0:511];

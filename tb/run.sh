@@ -32,12 +32,13 @@ cells=${CELL_MODELS:-$(ls tb/cells/*.sv 2>/dev/null || echo "$kit/asap7sc7p5t_SE
 bench="tb/ddc_tb_pkg.sv tb/sc_ctrl_model.sv tb/mesh_stop_model.sv tb/apb_master.sv tb/dorab_ddc_tb.sv"
 # White-box checks, which the sign-off's bench leaves out
 gate_checks="tb/pipeline_gate_check.sv tb/gate_binds.sv"
+datapath_checks="tb/discard_check.sv tb/write_data_check.sv tb/datapath_binds.sv"
 
 mkdir -p "$out"
 echo "build: verilator into $out/obj"
 if ! verilator --binary --timing -j "${TB_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
      --top-module dorab_ddc_tb --Mdir "$out/obj" -o simv \
-     $rtl tb/fakeram_256x64.sv $cells $bench $gate_checks > "$out/build.log" 2>&1; then
+     $rtl tb/fakeram_256x64.sv $cells $bench $gate_checks $datapath_checks > "$out/build.log" 2>&1; then
   grep -E '^%Error' "$out/build.log" | head -20
   echo "build FAILED (see $out/build.log)"
   exit 1
@@ -53,7 +54,7 @@ for args in "${runs[@]}"; do
   fi
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$out/obj/simv" $args +gate_checks +period_ns=$period_ns > "$out/$name.log" 2>&1
+  "$out/obj/simv" $args +gate_checks +discard_checks +write_data_checks +period_ns=$period_ns > "$out/$name.log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$out/$name.log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$out/$name.log"; then
