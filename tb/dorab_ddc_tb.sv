@@ -262,6 +262,29 @@ module dorab_ddc_tb;
       fail($sformatf("clock-gate checks made %0d checks over %0d loads", gate_checks, gate_loads));
   endtask
 
+  // tb/run.sh also binds the discard and write-data checks (datapath_binds.sv)
+  // and asks for them with +discard_checks and +write_data_checks.
+  task automatic datapath_check_summary();
+    if (!$test$plusargs("discard_checks")) begin
+      note("discard checks not in this build");
+    end else begin
+      $display("DISCARD %0d slots reserved, %0d write-backs checked, %0d halves of discarded pairs written, %0d after the walk cleared their slot (%0d on the link, %0d in a line slot, %0d in the spare, %0d in the hold)",
+               slots_reserved, writebacks_checked, discarded_halves, late_halves, late_at[AT_LINK], late_at[AT_SLOT],
+               late_at[AT_SPARE], late_at[AT_HOLD]);
+      if (discard_units != 1)
+        fail($sformatf("discard check bound %0d times, expected once", discard_units));
+    end
+    if (!$test$plusargs("write_data_checks")) begin
+      note("write-data checks not in this build");
+    end else begin
+      $display("WDATA  %0d port cycles checked, %0d direct writes beside a lockstep write-back's beats (%0d of a migration), %0d cycles of a direct write short of credits",
+               write_data_cycles, direct_beside_writeback, direct_beside_migration, direct_short_cycles);
+      if (write_data_units != 2 || write_data_cycles == 0)
+        fail($sformatf("write-data checks bound into %0d ports with %0d cycles checked, expected 2 ports",
+                       write_data_units, write_data_cycles));
+    end
+  endtask
+
   // ===========================================================================
   // Register access
   // ===========================================================================
@@ -1204,19 +1227,23 @@ module dorab_ddc_tb;
     reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_PROTO_ERR);
   endtask
 
-  // Halves of discarded pairs that come back after the discard walk. The sc1
-  // returns lag by 48 cycles to widen the window in which sc1 halves of the
-  // discarded pairs arrive after it, and read-modify-writes below CURSOR keep
-  // the banks busy across the walk. Every sc1 half of a discarded pair is
-  // then written, and the re-run's write-backs must carry those lines, not a
-  // half left in a slot from before the discard.
+  // Halves of discarded pairs that come back after the discard walk, while
+  // read-modify-writes below CURSOR keep the banks busy. Both links return
+  // at the 62-cycle round trip, so that halves of both ports meet at the
+  // banks and wait in the ports' line slots, spares and holds. Every sc1 half
+  // of a discarded pair is then written, and the re-run's write-backs must
+  // carry those lines, not a half left in a slot from before the discard.
   task automatic late_halves_of_discarded_pairs(input longint unsigned first_pair, input longint unsigned pairs);
     longint unsigned lowest;
     longint unsigned pair;
     int              late;
+    int unsigned     late_before;
+    int unsigned     at_before [0:3];
     drain();
     stalls(1'b0);
-    read_latency     = '{62, 110};
+    late_before      = late_halves;
+    at_before        = late_at;
+    read_latency     = '{62, 62};
     tag_error_skip   = '{4, 0};
     tag_error_arm    = '{2, 0};
     tag_error_lowest = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -1253,8 +1280,18 @@ module dorab_ddc_tb;
         late++;
     note($sformatf("sc0 tag error on pair %0d, %0d sc1 halves of discarded pairs returned over 3 cycles after the wrong tag",
                    lowest, late));
-    if (late == 0)
-      fail("no sc1 half of a discarded pair returned over 3 cycles after the wrong tag");
+
+    // The discard check sees where each half was when the walk cleared its slot
+    if ($test$plusargs("discard_checks")) begin
+      note($sformatf("%0d halves of discarded pairs reached the bank after the walk cleared their slot, from the link %0d, a line slot %0d, the spare %0d, the hold %0d",
+                     late_halves - late_before, late_at[AT_LINK] - at_before[AT_LINK],
+                     late_at[AT_SLOT] - at_before[AT_SLOT], late_at[AT_SPARE] - at_before[AT_SPARE],
+                     late_at[AT_HOLD] - at_before[AT_HOLD]));
+      if (late_halves == late_before)
+        fail("no half of a discarded pair reached the bank after the discard walk cleared its slot");
+      if (late_in_port() == at_before[AT_SLOT] + at_before[AT_SPARE] + at_before[AT_HOLD])
+        fail("no half of a discarded pair was in a line slot, the spare or the hold when the walk cleared its slot");
+    end
 
     // New sc1 halves of the discarded pairs, then the re-run
     /*verilator unroll_disable*/
@@ -2126,6 +2163,129 @@ module dorab_ddc_tb;
     end
   endtask
 
+  // One pair P migrated beside two direct writes on one port, with
+  // scN_wd_ready low from the start. The line of direct write A is released
+  // once the controller has taken the migration read of P, so that A's write
+  // does not hold that read back, and A's beats then wait in the write-data
+  // queue. The write-back takes the last two credits at its start S. The
+  // line of direct write B and the release of scN_wd_ready are placed at
+  // given cycles after the migration read. The controller's burst checks
+  // catch a lost or misplaced beat. MODE ends LOCKSTEP, so the direct lines
+  // are not read back. Their pairs end in F0 and F2 (hexadecimal), because an
+  // old-format write whose pair matches MR in its low eight bits holds the
+  // migration read back until the write issues.
+  task automatic migration_writeback_trial(input int subchannel, input longint unsigned pair, input int line_at,
+                                           input int ready_at, output longint unsigned start,
+                                           output longint unsigned read_cycle);
+    longint unsigned first_line;
+    longint unsigned line_taken;
+    longint unsigned direct;
+    first_line = 2 * (64'h1_0000 * (pair + 1) + 64'hF0) + subchannel;
+    start      = 64'hFFFF_FFFF_FFFF_FFFF;
+    read_cycle = 64'hFFFF_FFFF_FFFF_FFFF;
+    wd_ready_pct[subchannel] = 0;
+    reg_write(REG_PAIR_COUNT, 32'(pair + 1));
+    pair_count = pair + 1;
+    reg_write(REG_MODE, MODE_MIGRATE);
+    mode_programmed = MODE_MIGRATE;
+    wd_allowance = 0;
+    push_request(1'b1, first_line, random_line());
+    push_request(1'b1, first_line + 4, random_line());
+    fork
+      reg_write(REG_CTRL, 32'h3);
+      begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 2000 && !migration_read_cycle.exists(pair); i++)
+          @(posedge mclk);
+        if (migration_read_cycle.exists(pair)) begin
+          read_cycle   = migration_read_cycle[pair];
+          wd_allowance = 1;
+          fork
+            begin
+              while (cycle < read_cycle + longint'(line_at))
+                @(posedge mclk);
+              wd_allowance = 1;
+            end
+            begin
+              while (cycle < read_cycle + longint'(ready_at))
+                @(posedge mclk);
+              wd_ready_pct[subchannel] = 100;
+            end
+          join
+        end else begin
+          fail($sformatf("no migration read of pair %0d", pair));
+        end
+      end
+    join
+    wd_ready_pct[subchannel] = 100;
+    wd_allowance = -1;
+    drain();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200 && !writeback_done_cycle.exists(pair); i++)
+      @(posedge mclk);
+    wait_cycles(12);
+    mode_programmed = MODE_LOCKSTEP;
+    if (writeback_command_cycle.exists(pair) && read_cycle != 64'hFFFF_FFFF_FFFF_FFFF) begin
+      start      = writeback_command_cycle[pair] - 6;
+      direct     = tracker_write_cycles.exists(first_line + 4) ? tracker_write_cycles[first_line + 4][0] : 0;
+      line_taken = wd_accept_cycles[wd_accept_cycles.size() - 1];
+      note($sformatf("sc%0d pair %0d: scN_wd_ready back at S + (%0d), direct line taken at S + (%0d), direct command at S + (%0d)",
+                     subchannel, pair, longint'(read_cycle + longint'(ready_at)) - longint'(start),
+                     longint'(line_taken) - longint'(start), longint'(direct) - longint'(start)));
+    end else begin
+      fail($sformatf("no migration write-back command of pair %0d on sc%0d", pair, subchannel));
+    end
+  endtask
+
+  // A migration write-back beside direct writes, short of write-data credits.
+  // The first trial of each port measures S from the migration read. Then
+  // B's line is swept across the write-back's beat slots with scN_wd_ready
+  // back at S, and the release of scN_wd_ready is swept with B's line there
+  // from S + 1, so that B waits for the credits of A's beats.
+  task automatic case_migration_writeback_credits();
+    longint unsigned pair;
+    longint unsigned start;
+    longint unsigned read_cycle;
+    int              start_after;
+    int unsigned     beside_before;
+    int unsigned     migration_before;
+    longint unsigned short_before;
+    fresh_channel();
+    setup_migration(8, 12);
+    reg_write(REG_CTRL, 32'h3);
+    wait_migration_done(50);
+    beside_before    = direct_beside_writeback;
+    migration_before = direct_beside_migration;
+    short_before     = direct_short_cycles;
+    pair = 8;
+    /*verilator unroll_disable*/
+    for (int subchannel = 0; subchannel < 2; subchannel++) begin
+      migration_writeback_trial(subchannel, pair, 100, 90, start, read_cycle);
+      pair++;
+      start_after = int'(start - read_cycle);
+      note($sformatf("sc%0d write-back starts %0d cycles after the migration read", subchannel, start_after));
+      /*verilator unroll_disable*/
+      for (int shift = -2; shift <= 5; shift++) begin
+        migration_writeback_trial(subchannel, pair, start_after + shift, start_after, start, read_cycle);
+        pair++;
+      end
+      /*verilator unroll_disable*/
+      for (int shift = 0; shift <= 7; shift++) begin
+        migration_writeback_trial(subchannel, pair, start_after + 1, start_after + shift, start, read_cycle);
+        pair++;
+      end
+    end
+    if ($test$plusargs("write_data_checks")) begin
+      note($sformatf("%0d direct writes beside a lockstep write-back's beats, %0d of them a migration's, %0d cycles of a direct write short of credits",
+                     direct_beside_writeback - beside_before, direct_beside_migration - migration_before,
+                     direct_short_cycles - short_before));
+      if (direct_beside_migration == migration_before)
+        fail("no direct write had its beats next to a migration write-back's beats");
+      if (direct_short_cycles == short_before)
+        fail("no direct write waited for write-data credits");
+    end
+  endtask
+
   // Migration and request chains at the top of the pair range, where every
   // pointer and pair compare carries its high bits
   task automatic case_high_pairs();
@@ -2213,6 +2373,7 @@ module dorab_ddc_tb;
     case_rmw_fail_line_on_wd();
     case_rmw_line_behind_direct();
     case_writeback_beat_collision();
+    case_migration_writeback_credits();
     case_high_pairs();
   endtask
 
@@ -2463,6 +2624,7 @@ module dorab_ddc_tb;
     $display("SUMMARY migrated pairs %0d, read-modify-writes %0d, poisoned halves %0d, APB accesses %0d, cycles %0d",
              migrated_pairs, rmw_pairs, poisoned_halves, u_apb.accesses, cycle);
     gate_check_summary();
+    datapath_check_summary();
     $display("APB    %0d reads showed cleared held data in a wait state, %0d reads ending without data not judged",
              u_apb.cleared_in_wait, u_apb.reads_unjudged);
     if (errors == 0) begin
