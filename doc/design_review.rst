@@ -277,15 +277,15 @@ the findings and their outcome.
 |     | old-format read returns 7 or more    |          |                                    |                                |
 |     | cycles after its last beat.          |          |                                    |                                |
 +-----+--------------------------------------+----------+------------------------------------+--------------------------------+
-| F2  | A lockstep write-back takes two      | serious  | Not shown on the RTL. The rule is  | Bench run test=ordering,       |
-|     | write-data credits of a port, and    |          | to be written into sequencer       | write-back beside a direct     |
-|     | with four entries a direct write on  |          | section 7.3 if the RTL holds it    | write with the line swept over |
-|     | that port finds two free credits in  |          | back by beat slots.                | S - 2 to S + 15: passes. Not   |
-|     | the cycle of the write-back's second |          |                                    | tried: a migration write-back  |
-|     | beat. If the rules allow it there,   |          |                                    | or a credit shortage.          |
-|     | two beats meet in the write-data     |          |                                    |                                |
-|     | stage and the beat order on scN_wd   |          |                                    |                                |
-|     | breaks.                              |          |                                    |                                |
+| F2  | A lockstep write-back takes two      | serious  | Not shown on the RTL. The          | Bench run test=ordering: read- |
+|     | write-data credits of a port, and    |          | scheduler holds a direct write     | modify-write and migration     |
+|     | with four entries a direct write on  |          | back from the beat slots that it   | write-backs beside direct      |
+|     | that port finds two free credits in  |          | reserves for a write-back, and a   | writes, the direct line and    |
+|     | the cycle of the write-back's second |          | write-back does not start on a     | the scN_wd_ready release swept |
+|     | beat. If the rules allow it there,   |          | port with a direct candidate       | around the start, with credits |
+|     | two beats meet in the write-data     |          | (sequencer section 7.3).           | short, under the write-data    |
+|     | stage and the beat order on scN_wd   |          |                                    | checks of tb/run.sh (passes at |
+|     | breaks.                              |          |                                    | 6dc6795).                      |
 +-----+--------------------------------------+----------+------------------------------------+--------------------------------+
 | F3  | The interface document still said    | minor    | Fixed in the interface document,   | Interface document, section 6  |
 |     | that an old-format read waits behind |          | section 6.                         |                                |
@@ -293,14 +293,14 @@ the findings and their outcome.
 |     | and that migration halves and        |          |                                    |                                |
 |     | parked lines simply alternate.       |          |                                    |                                |
 +-----+--------------------------------------+----------+------------------------------------+--------------------------------+
-| A1  | The documents do not say where the   | serious  | Not shown on the RTL. Proposed:    | Bench run test=tag, late sc1   |
-|     | halves of discarded pairs are        |          | check against ISSUE at the bank    | halves across the discard      |
-|     | dropped (serious if at return).      |          | write, and count halves in slots,  | walk: passes. The test does    |
-|     | If they are dropped at their         |          | hold and spare as outstanding.     | not see where the halves sat,  |
-|     | return, a late half in the           |          |                                    | so it is weak.                 |
-|     | spare could mark a slot that the     |          |                                    |                                |
-|     | discard walk has cleared, and a      |          |                                    |                                |
-|     | later write-back would use it.       |          |                                    |                                |
+| A1  | The documents do not say where the   | serious  | Not shown on the RTL, which checks | Bench run test=tag under the   |
+|     | halves of discarded pairs are        |          | a half against the window when its | discard check of tb/run.sh: 26 |
+|     | dropped (serious if at return).      |          | bank takes it and counts it as     | halves of discarded pairs      |
+|     | If they are dropped at their         |          | outstanding until then, as         | reach the bank after the walk  |
+|     | return, a late half in the           |          | proposed.                          | cleared their slot, one of     |
+|     | spare could mark a slot that the     |          |                                    | them from the spare and one    |
+|     | discard walk has cleared, and a      |          |                                    | from the hold, and none marks  |
+|     | later write-back would use it.       |          |                                    | its slot (passes at 6dc6795).  |
 +-----+--------------------------------------+----------+------------------------------------+--------------------------------+
 
 The review also found statements that are unclear or disagree: whether the
