@@ -306,7 +306,12 @@ The reads of pair MR issue when MR < ISSUE, the drain flag is clear and no
 valid OLD tracker of pair MR is still in WAIT. They go to both ports in one
 cycle, with tag 64 + MR[5:0], and MR increases by one.
 
-The check is a compare of every tracker's pair with MR. Its result is
+The check compares the low eight bits of every tracker's pair with MR. Every
+OLD tracker still in WAIT has a pair at or above MR, and pairs from MR + 64
+up are not yet reserved, so a false match only delays the read until that
+tracker issues. A direct write that waits for its line on ms_wd therefore
+holds back a migration read whose pair matches it in those bits for as long
+as the line takes. Its result is
 registered (MR_CLEAR) and used only if MR did not change in the previous
 cycle. The registered result is safe because a tracker accepted after the
 reservation of MR is LOCKED and never OLD, so the set of OLD trackers of MR
