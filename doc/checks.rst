@@ -482,18 +482,20 @@ fourstate/run.sh  RTL with the changes after the freeze            FOURSTATE PAS
 lanes/run.sh      RTL with the refusal (section 14.1 of the        Yosys and Verilator accept LANES =
                   specification)                                   2 and stop at LANES = 3 with the
                                                                    refusal's message, pass
-All seven scripts Final database of run 15 (``make                 Every script passes: skew 64.8 ps
+All seven scripts Final database of run 16 (``make                 Every script passes: skew 68.0 ps
                   signoff-checks``), the SPEF of each corner       at SS (tclk over all trees alike),
-                                                                   port spread 24.0 ps, clock-pin
-                                                                   slew 58.2 ps at TT, hold cells
-                                                                   3.78%, SLVT 1.56%, 24 chains
+                                                                   port spread 24.5 ps, clock-pin
+                                                                   slew 55.0 ps at TT, hold cells
+                                                                   3.78%, SLVT 1.45%, 24 chains
                                                                    flushed, four-state clean,
                                                                    floorplan met, no V1 pair
-view_timing.tcl   Hand-off views of run 15, func, shift and        Slack within 0.05 ps of sign-off;
-                  capture at SS                                    func model's clock to output at
-                                                                   sc0_rd_ready 2.03 ps early, FAIL
+view_timing.tcl   Hand-off views of run 16, func, shift and        Slack within 0.04 ps of sign-off;
+                  capture at SS                                    models within 0.82 ps of flat
+                                                                   timing (sc0_rd_ready), pass
 ================= ================================================ ===================================
 
 Runs 09 to 14 ran the scripts on their final databases too, and their
 figures are in their records. Run 14 was the first whose clock report
 passed, and run 15 the first in which every script of a database passed.
+Run 16 is the first whose views also passed ``make views-check``; runs 14
+and 15 failed it at sc0_rd_ready, 2.03 ps off.

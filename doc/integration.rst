@@ -107,7 +107,7 @@ mclk comes from the memory PLL, is shared with the controllers and enters the
 block at the middle of its west edge. The block's tree is built to a
 two-sided insertion target so that its port registers are clocked with the
 controllers. The figures at each corner are given in the following table,
-from the project's clock report on the final layout of run 15: the mean
+from the project's clock report on the final layout of run 16: the mean
 arrival at the 3,712 port registers, the largest distance of a port
 register from it, and the skew over all registers. The SS window is the
 target. The TT and FF figures are the arrivals that the owners of the
@@ -117,11 +117,11 @@ controllers and the mesh stop must match.
 Corner       Mean arrival at port         Port-path     Skew      Run
              registers                    spread
 ============ ============================ ============= ========= ===============
-SS           343.0 ps (target 330 to      24.0 ps       64.8 ps   15
+SS           343.7 ps (target 330 to      24.5 ps       68.0 ps   16
              350 ps)                      (target 25)   (target
                                                         80)
-TT           263.5 ps                     22.3 ps       55.8 ps   15
-FF           218.3 ps                     21.4 ps       50.8 ps   15
+TT           264.0 ps                     21.1 ps       57.1 ps   16
+FF           218.7 ps                     20.3 ps       51.6 ps   16
 ============ ============================ ============= ========= ===============
 
 The block's clock can arrive up to 20 ps earlier than the controllers' at SS
@@ -318,16 +318,16 @@ to its -max budget and the early arrival to its -min budget, and an output
 delay subtracts them, as the timer does with a reference register. The
 arrival differs by corner, so there is one file for each mode and corner.
 Everything else, exceptions and their reasons included, is the mode's own
-text. The arrivals of run 15 are given in the following table.
+text. The arrivals of run 16 are given in the following table.
 
 ======= ====== ============= ============= =============
 Mode    Clock  SS, ps        TT, ps        FF, ps
                (late/early)  (late/early)  (late/early)
 ======= ====== ============= ============= =============
-func    mclk   370.8/310.2   282.4/239.8   233.4/198.6
-func    pclk   386.8/337.3   285.1/249.3   225.3/197.3
-shift   tclk   566.4/485.0   426.8/367.4   350.5/300.5
-capture tclk   566.4/485.0   426.8/367.4   350.5/300.5
+func    mclk   371.8/311.5   284.8/239.2   235.2/198.3
+func    pclk   385.8/336.4   284.3/248.6   224.7/196.8
+shift   tclk   566.1/484.0   427.5/365.7   349.8/300.2
+capture tclk   566.1/484.0   427.5/365.7   349.8/300.2
 ======= ====== ============= ============= =============
 
 Flat timing with these files must read two settings beside them, as the
@@ -366,49 +366,52 @@ sign-off command's figure of the same build. It then reads each model and
 compares the clock insertion, the largest input setup and the latest clock
 to output with flat timing read the same way as the model (no driving cell,
 no derates, 5 fF on the output). Every figure must lie within 1 ps. The
-results on run 15's final database are given in the following table.
+results on run 16's final database are given in the following table.
 
 ======= ================================ ========== ========== =======
 Mode    Figure                           Views, ps  Flat or    Diff,
                                                     sign-off,  ps
                                                     ps
 ======= ================================ ========== ========== =======
-func    Worst setup slack                10.25      10.21      0.04
-func    Worst hold slack                 29.61      29.61      0.00
-shift   Worst setup slack                4333.60    4333.55    0.05
-shift   Worst hold slack                 10.46      10.50      -0.03
-capture Worst setup slack                4333.60    4333.55    0.05
-capture Worst hold slack                 10.46      10.50      -0.03
-func    mclk insertion, earliest/latest  289.30/    289.30/    0.00
-                                         377.56     377.56
-func    pclk insertion, earliest/latest  343.83/    343.83/    0.00
-                                         361.31     361.31
-func    apb_psel setup                   198.02     198.02     0.00
-func    sc0_rd_ready clock to output     747.68     749.71     -2.03
-shift   tclk insertion, earliest/latest  408.79/    408.79/    0.00
-                                         500.10     500.10
-shift   apb_psel setup                   82.34      82.34      0.00
-shift   apb_pready clock to output       859.04     859.38     -0.35
+func    Worst setup slack                9.49       9.52       -0.04
+func    Worst hold slack                 25.82      25.82      0.00
+shift   Worst setup slack                4328.35    4328.39    -0.04
+shift   Worst hold slack                 17.74      17.78      -0.04
+capture Worst setup slack                4328.35    4328.39    -0.04
+capture Worst hold slack                 17.74      17.78      -0.04
+func    mclk insertion, earliest/latest  290.21/    290.21/    0.00
+                                         379.52     379.52
+func    pclk insertion, earliest/latest  343.06/    343.06/    0.00
+                                         360.72     360.72
+func    apb_psel setup                   199.31     199.31     0.00
+func    sc0_rd_ready clock to output     804.06     804.88     -0.82
+shift   tclk insertion, earliest/latest  408.62/    408.62/    0.00
+                                         501.26     501.26
+shift   apb_psel setup                   88.11      88.11      0.00
+shift   sc0_rd_ready clock to output     925.80     926.62     -0.82
 ======= ================================ ========== ========== =======
 
-The func model's latest clock to output, at sc0_rd_ready, is 2.03 ps
-earlier than flat timing, outside the 1 ps tolerance, so ``make
-views-check`` fails on runs 14 and 15 alike (run 11: 0.74 ps at
-sc0_wd_valid). The difference lies in the port's own wire, as the following
-trace on run 14's views shows. Flat timing's worst path to the
-port starts at the reset synchronizer's u_mrst_sync.rst_async_q[1] and ends
-in the output buffer output2048 (BUFx2), which stands 35 um from the port
-and drives it through 1.2 kOhm of wire (3.98 fF, the model pin's
-capacitance): 740.73 ps at the buffer's output and 8.99 ps of wire to the
-port. The same session with that net's resistances set to 1 mOhm in a copy
-of the SPEF, so that the wire is a lumped load, gave 745.72 ps at the port,
-1.97 ps earlier than the model. The model thus carries about half of the
-4.0 ps that the wire's resistance adds, which points at the reduction of
-that wire in ``write_timing_model``; its code was not read. On run 14's
-final database 98 of the 1,317 output ports have their driver more than
-20 um away (up to 107 um, at sc0_wd_data[231]); the flow does not place
-port buffers at their ports. Until it does, a top-level setup check through
-an output should allow 2 ps more than the model gives.
+Every figure passes. In runs 14 and 15 the func model's latest clock to
+output, at sc0_rd_ready, lay 2.03 ps earlier than flat timing (747.68
+against 749.71 ps), and ``make views-check`` failed on it. The difference
+lay in the port's own wire, as a trace on run 14's views showed. Flat
+timing's worst path to the port starts at the reset synchronizer and ended
+in the output buffer output2048 (BUFx2), which stood 35 um from the port
+and drove it through 1.2 kOhm of wire: 740.73 ps at the buffer's output and
+8.99 ps of wire to the port. With that net's resistances set to 1 mOhm in
+a copy of the SPEF, so that the wire was a lumped load, flat timing gave
+745.72 ps at the port, 1.97 ps earlier than the model. The model thus
+carried about half of the 4.0 ps that the wire's resistance adds, which
+points at the reduction of that wire in ``write_timing_model``; its code was
+not read. Since run 16 the ECO places a buffer at every output port whose
+driver stands more than 10 um away (physical design document, section 8.1),
+189 of them, and the long wire lies inside the block, where the model times
+it as an internal arc. The difference at sc0_rd_ready fell to 0.82 ps, and
+the port's clock to output rose by 55 ps, 67 ps of it in the new buffer,
+with 38 ps of its budget left. Seven scan outputs on the north edge beside
+an SRAM keep their drivers, 11 to 45 um away, because no cell fits at the
+port; their paths are timed only in the test modes, where the latest clock
+to output lies at sc0_rd_ready.
 
 The capture model gave the same figures as the shift model.
 
@@ -416,7 +419,7 @@ On run 11's models, the func model's clock to output was also timed with
 the model instantiated in a one-cell netlist in OpenSTA, which gave the same
 840.45 ps at 5 fF, and the TT and FF models were read to see that each has
 its own corner's delays (sc0_wd_valid in func: 840.45 ps at SS, 611.84 ps at
-TT and 482.83 ps at FF). Those two steps were not repeated on runs 14 and 15. The
+TT and 482.83 ps at FF). Those two steps were not repeated on runs 14 to 16. The
 models are checked against flat timing at SS only.
 
 6.4 Hold buffers
@@ -430,24 +433,24 @@ class's endpoints on the hand-off views twice, as built and with every hold
 cell's delay annotated to zero. The mode and corner that needs a class is
 the one where its endpoints fail hold by the most without the cells. The
 annotation leaves the cells' input load and slew in place, so that figure is
-close, not exact. The classes of run 15 are given in the following table.
+close, not exact. The classes of run 16 are given in the following table.
 
 =================================== ====== ======== ======== =========== ===========
 Class                               Cells  Share    Budget   Needed in   Without, ps
 =================================== ====== ======== ======== =========== ===========
-West inputs                         1,156  0.59%    1.29%    shift SS    -74.7
-SRAM inputs                         182    0.09%    0.86%    shift FF    -35.9
-Scan hops                           4,584  2.36%    3.14%    shift SS    -81.0
-Capture crossings and configuration 69     0.04%    1.14%    shift SS    -47.5
-Other functional                    1,380  0.70%    1.57%    shift SS    -101.8
-Total                               7,371  3.78%    8.00%
+West inputs                         1,165  0.60%    1.29%    shift SS    -73.9
+SRAM inputs                         187    0.10%    0.86%    func FF     -35.9
+Scan hops                           4,586  2.36%    3.14%    shift SS    -82.6
+Capture crossings and configuration 69     0.04%    1.14%    shift SS    -42.7
+Other functional                    1,359  0.69%    1.57%    shift SS    -96.1
+Total                               7,366  3.78%    8.00%
 =================================== ====== ======== ======== =========== ===========
 
 Without their cells, all classes fail hold at every corner in shift and
 capture, except the SRAM inputs at SS. All but the SRAM inputs need them
 most in scan shift, whose constraints give every input a minimum delay of 0 ps where func
 gives the west and east links 20 ps. With the cells the worst hold slack of
-their endpoints is 2.8 ps (west inputs, shift and capture at FF). The SRAM
+their endpoints is 1.9 ps (other functional, shift and capture at FF). The SRAM
 inputs fail by 35.9 ps at FF in every mode without their cells, and the
 mode that the report names is the lowest by less than 0.05 ps.
 The report also gives each class's worst slack by mode and corner, as built
@@ -458,20 +461,20 @@ and without the cells.
 7 Known limits
 ==============
 
-The block is signed off in run 15 (SIGNOFF PASS), as it was in run 14. The
-items in the following table are the limits that remain. The project's
-pending list gives the open ones with their figures.
+The block is signed off in run 16 (SIGNOFF PASS), from an empty build
+folder. The items in the following table are the limits that remain. The
+project's pending list gives the open ones with their figures.
 
 =============================================== ===============================
 Limit                                           Effect on the neighbours
 =============================================== ===============================
-Hold at FF is met by +1.1 ps at sign-off        A top that times the block flat
-(run 15)                                        can read hold inside it a few
+Hold at FF is met by +0.6 ps at sign-off        A top that times the block flat
+(run 16)                                        can read hold inside it a few
                                                 ps differently; the margin
                                                 leaves little room for that.
-The func model's clock to output lies 2.03 ps   A top's setup check through
-early at sc0_rd_ready (section 6.3), through    an output should allow 2 ps
-the port's 1.2 kOhm output wire                 more than the model gives.
+The output buffers at far ports add to their    None within the port budgets,
+clock to output, 55 ps at sc0_rd_ready (section which every port meets.
+6.3); the other ports were not measured
 Only LANES = 2 is delivered, and LANES = 3 is   None. The views are built with
 refused at elaboration (design review, T1)      two lanes.
 SRAM timing rests on a typical-corner view      Every timing figure through the

@@ -507,10 +507,12 @@ routed       flow/route.tcl            routed.odb           Global route, repair
 extract      flow/extract.tcl          routed.spef          Parasitics of the
                                                             routed database
 eco          flow/eco.tcl              eco.odb              Slow clock leaves
-                                                            halved, repair on
-                                                            extracted timing,
-                                                            rerouting with V1
-                                                            keep-outs (8.5)
+                                                            halved, buffers at
+                                                            far output ports,
+                                                            repair on extracted
+                                                            timing, rerouting
+                                                            with V1 keep-outs
+                                                            (8.5)
 eco_extract  flow/extract.tcl          eco.spef             Parasitics of the
                                                             ECO's database
 trim         flow/trim.tcl,            trim.odb             Threshold swaps on
@@ -625,6 +627,22 @@ database seven gates were halved. The new clock nets have no parasitics
 until the ECO's extraction, so their effect on hold is seen first by the
 trim stage.
 
+An output port whose driving cell stands more than 10 um from the port pin
+gets a BUFx2 of its own in the ECO, placed at the port and legalized with the
+other new cells, and the old driver then drives the long wire to it. Ports
+within 10 um of an SRAM keep their driver, because no cell fits between the
+SRAM and the die edge (scan_out[17] to scan_out[23] on the north edge). The
+reason is the hand-off timing model, which carries only about half the delay
+of a long wire between the last cell and the port (integration notes,
+section 6.3). Global placement leaves the port buffers where their logic
+pulls them, up to 107 um from the port in run 15. In run 16 the ECO placed
+189 such buffers, all within 9 um of their ports after legalization (6.7 um
+of largest displacement in a trial on run 15's routed database). The
+buffer costs time on those outputs: flat timing of run 16's views reads
+sc0_rd_ready's clock to output at 804.9 ps at SS without derates, where run
+15 read 749.7 ps, 67 ps of it in the new BUFx2 at its 7 fF load. The port
+still meets its budget with 38 ps to spare (derated).
+
 The routing stage swaps flavours in the same way after its hold repair and
 legalization, up to the setup margin of its repair, because in run 12 those
 took the repaired +22 ps on global-route parasitics down to the entry's
@@ -701,6 +719,12 @@ tagged lane. A further attempt needs to move all five, for example by
 useful skew on their capture registers or by RTL retiming. Useful skew was
 tried as the third attempt (section 8.2.1), which also found that on
 global-route parasitics only the mesh line gates' enables lie under +25 ps.
+
+Run 16 ran the stage from an empty build folder on the same inputs as run
+14 and entered at +5.0 ps, at the same gate enable, with hold at -4.2 ps
+and 670 cells swapped. Its electrical repair inserted 86 buffers on 45 nets
+where run 14's inserted 91 on 48, so the stage does not repeat exactly at 8
+threads, although every stage before it did.
 
 The routing stage's first pin access can crash under jemalloc with 3
 threads. In the SRAM-space trial it stopped twice, once on DRT-0297 (``inst

@@ -35,6 +35,7 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 13  `Trim <13_trim.rst>`_                sign-off     +10.5    0        -5.9  0        0      25,593 um2, 61%
 14  `Hold fix <14_hold_leaves.rst>`_      sign-off     +10.2    0        +1.1  0        0      25,610 um2, 61%
 15  `V1 keep-outs <15_v1_keepouts.rst>`_ sign-off     +10.2    0        +1.1  0        0      25,610 um2, 61%
+16  `Port buffers <16_clean_run.rst>`_   sign-off     +9.5     0        +0.6  0        0      25,623 um2, 61%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
@@ -51,8 +52,9 @@ capture, func +3.4 ps; runs 14 and 15: func, shift and capture alike). Run
 14 is the first with the verdict SIGNOFF PASS. Run 15 restarted at the ECO
 from run 14's routed database, and its DRC column counts router markers, as
 in the earlier rows; it is the first run without a V1 corner pair over the
-whole die.
+whole die. Run 16 is the first with the verdict SIGNOFF PASS in which
+every stage ran from an empty build folder on one commit's flow scripts.
 
-``runs/signoff.csv`` holds the figures of run 15 as ``signoff run --record``
+``runs/signoff.csv`` holds the figures of run 16 as ``signoff run --record``
 wrote them (``make signoff RECORD=1``); it is not edited by hand. The
 sign-off command's record check compares later runs with it.

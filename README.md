@@ -15,24 +15,20 @@ SRAMs, planned at about 50,000 cells.
 ## Targets and results
 
 The targets come from the requirements and the specification's limits in
-`signoff/dorab_ddc.limits.toml`. The block is signed off: run 15 (its record
-is runs/15_v1_keepouts.rst) gave `SIGNOFF PASS`, 28 checks passed, and every
-one of the project's scripts passed with it. Run 15 is the ECO and every
-later stage of `make signoff THREADS=8 ROUTE_THREADS=12 RECORD=1` on a clean
-clone of commit 19a5be0, restarted from run 14's routed database, whose
-inputs that commit leaves unchanged; the checks ran on 4d52489, which adds
-this run's views and the clock report's test-clock skew. Every figure below
-comes from run 15. Release 1.1 is run 15: `signoff run
-signoff/dorab_ddc.toml --release` on its build gave `SIGNOFF PASS`, 29
-passed, with the record check holding 20 of 20 figures within 2% of
-runs/signoff.csv. Release 1.0 was run 14, `make signoff` from a clean
-checkout of b5227ef (with 0547870 pulled before its ECO), which had the
-same timing figures and one V1 corner pair over the whole die.
+`signoff/dorab_ddc.limits.toml`. The block is signed off: run 16 (its record
+is runs/16_clean_run.rst) gave `SIGNOFF PASS`, 28 checks passed, and every
+one of the project's scripts and `make views-check` passed with it. Run 16
+is `make signoff THREADS=8 ROUTE_THREADS=12 RECORD=1` from an empty build
+folder in a clean clone of commit 11faf50. Its checks ran on a6c059f, which
+adds this run's views and changes the bench, the CI steps and documents, but
+no flow input. Every figure below comes from run 16. Release 1.1 was run 15
+(the ECO and later stages of run 14 again): `signoff run --release` on its
+build gave `SIGNOFF PASS`, 29 passed. Release 1.0 was run 14.
 
-| Target                                   | Specification                             | Measured (run 15) |
+| Target                                   | Specification                             | Measured (run 16) |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
-| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup slack >= 0                  | met: +10.2 ps at SS in func                |
-| Hold, SS, TT and FF                      | clean in func, shift and capture          | met: +10.5 ps at SS, +9.8 TT, +1.1 FF (worst of the three modes) |
+| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup slack >= 0                  | met: +9.5 ps at SS in func                 |
+| Hold, SS, TT and FF                      | clean in func, shift and capture          | met: +17.8 ps at SS, +12.6 TT, +0.6 FF (worst of the three modes) |
 | Old-format read rate                     | >= 1.0 line per cycle                     | 1.0                                        |
 | Lockstep decode rate                     | <= 4.0 cycles per lockstep codeword       | 4.0                                        |
 | Old-format read latency                  | <= 6 cycles                               | 5 in the workload, at most 6 with held returns (review F1, fixed) |
@@ -41,13 +37,13 @@ same timing figures and one V1 corner pair over the whole die.
 | Cells                                    | planned 90,300 (requirements: about 50,000; limit 100,000) | 94,443 logic cells          |
 | Die area                                 | <= 44,141 um2, outline frozen             | 44,140.3 um2                               |
 | Starting utilization                     | 52% for the outline at RTL freeze         | 54.9% of the frozen core at the floorplan  |
-| mclk skew (tclk in the test modes)       | <= 80 ps                                  | 64.8 ps at SS, 55.8 TT, 50.8 FF; tclk over all trees in shift and capture alike |
-| mclk arrival at port registers, SS       | 330 to 350 ps                             | 343.0 ps                                   |
-| Port-path registers                      | within 25 ps of the mean, every corner    | 24.0 ps at SS, 22.3 TT, 21.4 FF            |
-| Clock-pin slew at TT                     | <= 60 ps                                  | 58.2 ps                                    |
+| mclk skew (tclk in the test modes)       | <= 80 ps                                  | 68.0 ps at SS, 57.1 TT, 51.6 FF; tclk over all trees in shift and capture alike |
+| mclk arrival at port registers, SS       | 330 to 350 ps                             | 343.7 ps                                   |
+| Port-path registers                      | within 25 ps of the mean, every corner    | 24.5 ps at SS, 21.1 TT, 20.3 FF            |
+| Clock-pin slew at TT                     | <= 60 ps                                  | 55.0 ps                                    |
 | Port budgets                             | half the period on every port in func     | passes (sdc, 34 of 34)                     |
 | Electrical (slew, capacitance)           | within Liberty's and the SDC's limits     | met (19 of 19)                             |
-| SLVT cells                               | <= 35% of cells                           | 1.56%                                      |
+| SLVT cells                               | <= 35% of cells                           | 1.45%                                      |
 | Hold buffers and delay cells             | <= 8% of standard-cell area               | 3.78%                                      |
 | Static IR drop, 3 mW per SRAM            | <= 3% per rail                            | 0.54% on the worst rail                    |
 | Power, workload at TT                    | no target                                 | 87.3 mW                                    |
@@ -56,7 +52,8 @@ same timing figures and one V1 corner pair over the whole die.
 | DRC                                      | no class of error beyond a stock block's  | clean on the 93 sampled windows; no V1.S.2 pair over the whole die by the project's count |
 | LVS                                      | connections traced                        | passes                                     |
 | RTL against netlist                      | proved, or held by random runs            | passes                                     |
-| Coverage and mutants                     | 90% of lines and branches; every mutant caught or explained | 97.39% and 98.51%; 29 of 30 mutants caught, one survivor explained (bench of commit f7bbc06) |
+| Coverage and mutants                     | 90% of lines and branches; every mutant caught or explained | 97.39% and 98.51%; 29 of 30 mutants caught; the survivor is caught by the clock-gate checks of `tb/run.sh` |
+| Hand-off timing models                   | within 1 ps of flat timing (own check, `make views-check`) | 0.82 ps at worst (func, sc0_rd_ready clock to output) |
 
 ## Tools
 
@@ -90,15 +87,14 @@ same timing figures and one V1 corner pair over the whole die.
     make model          # the Murphi models, outside CI
     make bench          # every testbench run, outside signoff
 
-In run 14 the stages of `make signoff` took about 2 hours 20 minutes on 8
+In run 16 the stages of `make signoff` took about 2 hours 35 minutes on 8
 threads (12 for detailed routing): 5 minutes of synthesis, 12 of placement,
-16 for the tree, 47 for routing, 37 for the ECO (its repair, then a full
-detailed route), 10 for the trim stage with its extraction, 6 for the final
-database and GDS, and 9 for the views. The checks then took 67 minutes, so
-a whole run takes about 3 hours 30 minutes. Run 15's stages from the ECO on
-took the same times, and its checks 68 minutes. Peak memory is about 26 GB,
-in the ECO, and the checks take about 20 GB, so the two must not run side
-by side on a 48 GB machine.
+17 for the tree, 53 for routing, 44 for the ECO (its repair, then a full
+detailed route), 8 for the trim stage with its extraction, 7 for the final
+database and GDS, and 8 for the views. The checks then took 71 minutes, so
+a whole run takes about 3 hours 45 minutes. Peak memory is about 26 GB, in
+the ECO, and the checks take about 20 GB, so the two must not run side by
+side on a 48 GB machine.
 
 The hand-off views are the GDS (`build/flow/final.gds`), the LEF abstract
 `views/dorab_ddc.lef`, a Liberty model and a stand-alone SDC for each of
@@ -123,18 +119,26 @@ verdict `SIGNOFF PASS` of the `signoff` command signs the block off.
 
 Closed:
 
+- Sign-off from an empty build folder: `SIGNOFF PASS` in run 16, with
+  setup met in every mode and corner (+9.5 ps at SS in func), hold met in
+  func, shift and capture at SS, TT and FF (+0.6 ps at FF), every project
+  script passing and `make views-check` passing. The ECO reads the
+  parasitics before the constraints, so that the port budgets count from
+  the same reference as sign-off's, halves clock gates whose registers see
+  too much clock slew, gives endpoints that hold repair leaves a delay cell
+  of their own, and places a buffer at each output port whose driver
+  stands more than 10 um away.
 - Release 1.1: `signoff run --release` on run 15's build, `SIGNOFF PASS`
   with 29 passed.
-- Sign-off: `SIGNOFF PASS` in run 15, as in run 14, with setup met in every
-  mode and corner (+10.2 ps at SS in func), hold met in func, shift and
-  capture at SS, TT and FF (+1.1 ps at FF), and every project script
-  passing. The ECO reads the parasitics before the
-  constraints, so that the port budgets count from the same reference as
-  sign-off's, halves clock gates whose registers see too much clock slew,
-  and gives endpoints that hold repair leaves a delay cell of their own.
+- The hand-off timing models: every figure of `make views-check` within
+  1 ps in run 16. The func model's clock to output at sc0_rd_ready lay
+  2.03 ps early in runs 14 and 15, through a 35 um wire from its port
+  buffer, and lies 0.82 ps early with the buffer at the port (integration
+  notes, section 6.3).
 - The specification, interface, integration notes, constraints document and
   the review table (R1 to R16 fixed, R17 not adopted, S1 to S6 fixed in the
-  specification, T1 to T3 and F1 fixed with their tests).
+  specification, T1 to T3 and F1 fixed with their tests; F2 and A1 shown
+  not to occur by bound checks of `tb/run.sh`).
 - The RTL changes after the freeze, each with its reason in the
   specification's section 14.1: bank write data selected from flops at each
   bank, LANES other than 2 refused at elaboration (T1), line slots that free
@@ -142,20 +146,28 @@ Closed:
   write-data entries per port (T3), and migration bursts that wait in their
   port for room in the hold or spare (F1). test=timing_review measures the
   held-returns case at 6 cycles (limit 6).
-- The testbench with the reset cases of the requirements. On the RTL of run
-  14 the bench, gate-level runs and equivalence pass. With the bench of
-  commit f7bbc06 the bench, coverage and mutants checks pass (97.39% of
-  lines, 98.51% of branches; 29 of 30 mutants caught, with one survivor
-  listed below), and its gate-level runs have not been repeated.
-- The clock tree: skew of 64.8 ps at SS, also for tclk over the registers
+- The testbench with the reset cases of the requirements. In run 16 the
+  bench, gate-level runs, equivalence, coverage (97.39% of lines, 98.51% of
+  branches) and mutants (29 of 30 caught) checks pass with the bench of
+  a6c059f. The APB read-data mutant is caught by the interface's rule that
+  apb_prdata never carries a value other than zero, the last result or the
+  read's own data, which the bench checks in every cycle. `tb/run.sh`, which
+  `make ci` runs, adds checks bound into the design: the clock-gate
+  enables of the codec pipelines, which catch the remaining mutant, and the
+  discard and write-data checks of review findings A1 and F2. The bench at
+  commit e96374f (its A1 and F2 checks) passed `signoff run --only
+  design,bench,coverage,mutants` with the same figures; the gate-level
+  runs have not been repeated on it.
+- The clock tree: skew of 68.0 ps at SS, also for tclk over the registers
   of all three trees in shift and capture, a mean port-register arrival of
-  343.0 ps, port-path registers within 24.0 ps and clock-pin slew of
-  58.2 ps at TT (run 15).
+  343.7 ps, port-path registers within 24.5 ps and clock-pin slew of
+  55.0 ps at TT (run 16).
 - V1 corner pairs (V1.S.2): the ECO's detailed route keeps its cuts 23 nm
   from the clock gates' own CLK cuts, and scripts/v1_pairs.tcl counts none
-  over the whole die of run 15 (physical design document, section 8.5).
+  over the whole die of run 16 (physical design document, section 8.5).
 - The final stage's report reads its extraction before the constraints and
-  agrees with sign-off (run 15: setup +10.37 ps, hold +1.05 ps).
+  agrees with sign-off (run 16: setup +10.50 ps against sign-off's +9.52
+  ps, hold +0.58 ps).
 - The frozen outline, a 2.16 um space between the two SRAMs of each bank
   column, and 0 router markers.
 - Stand-alone hand-off SDCs per mode and corner, Liberty models written one
@@ -167,30 +179,26 @@ Closed:
 
 Open:
 
-- `make views-check` fails on one figure of runs 14 and 15: the func
-  model's latest clock to output (sc0_rd_ready) is 2.03 ps earlier than
-  flat timing, against a tolerance of 1 ps. Every other figure of the three
-  modes lies within 0.35 ps. The difference lies in the port's 1.2 kOhm
-  output wire, of whose delay the model carries about half; 98 of the
-  1,317 output buffers stand more than 20 um from their ports. The
-  integration notes (section 6.3) ask for 2 ps of allowance; in
+- Route entry: +5.0 ps at SS in run 16 against the flow's own target of
+  +15 ps, after three different attempts (a 25 ps repair margin, threshold
+  swaps at the entry, and useful skew on the capture registers, which gave
+  -4.7 ps). Only the mesh line clock-gate enables fed by the ms_wd_valid
+  input lie under +25 ps at the entry, a port path that skew cannot move
+  (physical design document, section 8.2.1); an RTL or placement change
+  would be needed. The ECO and trim stage carry the rest; in
   signoff/pending.
-- Route entry: +4.5 ps at SS against the flow's own target of +15 ps after
-  two different attempts (run 12 repair margin, run 13 threshold swaps,
-  which do not move its worst path, a clock-gate enable fed by the
-  ms_wd_valid input). Five groups of paths share the shortfall, none
-  dominant (physical design document, section 8.2). The trim stage after
-  the ECO carries what the entry lacks; in signoff/pending.
-- Hold at FF is met by only +1.1 ps. The ECO's full detailed route takes
-  4 to 7 ps of the repaired hold: an ECO that repairs to 10 ps in place of
-  5 ps gave +2.6 ps at FF with 907 hold buffers in place of 166 (run 15's
-  record), and was not adopted. A hold repair after that route is not yet
-  written.
-- One mutant survivor: the RS(10,8) decoder's output gate enable, which no
-  port of the block can see. The clock-gate checks that `tb/run.sh` binds
-  into the codec modules catch it, and so does the RS(10,8) unit bench, but
-  the sign-off's bench may not reach inside the design (verification
-  document, section 8).
-- Review findings F2 and A1 are not shown by their tests, whose limits the
-  verification document gives. The Murphi models do not contain the pair
-  buffer's migration-first rule, hold, spare and the migration room rule.
+- Hold at FF is met by only +0.6 ps (run 15: +1.1 ps). The ECO's full
+  detailed route takes 4 to 7 ps of the repaired hold, and a hold repair
+  after that route is not yet written.
+- The buffers at far output ports cost those outputs time: sc0_rd_ready's
+  clock to output rose by 55 ps, to 804.9 ps at SS without derates, and
+  keeps 38 ps of its budget.
+- One mutant of sign-off's draw survives there, the RS(10,8) decoder's
+  output gate enable, which no port shows. The clock-gate checks of
+  `tb/run.sh` catch it, but sign-off's bench may not reach inside the
+  design (its design check, bench/inside), so it still counts as a
+  survivor in sign-off's figure.
+- The routing stage does not repeat exactly at 8 threads: from the same
+  inputs, run 16 entered at +5.0 ps where run 14 entered at +4.5 ps.
+- The Murphi models do not contain the pair buffer's migration-first rule,
+  hold, spare and the migration room rule.
