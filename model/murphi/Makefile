@@ -10,7 +10,7 @@ LIMIT   := 300
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --pack-state off
 CFLAGS      := -std=gnu11 -O2 -mcx16
-MODELS      := messages sequencer
+MODELS      := messages sequencer pair_path
 
 .PHONY: all clean $(MODELS)
 
