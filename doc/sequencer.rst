@@ -533,10 +533,11 @@ values and are exact.
 10.1 Models
 -----------
 
-Two Murphi models check the rules of this document with rumur, at the
-smallest size at which requests collide: two trackers, two pairs of two lines
-each, and a window of two reserved pairs. ``make -C model/murphi`` generates
-both checkers, compiles them with ``-O2 -mcx16``, runs each on two threads and
+Three Murphi models check the rules of this document and of the data path
+document with rumur, at the smallest size at which requests collide. The
+message and cycle models have two trackers, two pairs of two lines each, and
+a window of two reserved pairs. ``make -C model/murphi`` generates the three
+checkers, compiles them with ``-O2 -mcx16``, runs each on two threads and
 fails on any error, on a cover property that is not reached, or on a run past
 five minutes.
 
@@ -562,10 +563,30 @@ Data is modeled as a version number per line. A lockstep codeword in memory
 carries the versions of both halves on both subchannels, so a torn pair shows
 as two different codewords.
 
+The pair path model (``pair_path.m``) has one rule, one mclk cycle of one
+subchannel port's read path and the bank of its half, with the rules of the
+data path document (sections 1.2 and 2.2) as ``sc_port`` and ``pair_buf``
+build them. It contains the port register and skid entry, the two decoder
+stages, both line slots with their age order, the migration hold and spare,
+the count of migration halves that the room rule reads, and the bank's
+arbitration. The bank keeps its registered copies of the hold and the parked
+line, its one-hot source select, the alternation of migration and parked
+lines and the migration-first rule. The inputs of the cycle are a beat on
+the link with an optional wrong tag, line_take of the response mux, a parked
+line for the bank, a buffer write start and a partner half from the codec.
+Buffer write starts are at least four cycles apart and wait for bwu_ready as
+the sequencer registers it. A partner half arrives at most once in three
+cycles and only while the capture register can take it (section 10.5).
+Three migration bursts and one old-format burst are sent in any order, with
+any gaps. The room rule acts only on a third migration half, so three is the
+smallest number that exercises it. Each row carries the number of its burst
+and its beat, so a torn line, a lost or repeated row or a row in the wrong
+register shows at the bank or at the response mux.
+
 10.2 Properties
 ---------------
 
-Both models check the properties below.
+The message and cycle models check the properties below.
 
 ====================== =======================================================
 Class                  Property
@@ -596,26 +617,62 @@ discard walk over a LOCKED request, a migration that finishes after a
 protocol error and, in the cycle model, a migration read that is held only
 by its spacing.
 
+The pair path model checks the following properties.
+
+====================== =======================================================
+Class                  Property
+====================== =======================================================
+Ownership              Beat 0 is never launched into a busy line slot, no half
+                       is loaded over the hold or the spare, and a row lands
+                       only in an empty row of its own burst's slot. The count
+                       of migration halves equals those in the slots, hold and
+                       spare, and is at most two.
+Data                   Each migration half reaches the bank from the hold's
+                       low register, row 0 then row 1, once. A failed half is
+                       dropped without a bank access, and a good one is never
+                       dropped. Old-format lines reach the response mux whole
+                       and with the status of their tag check.
+Order                  Migration halves reach the bank, and old-format lines
+                       the response mux, in the order of the link. The bank's
+                       copy of the hold and its source select follow the
+                       port exactly.
+Progress               A complete migration half in the line slots always has
+                       room in the hold or the spare. An old-format line is
+                       offered to the response mux as soon as it is
+                       complete, whatever half is ahead of it. A migration
+                       burst waits for room at most 11 cycles (ROOMW), so it
+                       holds scN_rd_ready low no longer. Every line can reach
+                       the bank or the response mux (rumur liveness).
+====================== =======================================================
+
+Its cover properties require a full hold and spare, a migration burst held
+for room, an old-format line offered while the hold and spare are full, a
+migration row taken ahead of a parked line on the parked line's turn, a
+dropped failed half, a parked line behind the masked cycle, a buffer write
+read and a partner half each delaying a waiting migration row.
+
 10.3 Runs
 ---------
 
-The runs below were made by ``make model`` at commit f009338 with rumur
-v2025.02.02 on two threads, on a shared machine. The liveness proof is run
-on one thread and takes most of the run time. Both models pass, with no
-error and every cover property reached.
+The runs below were made by ``make model`` at commit 77a8756 with rumur
+v2025.02.02 on two threads, on a shared machine (455 s for the three). The
+liveness proof is run on one thread and takes most of the run time. All
+three models pass, with no error and every cover property reached.
 
-============ ======== ============ ============ ========== ========== ========
-Model        Requests State bits   States       Rules      Explore    Total
-============ ======== ============ ============ ========== ========== ========
-messages     3        393          5,095,803    18,884,391 54 s       152 s
-sequencer    2        436          496,526      3,147,918  40 s       184 s
-============ ======== ============ ============ ========== ========== ========
+============ ========= ========== ============ ========== ========== ========
+Model        Requests  State bits States       Rules      Explore    Total
+============ ========= ========== ============ ========== ========== ========
+messages     3         393        5,095,803    18,884,391 55 s       157 s
+sequencer    2         436        496,526      3,147,918  35 s       168 s
+pair_path    4 bursts  205        650,922      4,668,426  26 s       107 s
+============ ========= ========== ============ ========== ========== ========
 
 Both models were cut down to stay within five minutes. The message model at
 four requests, link queues of two and FIFOs of three passed 48 million states
 without finishing in ten minutes. The cycle model at three requests passed
-3.6 million states in the same time. The sizes in the table are those that
-finish.
+3.6 million states in the same time. The pair path model with two
+old-format bursts passed with no error, but took 333 s for 1,698,993 states,
+so it runs with one. The sizes in the table are those that finish.
 
 The migration read spacing enlarged the cycle model, as the following table
 shows. Both runs were made with the limit raised to 1500 s, and the second
@@ -629,6 +686,20 @@ Before the spacing, queues of 2   562,456      3,412,396  42 s       193 s
 With the spacing, queues of 2     871,306      5,820,722  71 s       340 s
 With the spacing, queues of 1     496,526      3,147,918  40 s       184 s
 ================================= ============ ========== ========== ========
+
+The bound on the wait for room was found with copies of the pair path model
+in which ROOMW was lowered, each run on one thread. The worst case is a
+buffer write start followed by partner halves every three cycles on the
+same bank. The migration-first rule shortens it by three cycles, as the
+following table shows. The second row removes ``mig_urgent_q`` from both
+arbitration terms of the bank.
+
+=============================== ============== ==============================
+Bank rule                       ROOMW passes   ROOMW fails
+=============================== ============== ==============================
+As built                        11             10, after 16 cycles
+Without migration first         14             13
+=============================== ============== ==============================
 
 10.4 Counterexamples
 --------------------
@@ -666,6 +737,42 @@ A third check of the checks cleared pred_v in the same cycle as the free,
 instead of through the registered FREED vector. It passed, so that bypass is
 allowed but not required.
 
+Every property of the pair path model was seen to fail on a copy of the
+model with one rule broken, made outside the repository. The copies are
+checks of the checks, not testbench cases. The following table lists the
+change, the first property to fail and the length of the counterexample.
+
+=============================== ========================================= ======
+Change in the copy              First failure                             Cycles
+=============================== ========================================= ======
+No room check                   At most two migration halves in the port  7
+No room check, without the      A complete half in the slots always has   10
+invariant above                 room to move on
+No migration first              Wait for room bounded (ROOMW 11)          17
+ROOMW lowered to 10             Wait for room bounded                     16
+No room check, the spare loads  Half loaded over the spare                8
+while the hold is busy, both
+invariants above removed
+Hold loads while busy           Half loaded over the hold                 8
+No line room check              Beat 0 launched into a busy line slot     6
+Newer slot filled first         Row landed in another burst's slot        5
+Slots free in order             Old-format line offered as soon as it is  7
+                                complete
+Hold does not shift row 1 down  Wrong row written to the bank             8
+Tag check result not kept       Old-format line status wrong              6
+Spare loads with the hold free  Migration halves counted in the slots,    6
+                                hold and spare
+Never room for a migration      Every line reaches the bank or the        15
+burst, bound and covers removed response mux (liveness)
+Older line slot offered second, Old-format lines out of order             8
+two old-format bursts
+=============================== ========================================= ======
+
+The last change passes at one old-format burst, because the order of
+old-format lines needs two of them. The order assertion of migration halves
+was not seen to fail on its own, because every copy that duplicated a half
+failed the count first.
+
 10.5 Decisions
 --------------
 
@@ -692,6 +799,22 @@ were decided here and checked by the models:
   one for reads and one for buffer writes (section 7.1).
 * An OLD head write that loses arbitration keeps its line on ms_wd and is
   not parked (section 4).
+
+The pair path model showed the following.
+
+* Without the room rule a complete migration half finds the hold and the
+  spare full and keeps its line slot. This needs partner halves on the
+  bank. In a version of the model without them, the hold always drained in
+  time, and the only failure was the count of halves.
+* The partner half capture register of the pair buffer can be overrun. A
+  buffer write start registered in the cycle in which a partner half is
+  captured reads the bank in the next one or two cycles, so the half has
+  only one free bank cycle before the codec's next partner half three
+  cycles later. The model therefore sends a partner half only while the
+  capture register can take it, which is the pair buffer's capture_free
+  assertion. The models do not show whether the scheduler can produce this
+  sequence, and the pair buffer's design note that the register is always
+  free in time assumes that it cannot.
 
 10.6 What the models leave out
 ------------------------------
@@ -729,13 +852,17 @@ requests on one pair, and the reuse of a freed tracker number by a third
 request, are checked only in the message model. The 64-entry depth of the
 expected-tag FIFOs, the 32 trackers and the 64-pair window are not reached.
 
-The changes made after the freeze to the ports and the pair buffer are not
-in the models. These are the line slots that free independently, the
-migration hold and spare of each port, the wait of a migration burst in the
-port register until the hold or the spare has room, and the banks' rule
-that puts migration ahead of parked lines while a second half waits. In the
-models a returned migration half is in its slot in the cycle after its
-return, a park takes two cycles and bwu_ready is always asserted. A park or
-a buffer write start delayed by migration halves at the banks, and a link
-held by a migration burst that waits for room, are therefore not explored,
-and the order properties of these units rest on the testbench.
+The line slots, the migration hold and spare, the room rule and the
+migration-first rule are in the pair path model only. In the message and
+cycle models a returned migration half is in its slot in the cycle after its
+return, a park takes two cycles and bwu_ready is always asserted, so the
+sequencer's side of a buffer write start held off by a migration half or a
+parked line is not explored. The pair path model has one port and its bank.
+The other port is alike, and the two meet only at the mesh port's parked
+line, which the model offers to its bank as a free input. It leaves out
+lockstep and read-modify-write bursts on the link, a beat that arrives with
+the expected-tag FIFO empty, uncorrectable decode status, reset, and the
+response mux's arbitration, so line_take is free and the wait of an
+old-format line for the response mux is not bounded. Its buffer write
+starts always include its bank. Old-format lines are checked in order only
+in the run with two of them, which is past the time limit.
