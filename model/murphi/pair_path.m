@@ -3,11 +3,11 @@
 -- -----------------------------------------------------------------------------
 
 const
-  NMIG   : 3;     -- migration halves, one per pair
-  NOLD   : 1;     -- old-format lines
-  NITEM  : 4;     -- migration halves 0..NMIG-1, then old-format lines
-  FAULTS : 1;     -- wrong tags per run
-  ROOMW  : 11;    -- longest wait of a migration burst for room
+  NMIG   : 3;            -- migration halves, one per pair
+  NOLD   : 1;            -- old-format lines
+  NITEM  : NMIG + NOLD;  -- migration halves first, then old-format lines
+  FAULTS : 1;            -- wrong tags per run
+  ROOMW  : 11;           -- longest wait of a migration burst for room
 
 type
   item_t  : 0..NITEM-1;
