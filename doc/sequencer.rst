@@ -654,8 +654,8 @@ read and a partner half each delaying a waiting migration row.
 10.3 Runs
 ---------
 
-The runs below were made by ``make model`` at commit 77a8756 with rumur
-v2025.02.02 on two threads, on a shared machine (455 s for the three). The
+The runs below were made by ``make model`` at commit 9418c5b with rumur
+v2025.02.02 on two threads, on a shared machine (488 s for the three). The
 liveness proof is run on one thread and takes most of the run time. All
 three models pass, with no error and every cover property reached.
 
@@ -663,8 +663,8 @@ three models pass, with no error and every cover property reached.
 Model        Requests  State bits States       Rules      Explore    Total
 ============ ========= ========== ============ ========== ========== ========
 messages     3         393        5,095,803    18,884,391 55 s       157 s
-sequencer    2         436        496,526      3,147,918  35 s       168 s
-pair_path    4 bursts  205        650,922      4,668,426  26 s       107 s
+sequencer    2         436        496,526      3,147,918  37 s       188 s
+pair_path    4 bursts  205        650,922      4,668,426  27 s       121 s
 ============ ========= ========== ============ ========== ========== ========
 
 Both models were cut down to stay within five minutes. The message model at
