@@ -667,7 +667,7 @@ sequencer    2         436        496,526      3,147,918  37 s       188 s
 pair_path    4 bursts  205        650,922      4,668,426  27 s       121 s
 ============ ========= ========== ============ ========== ========== ========
 
-Both models were cut down to stay within five minutes. The message model at
+The message and cycle models were cut down to stay within five minutes. The message model at
 four requests, link queues of two and FIFOs of three passed 48 million states
 without finishing in ten minutes. The cycle model at three requests passed
 3.6 million states in the same time. The pair path model with two
@@ -819,9 +819,9 @@ The pair path model showed the following.
 10.6 What the models leave out
 ------------------------------
 
-The models do not contain the codecs, poison and correction, the pair buffer
-banks and their arbitration (a park takes two cycles and every bank access is
-granted), the register file and resets, MODE NORMAL and guarded register
+The message and cycle models do not contain the codecs, poison and
+correction, the pair buffer banks and their arbitration (a park takes two
+cycles and every bank access is granted), the register file and resets, MODE NORMAL and guarded register
 writes, or PAIR_COUNT other than two. Firmware sets MIG_RUN again as soon as
 a drain has ended in the cycle model, and at any time in the message model.
 A firmware stop is not modeled on its own, because withholding a reservation
