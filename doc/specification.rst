@@ -485,9 +485,11 @@ The ordering protocol is a main job of the block, so it was model-checked in
 Murphi (rumur) before the sequencer RTL was written. One model covers the
 messages (trackers, migration, write data order, both controllers, two pairs,
 two trackers) and one the tracker table and command scheduler cycle by cycle.
-They check ownership, data, order and deadlock. The models, what they leave
-out and their results are given in the sequencer document, section 10, and
-each counterexample is a testbench case.
+They check ownership, data, order and deadlock. A third model, written after
+the changes of section 14.1, covers one port's read path cycle by cycle: the
+line slots, the migration hold and spare, the room rule and the bank's
+migration-first rule. The models, what they leave out and their results are
+given in the sequencer document, section 10.
 
 
 ========

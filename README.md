@@ -176,6 +176,10 @@ Closed:
   standard-cell area against 8%).
 - The planned size corrected to the measured 90,300 logic cells, checked
   within 10% after synthesis.
+- The Murphi models: a third model, of one port's read path, holds the line
+  slots, the migration hold and spare, the room rule and the
+  migration-first rule, and `make model` passes all three (sequencer
+  document, section 10).
 
 Open:
 
@@ -200,5 +204,10 @@ Open:
   survivor in sign-off's figure.
 - The routing stage does not repeat exactly at 8 threads: from the same
   inputs, run 16 entered at +5.0 ps where run 14 entered at +4.5 ps.
-- The Murphi models do not contain the pair buffer's migration-first rule,
-  hold, spare and the migration room rule.
+- The Murphi model of the pair path (sequencer document, section 10) had to
+  assume that the partner-half capture register of `pair_buf` is free in
+  time: a buffer write start registered in the cycle that a partner half is
+  captured would leave the register busy one cycle too long for the
+  codec's next partner half, which `pair_buf`'s own assertion forbids.
+  Whether the scheduler can produce that sequence has not been tried in the
+  RTL or the bench.
