@@ -105,6 +105,23 @@ rules that stock blocks break too and that it does not judge (run 15:
 The excerpts of the reports are in ``runs/16_reports.txt``, and
 ``runs/signoff.csv`` holds the figures that ``--record`` wrote.
 
+Release
+=======
+
+The verdict was followed by ``signoff run signoff/dorab_ddc.toml --release
+-j 8`` on the same build, with its own output folder, from 11:41 to 12:57
+UTC, after commit 5327e66 (this record) was pulled into the clone. That
+commit adds the discard and write-data checks of ``tb/run.sh`` to the bench
+and no flow input, so the release's bench, gate-level runs and mutants ran
+with them. A CI dry run ran beside it for its first 38 minutes. Its record
+check compared the figures with the committed runs/signoff.csv (20 of 20
+within 2%), and its verdict was::
+
+    SIGNOFF PASS dorab_ddc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock item is not applicable in the clone; ``signoff lock`` in the
+project's checkout gave LOCK PASS.
+
 Views
 =====
 

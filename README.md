@@ -21,9 +21,13 @@ one of the project's scripts and `make views-check` passed with it. Run 16
 is `make signoff THREADS=8 ROUTE_THREADS=12 RECORD=1` from an empty build
 folder in a clean clone of commit 11faf50. Its checks ran on a6c059f, which
 adds this run's views and changes the bench, the CI steps and documents, but
-no flow input. Every figure below comes from run 16. Release 1.1 was run 15
-(the ECO and later stages of run 14 again): `signoff run --release` on its
-build gave `SIGNOFF PASS`, 29 passed. Release 1.0 was run 14.
+no flow input. Every figure below comes from run 16. Release 1.2 is run 16:
+`signoff run signoff/dorab_ddc.toml --release` on its build at commit
+5327e66 gave `SIGNOFF PASS`, 29 passed, with the record check holding 20 of
+20 figures within 2% of runs/signoff.csv, and the gate-level runs passing
+with the bench of that commit. Later commits change only documents and the
+Murphi models. Release 1.1 was run 15 (the ECO and later stages of run 14
+again), and Release 1.0 was run 14.
 
 | Target                                   | Specification                             | Measured (run 16) |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
@@ -128,8 +132,8 @@ Closed:
   too much clock slew, gives endpoints that hold repair leaves a delay cell
   of their own, and places a buffer at each output port whose driver
   stands more than 10 um away.
-- Release 1.1: `signoff run --release` on run 15's build, `SIGNOFF PASS`
-  with 29 passed.
+- Release 1.2: `signoff run --release` on run 16's build at 5327e66,
+  `SIGNOFF PASS` with 29 passed (Release 1.1 was run 15).
 - The hand-off timing models: every figure of `make views-check` within
   1 ps in run 16. The func model's clock to output at sc0_rd_ready lay
   2.03 ps early in runs 14 and 15, through a 35 um wire from its port
@@ -154,10 +158,9 @@ Closed:
   read's own data, which the bench checks in every cycle. `tb/run.sh`, which
   `make ci` runs, adds checks bound into the design: the clock-gate
   enables of the codec pipelines, which catch the remaining mutant, and the
-  discard and write-data checks of review findings A1 and F2. The bench at
-  commit e96374f (its A1 and F2 checks) passed `signoff run --only
-  design,bench,coverage,mutants` with the same figures; the gate-level
-  runs have not been repeated on it.
+  discard and write-data checks of review findings A1 and F2. The release
+  run on 5327e66 passed the bench, gate-level runs, coverage and mutants
+  with the bench of e96374f, with the same figures.
 - The clock tree: skew of 68.0 ps at SS, also for tclk over the registers
   of all three trees in shift and capture, a mean port-register arrival of
   343.7 ps, port-path registers within 24.5 ps and clock-pin slew of
