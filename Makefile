@@ -35,25 +35,16 @@ TIMED    := /usr/bin/time -f "time: %e s elapsed, %M kB peak memory"
 YOSYS    := yosys -c
 SETUP    := flow/settings.tcl flow/setup.tcl flow/checks.tcl constraints/flow.sdc
 
-# Runs a stage into its log, and shows the end of the log if it fails
+# Runs a stage into its log, and shows the end of the log if it fails. A stage
+# passes only if its program exits 0. The log's last line gives the stage's
+# time and peak memory, which scripts/stage_times lists.
 define stage
 	@echo "$(1): $(BUILD)/$(1).log"
-	@$(2) > $(BUILD)/$(1).log 2>&1 || { tail -n 40 $(BUILD)/$(1).log; exit 1; }
+	@$(TIMED) env $(2) > $(BUILD)/$(1).log 2>&1 || { tail -n 40 $(BUILD)/$(1).log; exit 1; }
 endef
 
-# OpenROAD can crash while it tears the detailed router down at exit (signal
-# 11 in ~TritonRoute under jemalloc), after the stage has written its
-# database. A routing stage is kept only if its log holds the line that the
-# script prints after write_db.
-define router_stage
-	@echo "$(1): $(BUILD)/$(1).log"
-	@$(2) > $(BUILD)/$(1).log 2>&1 || \
-	  { grep -q '$(3)' $(BUILD)/$(1).log && \
-	    echo "$(1): openroad failed after writing its database, which is kept"; } || \
-	  { tail -n 40 $(BUILD)/$(1).log; exit 1; }
-endef
-
-.PHONY: all synth floorplan scan global place cts route eco trim final gds views signoff \
+.PHONY: all synth floorplan scan global place cts route_global route eco trim final gds views signoff \
+        stage-times repeat-check \
         hold-report views-check views-commit \
         picture picture-final lanes check-floorplan check-lanes early lockdesign ci model bench clean-flow FORCE
 
@@ -108,30 +99,38 @@ $(BUILD)/placed.odb: $(BUILD)/placed.stamp
 	@cat $(BUILD)/placed_summary.rpt
 
 cts: $(BUILD)/cts.odb
+route_global: $(BUILD)/route_global.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 trim: $(BUILD)/trim.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl $(SETUP) FORCE
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/cts_mirror.tcl flow/digest.tcl $(SETUP) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
+# Mirroring runs in a session of its own (flow/cts_mirror.tcl gives why).
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts_mirror,$(OPENROAD) flow/cts_mirror.tcl)
 
-# glibc's allocator keeps the detailed router's freed worker memory, which
-# took this design past 35 GB in the first quarter of routing. With jemalloc
-# the router stays near 16 GB, so the routing stages refuse to run without it
-# (Debian package libjemalloc2).
-JEMALLOC   := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTER_ENV := test -f $(JEMALLOC) && LD_PRELOAD=$(JEMALLOC)
+# Global route with its repair, and detailed route, run in two processes under
+# glibc's allocator, as every stage does. With jemalloc preloaded, OpenROAD
+# crashed in the routing stage's pin access and at its exit after write_db;
+# under glibc, the detailed route in a process of its own peaked at 23.3 GB at
+# 12 threads (physical design document, section 8.2.2).
+$(BUILD)/route_global.stamp: $(BUILD)/cts.odb flow/route.tcl flow/swap.tcl flow/digest.tcl $(SETUP) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
 
-$(BUILD)/routed.stamp: $(BUILD)/cts.odb flow/route.tcl flow/swap.tcl $(SETUP) FORCE
+$(BUILD)/route_global.odb: $(BUILD)/route_global.stamp
+	$(call stage,route_global,$(OPENROAD) flow/route.tcl)
+	@cat $(BUILD)/route_global_summary.rpt
+
+$(BUILD)/routed.stamp: $(BUILD)/route_global.odb flow/detail_route.tcl flow/digest.tcl $(SETUP) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
-	$(call router_stage,routed,$(ROUTER_ENV) $(TIMED) $(OPENROAD) flow/route.tcl,^time: routed at)
+	$(call stage,routed,$(OPENROAD) flow/detail_route.tcl)
 	@cat $(BUILD)/routed_summary.rpt
 
 $(BUILD)/extract.stamp: $(BUILD)/routed.odb flow/extract.tcl $(SETUP) FORCE
@@ -141,16 +140,14 @@ $(BUILD)/routed.spef: $(BUILD)/extract.stamp
 	$(call stage,extract,EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl)
 
 # The ECO keeps the routed database when it has no violation.
-$(BUILD)/eco.stamp: $(BUILD)/routed.spef flow/eco.tcl $(SETUP) FORCE
+$(BUILD)/eco.stamp: $(BUILD)/routed.spef flow/eco.tcl flow/digest.tcl $(SETUP) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
-# The ECO runs under glibc's allocator. With jemalloc preloaded it crashed
-# with signal 11 twice on the routed database of run 10, at different points
-# after its repair (detailed placement's grid, the router reading the design);
-# without it the same script ran through placement and into routing. It
-# routes every signal net again on its guides (flow/eco.tcl gives why).
+# The ECO routes every signal net again on its guides (flow/eco.tcl gives
+# why). With jemalloc preloaded it crashed twice on the routed database of
+# run 10, at different points after its repair.
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(call router_stage,eco,$(TIMED) $(OPENROAD) flow/eco.tcl,^eco: database written)
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
 
 # Threshold swaps on the ECO's database, timed on an extraction of its own
 $(BUILD)/eco_extract.stamp: $(BUILD)/eco.odb flow/extract.tcl $(SETUP) FORCE
@@ -159,11 +156,11 @@ $(BUILD)/eco_extract.stamp: $(BUILD)/eco.odb flow/extract.tcl $(SETUP) FORCE
 $(BUILD)/eco.spef: $(BUILD)/eco_extract.stamp
 	$(call stage,eco_extract,EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/trim.stamp: $(BUILD)/eco.spef flow/trim.tcl flow/swap.tcl $(SETUP) FORCE
+$(BUILD)/trim.stamp: $(BUILD)/eco.spef flow/trim.tcl flow/swap.tcl flow/digest.tcl $(SETUP) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BUILD)/trim.odb: $(BUILD)/trim.stamp
-	$(call stage,trim,$(TIMED) $(OPENROAD) flow/trim.tcl)
+	$(call stage,trim,$(OPENROAD) flow/trim.tcl)
 	@sed -n 2p $(BUILD)/trim_summary.rpt
 
 # ECO=0 finishes the router's database without the ECO and the swaps.
@@ -175,7 +172,7 @@ $(BUILD)/final.stamp: $(BUILD)/$(ROUTED_STAGE).odb flow/finish.tcl $(SETUP) FORC
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
-	$(call stage,final,$(TIMED) $(OPENROAD) flow/finish.tcl)
+	$(call stage,final,$(OPENROAD) flow/finish.tcl)
 	@cat $(BUILD)/final_summary.rpt
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -190,7 +187,7 @@ $(BUILD)/gds.stamp: $(BUILD)/final.def scripts/gds_stream.py FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
-	$(call stage,gds,$(TIMED) klayout -zz -r scripts/gds_stream.py \
+	$(call stage,gds,klayout -zz -r scripts/gds_stream.py \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd tech_lef=$(LEF_DIR)/asap7_tech_1x_201209.lef -rd lefs="$(wordlist 2,99,$(LEFS))" \
 	  -rd def_file=$(BUILD)/final.def -rd top=dorab_ddc -rd gds_files="$(GDS_FILES)" \
@@ -361,6 +358,19 @@ signoff-floorplan:
 
 signoff-v1:
 	V1_PAIRS_DB=$(BUILD)/final.odb $(OPENROAD) scripts/v1_pairs.tcl
+
+# Time and peak memory of each stage of this build
+stage-times:
+	scripts/stage_times $(BUILD)
+
+# This build against another of the same commit and command line, given as
+# OTHER=path/to/build/flow (with OTHER_REPORT=its sign-off report.json, or
+# FIGURES=0 where the other build stopped at its views)
+FIGURES ?= 1
+repeat-check:
+	@test -n "$(OTHER)" || { echo "repeat-check: give OTHER=path/to/build/flow"; exit 1; }
+	scripts/repeat_check $(BUILD) $(OTHER) \
+	  $(if $(filter 1,$(FIGURES)),--report-a $(SIGNOFF_OUT)/report.json --report-b $(OTHER_REPORT),--no-figures)
 
 # ------------------------------------------------------------------------------
 # Lockstep lanes

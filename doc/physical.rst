@@ -500,10 +500,17 @@ global       flow/global_place.tcl     global.odb           Port buffers, timed
                                                             placement, repair
 placed       flow/detail_place.tcl     placed.odb           Legal placement,
                                                             placed timing
-cts          flow/cts.tcl              cts.odb              Clock trees, repair
-                                                            after the tree
-routed       flow/route.tcl            routed.odb           Global route, repair,
-                                                            detailed route
+cts          flow/cts.tcl,             cts_repaired.odb,    Clock trees, repair
+             cts_mirror.tcl            cts.odb              after the tree;
+                                                            mirroring in a
+                                                            session of its own
+                                                            (8.2.2)
+route_global flow/route.tcl,           route_global.odb     Global route, repair
+             swap.tcl                                       on its parasitics,
+                                                            swaps (8.2)
+routed       flow/detail_route.tcl     routed.odb           Detailed route in a
+                                                            process of its own
+                                                            (8.2.2)
 extract      flow/extract.tcl          routed.spef          Parasitics of the
                                                             routed database
 eco          flow/eco.tcl              eco.odb              Slow clock leaves
@@ -544,13 +551,12 @@ slack on the layout of run 08, where sign-off read -76 ps. The GDS is streamed
 from the final DEF with the technology and cell LEFs loaded, so that a flipped
 cell is placed by its outline.
 
-OpenROAD can crash with signal 11 while it tears the detailed router down at
-exit, after the stage has written its database (run 09). The routed and eco
-stages therefore keep their database when the stage's log holds the line
-that the script prints after write_db, and fail otherwise.
+Every stage runs under glibc's allocator and passes only if its program
+exits 0. The crashes that earlier flows accepted after write_db came with
+jemalloc preloaded (section 8.2.2). Each log ends with the stage's time and
+peak memory, which ``make stage-times`` lists.
 
-The ECO runs under glibc's allocator, because with jemalloc preloaded it
-crashed twice at different points after its repair (run 10). In legalization
+In the ECO's legalization
 each new or resized cell keeps one free site on each side. Routed on the kept
 wires of the routing stage, run 10's ECO stopped three times on DRT-1231 (a
 pin without access point) at scan inputs of flops that repair had not
@@ -662,8 +668,8 @@ pin off its net. The placed stage also checks each supply net in one piece.
 8.2 Routing
 -----------
 
-The routing stage routes globally, repairs on global-route parasitics and
-then routes in detail. Repair fixes slew and capacitance first, then setup at
+The routing stages route globally and repair on global-route parasitics
+(route_global), then route in detail in a process of their own (routed). Repair fixes slew and capacitance first, then setup at
 SS with the test pins held, then hold at FF with the HB delay cells. It
 legalizes and reroutes globally after the first step and after the last.
 The detailed route should
@@ -677,8 +683,9 @@ margin.
 After the repair the stage prints one line that gives the setup slack at SS
 with its endpoint, the TNS and the hold slack at FF on global-route
 parasitics, with the verdict against the +15 ps entry target (``route entry:
-... met`` or ``MISSED``). The line opens ``build/flow/routed_summary.rpt``,
-above the router's marker count. A miss does not stop the stage, so that a
+... met`` or ``MISSED``). The line is ``build/flow/route_global_summary.rpt``,
+which the detailed stage copies into ``routed_summary.rpt`` above the
+router's marker count. A miss does not stop the stage, so that a
 long run still reaches the ECO, which then has more to remove.
 
 The repair settings were tried on the tree database of run 11 (the RTL
@@ -723,8 +730,9 @@ global-route parasitics only the mesh line gates' enables lie under +25 ps.
 Run 16 ran the stage from an empty build folder on the same inputs as run
 14 and entered at +5.0 ps, at the same gate enable, with hold at -4.2 ps
 and 670 cells swapped. Its electrical repair inserted 86 buffers on 45 nets
-where run 14's inserted 91 on 48, so the stage does not repeat exactly at 8
-threads, although every stage before it did.
+where run 14's inserted 91 on 48. The difference did not come from the
+routing stage, which repeats from one tree database, but from the tree
+stage's mirroring (section 8.2.2).
 
 The routing stage's first pin access can crash under jemalloc with 3
 threads. In the SRAM-space trial it stopped twice, once on DRT-0297 (``inst
@@ -757,6 +765,8 @@ session's earlier steps (constraints, the trunk rule and the layer
 adjustments). Its cause inside the router is not known. The routing stage
 should not be run with 3 threads. The detailed route of the trial's global-
 route database passed its own pin access under jemalloc with 6 threads.
+Section 8.2.2 met the same fault at 8 threads, and the flow no longer
+preloads jemalloc.
 
 8.2.1 Useful skew at the route entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -896,6 +906,109 @@ jemalloc with 4 threads, on run 14's tree database (signal 11 in
 ``drt::io::Parser::postProcess``, as in the table above). The same command
 passed when it was run again, so 4 threads do not avoid the fault.
 
+8.2.2 Repeatable runs and crashes
+---------------------------------
+
+A build of release 1.2's commit from an empty folder, on a machine of the
+same kind, printed run 16's figures up to the tree stage, then inserted 89
+buffers on 46 nets in the routing stage's electrical repair (run 16: 86 on
+45), entered the detailed route at +3.8 ps (run 16: +5.0 ps) and crashed
+with signal 11 inside ``write_db`` of ``route_global.odb``, under jemalloc.
+The runs in the following table found where builds part and what the
+crashes need. Each printed the digest lines of ``flow/digest.tcl`` after
+every step: every instance's name, master, place and orientation, the
+global router's guides and the worst slack at SS and FF to 0.1 fs. The
+runs of one row group started from one database, with 8 threads (12 in the
+detailed route), several side by side.
+
+======= ================================ ==================== ===================================
+Run     Start and steps                  Environment          Result
+======= ================================ ==================== ===================================
+A       Routing stage's global part,     jemalloc             Signal 11 in pin access
+        from run 16's ``cts.odb``                             (``frRegionQuery::Impl::init``)
+                                                              after 78 s
+B       The same                         jemalloc             Every digest equal to C's, entry
+                                                              +5.0 ps; signal 11 at exit in
+                                                              ``~TritonRoute`` (``operator
+                                                              delete`` of jemalloc), after
+                                                              ``write_db``
+C, D    The same                         glibc                Every digest equal, entry +5.0 ps
+                                                              at run 16's endpoint; exit 0,
+                                                              2,711 s, 5.6 GB each
+E, F    The same                         glibc, address       First four digests equal; stopped
+                                         randomization off    to free the cores
+H       The same                         glibc, FMA and AVX2  Every digest equal to C's; exit 0
+                                         masked
+G       Detailed route of B's            glibc, 12 threads    Exit 0, 2,329 s, 23.3 GB
+        ``route_global.odb`` in a
+        process of its own
+early   ``make cts`` in a clean clone    glibc                ``synth.v``, ``floorplan.odb`` to
+        of release 1.2's commit                               ``placed.odb`` and the tree stage's
+                                                              three intermediate databases byte
+                                                              for byte as run 16's; ``cts.odb``
+                                                              differs in the orientation of 4
+                                                              cells, and the log first at
+                                                              DPL-0020: 42,557 cells mirrored
+                                                              against run 16's 42,555
+T1, T2  Tree stage from run 16's         glibc                Digests equal through the last
+        ``cts_sram.odb`` to the end                           legalization; after
+                                                              ``optimize_mirroring`` 42,556 and
+                                                              42,557 mirrored, digests differ
+T3-T5   The same, T5 from another        glibc, address       42,558, 42,559 and 42,558
+        folder with a longer             randomization off    mirrored, three different digests
+        environment
+M1-M4   ``optimize_mirroring`` alone on  glibc, 8 threads     5,568 mirrored in each, every
+        run 16's ``cts.odb`` read from   (M1, M2) and 1 (M3,  digest equal
+        disk                             M4)
+K1, K2  The tree stage as it is now,     glibc                Digests equal before and after
+        from run 16's ``placed.odb``                          mirroring, 42,557 mirrored in each,
+                                                              summaries equal; exit 0, 17.5 and
+                                                              1.8 minutes, 4.9 GB
+======= ================================ ==================== ===================================
+
+The first step whose result differs is ``optimize_mirroring`` at the end of
+the tree stage. From placements equal in every cell, place and orientation,
+it mirrored a different set of cells in each run of the stage's session, and
+every later stage then starts from a different design. Address-space
+randomization is not the cause (T3 to T5), nor the thread count of the
+command itself (M1 to M4): it depends on state that the session's repair
+left in memory beyond the placement, inside OpenROAD, which the flow cannot
+reach. Read from disk, the same command repeats. The tree stage therefore
+writes ``cts_repaired.odb`` after its last legalization, and
+``flow/cts_mirror.tcl`` mirrors in a session of its own, writes the stage's
+reports and ``cts.odb``. The placement stage already mirrors right after
+reading its database, and its database repeated byte for byte.
+
+The routing stage repeats from one tree database under either allocator
+(B to H): its digests, its route entry line and its 86 buffers equal run
+16's. The databases that C and D wrote differ in 254 bytes, and K1's and
+K2's in 50, although every instance, every net with its pins in order, every
+port, guide and access point read back from them was equal, ids included.
+The differing bytes are small ids and counts in another order, in tables
+that were not identified; what they hold was not traced. Two whole builds
+show whether they matter (runs 17 and 18).
+A host without FMA would see other results from glibc's mathematical
+functions (a test program's 20 million values of exp, log, pow and sin
+differed with FMA and AVX2 masked), but the routing stage's results did not
+change with them masked (H), so the environment is not held against it.
+
+Every crash of this work and of earlier runs came with jemalloc preloaded:
+pin access (run A, and the table of section 8.2), the exit after
+``write_db`` (run B, run 09), ``write_db`` itself (the build above) and the
+ECO (run 10). None came under glibc, in runs C to H and G, or in the ECOs
+since run 10. jemalloc was preloaded because glibc's allocator once took the
+combined routing stage past 35 GB; in a process of its own, the detailed
+route of this design peaks at 23.3 GB under glibc at 12 threads (G), against
+23.4 GB for run 16's combined stage under jemalloc. The flow therefore runs
+every stage under glibc, the global and detailed routes in two processes,
+and a stage passes only if its program exits 0.
+
+``scripts/repeat_check`` (``make repeat-check OTHER=...``) compares two
+builds of one commit: every stage's exit, the digest lines, the route entry
+line, the ECO's and trim stage's lines, the stage summaries, the views, the
+final DEF, netlist and GDS byte for byte, and sign-off's figures. Runs 17
+and 18 (``runs/17_repeat.rst``) are its first use.
+
 8.3 Floorplan check
 -------------------
 
@@ -1012,3 +1125,25 @@ markers after the first pass against 26,251, none after the sixth), and the
 script counted no pair on the ECO's database (4,340,115 V1 cuts). Only the
 clock pins of clock gates are covered, because every pair found was there;
 the script still counts the whole die on each final database.
+
+8.6 Markers that sign-off does not judge
+----------------------------------------
+
+Sign-off's drc item runs the kit's deck on sampled windows and does not judge
+the markers of rules that stock blocks break too. Run 15 had 49,267 such
+markers in 15 rules, and run 16 had 49,499 in 16 (``runs/16_reports.txt``).
+The new rule is M1.S.4-5 (31 nm between two M1 edges that are both at most
+24 nm long), with one marker, read from ``violations.txt`` of run 16's drc
+item, at (57.618, 302.786) to (57.637, 302.813) um.
+
+It lies inside ``_168836_``, an AO31x2_ASAP7_75t_L at (57.294, 302.670) um,
+flipped. The final GDS there holds the M1 landing of a VIA12 that the router
+dropped on the cell's A2 pin (net ``net18086``, M1 from 57.636 to 57.654 um
+in x and 302.812 to 302.834 um in y), and the cell's own M1 shape 18.5 nm to
+its west; the marker spans that gap. The edge of 18 nm that the via's
+landing adds is what brings the rule in. The design's routing therefore
+causes this marker, not the kit's stock layout alone: the other nine
+AO31x2 cells of run 16, with the same layout in every flavour, have none.
+The technology LEF gives the router no such rule, as with V1.S.2 in
+section 8.5. One marker was left as it is; a rule that the router is not
+given can come and go with each route.

@@ -5,6 +5,7 @@
 set from_database 1
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/digest.tcl
 
 read_db $build/placed.odb
 apply_dont_use
@@ -794,24 +795,12 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin
 apply_dont_use $post_cts_flavours
 
+# Mirroring runs in a process of its own (flow/cts_mirror.tcl), which also
+# writes the stage's reports. Run in this session after repair, it mirrored a
+# different set of cells in each run from equal placements (physical design
+# document, section 8.2.2); run on the database read from disk, it repeats.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Reports and gates
-# ------------------------------------------------------------------------------
-
-estimate_parasitics -placement
-set report $build/cts_timing.rpt
-report_checks -path_delay max -corner slow -group_path_count 10 -format full > $report
-report_checks -path_delay min -corner fast -group_path_count 10 -format full >> $report
-report_worst_slack -max > $build/cts_summary.rpt
-report_tns -max >> $build/cts_summary.rpt
-report_worst_slack -min >> $build/cts_summary.rpt
-report_tns -min >> $build/cts_summary.rpt
-report_design_area >> $build/cts_summary.rpt
-report_cell_usage -file $build/cts_cells.rpt
 
 set offsets [port_offsets]
 puts [format "port-path registers at %.1f ps, worst %+.1f ps from the mean" \
@@ -821,4 +810,5 @@ check_constraints
 check_macros
 check_supplies
 
-write_db $build/cts.odb
+flow_digest "tree stage before mirroring" none
+write_db $build/cts_repaired.odb

@@ -5,6 +5,7 @@
 set from_database 1
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/digest.tcl
 
 read_db $build/routed.odb
 apply_dont_use
@@ -235,6 +236,7 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts [format "eco: %d delay cells ahead of endpoints, hold now %.1f ps" $mended [worst_slack -min]]
 apply_dont_use
+flow_digest "eco repair" none
 
 # Cells that repair left as they were stay where they are, so that only new
 # and resized cells move in legalization.
@@ -265,6 +267,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+flow_digest "eco placement" none
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
 set touched {}
@@ -289,6 +292,7 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets on new, resized or moved cells"
 
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+flow_digest "eco global route"
 
 # Every signal net then loses its wires and is routed again on its guides, the
 # new global routes for the changed nets and the routing stage's for the rest.
@@ -384,6 +388,7 @@ foreach keepout $v1_keepouts {
   odb::dbObstruction_destroy $keepout
 }
 puts "eco: V1 keep-outs removed"
+flow_digest "eco route" wires
 
 check_antennas -report_file $build/eco_antennas.rpt
 check_supplies

@@ -1,10 +1,11 @@
 # ------------------------------------------------------------------------------
-# route.tcl    Global route, repair, antennas and detailed route
+# route.tcl    Global route, repair and antennas, to route_global.odb
 # ------------------------------------------------------------------------------
 
 set from_database 1
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/digest.tcl
 
 read_db $build/cts.odb
 apply_dont_use
@@ -98,6 +99,7 @@ global_route -allow_congestion -congestion_iterations $route_congestion_iteratio
   -congestion_report_file $build/route_congestion.rpt -verbose
 check_overflow $build/route_congestion.rpt
 elapsed "global route"
+flow_digest "global route" none
 
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -105,6 +107,7 @@ elapsed "global route"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+flow_digest "parasitics"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -128,17 +131,22 @@ if {$route_repair} {
   hold_test_pins 1 test_mode
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   hold_test_pins 1
+  flow_digest "electrical repair" none
   legalize_and_reroute $build/route_congestion_design.rpt
+  flow_digest "electrical legalization"
 
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns \
     -max_passes $route_setup_passes
   hold_test_pins 0
+  flow_digest "setup repair" none
 
   # Hold repair sees the functional, shift and capture paths together.
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
   apply_dont_use
+  flow_digest "hold repair" none
   legalize_and_reroute $build/route_congestion_timing.rpt
+  flow_digest "timing legalization"
 
   # Threshold swaps move no cell, so they win back the setup margin that
   # hold buffers and legalization took, without another global route.
@@ -153,6 +161,7 @@ if {$route_repair} {
     puts "swap: hold round $round, $reverted swaps reverted"
     if {!$reverted} break
   }
+  flow_digest "swaps" none
 }
 elapsed "repair"
 
@@ -179,7 +188,7 @@ puts $entry_line
 if {!$entry_met} {
   puts "route entry: MISSED by [format %.1f [expr {$route_entry_slack - $entry_setup}]] ps, detailed route goes on"
 }
-set summary [open $build/routed_summary.rpt w]
+set summary [open $build/route_global_summary.rpt w]
 puts $summary $entry_line
 close $summary
 
@@ -204,41 +213,7 @@ if {$antenna_rules && [llength $diodes]} {
   puts "antennas: no rules in the technology LEF, nothing to repair"
 }
 
+flow_digest "global stage"
 write_guides $build/route.guide
 write_db $build/route_global.odb
 elapsed "global stage"
-
-# ------------------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------------------
-
-set_thread_count $route_threads
-detailed_route \
-  -output_drc $build/routed_drc.rpt \
-  -droute_end_iter $route_end_iteration \
-  -drc_report_iter_step 10 \
-  -verbose 1
-set_thread_count $threads
-elapsed "detailed route"
-
-if {![grt::have_routes]} {
-  error "route: no global routes"
-}
-
-check_antennas -report_file $build/route_antennas.rpt
-
-# ------------------------------------------------------------------------------
-# Database
-# ------------------------------------------------------------------------------
-
-set markers [count_markers $build/routed_drc.rpt]
-puts "detailed route: $markers markers"
-set summary [open $build/routed_summary.rpt a]
-puts $summary "router markers $markers"
-close $summary
-
-report_design_area
-check_supplies
-
-write_db $build/routed.odb
-elapsed "routed"

@@ -10,6 +10,7 @@
 set from_database 1
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/digest.tcl
 
 read_db $build/eco.odb
 apply_dont_use
@@ -230,5 +231,6 @@ dict for {name old} $swaps {
 close $summary
 
 file copy -force $build/eco_drc.rpt $build/trim_drc.rpt
+flow_digest "trim" none
 write_db $build/trim.odb
 puts "trim: database written"
