@@ -45,50 +45,50 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at SS, g_port[1].u_port.u_tag_fifo.g_entry[51].entry_q[10]$_DFF_P_/CLK,
-# is reached 371.8 ps late and 311.5 ps early. Input delays below add
+# The register nearest the mean mclk arrival at SS, g_port[0].u_port.u_wd_fifo.g_entry[2].entry_q[60]$_DFF_P_/CLK,
+# is reached 369.4 ps late and 309.2 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 736.8 $west_in
-set_input_delay  -clock mclk -min 331.5 $west_in
-set_output_delay -clock mclk -max -6.8 $west_out
-set_output_delay -clock mclk -min -311.5 $west_out
+set_input_delay  -clock mclk -max 734.4 $west_in
+set_input_delay  -clock mclk -min 329.2 $west_in
+set_output_delay -clock mclk -max -4.4 $west_out
+set_output_delay -clock mclk -min -309.2 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 826.8 $east_in
-set_input_delay  -clock mclk -min 331.5 $east_in
-set_output_delay -clock mclk -max 83.2 $east_out
-set_output_delay -clock mclk -min -311.5 $east_out
+set_input_delay  -clock mclk -max 824.4 $east_in
+set_input_delay  -clock mclk -min 329.2 $east_in
+set_output_delay -clock mclk -max 85.6 $east_out
+set_output_delay -clock mclk -min -309.2 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 826.8 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 311.5 [get_ports scan_in*]
-set_output_delay -clock mclk -max 83.2 [get_ports scan_out*]
-set_output_delay -clock mclk -min -311.5 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 824.4 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 309.2 [get_ports scan_in*]
+set_output_delay -clock mclk -max 85.6 [get_ports scan_out*]
+set_output_delay -clock mclk -min -309.2 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface
 # ------------------------------------------------------------------------------
 
 # The register nearest the mean pclk arrival at SS, u_apb_bridge.prdata_q[29]$_SDFF_PP0_/CLK,
-# is reached 385.8 ps late and 336.4 ps early. Input delays below add
+# is reached 386.6 ps late and 337.1 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # APB3 and its interrupt, north end
 set apb_in  [get_ports apb_* -filter "direction == input"]
 set apb_out [get_ports apb_* -filter "direction == output"]
-set_input_delay  -clock pclk -max 5385.8 $apb_in
-set_input_delay  -clock pclk -min 356.4 $apb_in
-set_output_delay -clock pclk -max 4614.2 $apb_out
-set_output_delay -clock pclk -min -336.4 $apb_out
+set_input_delay  -clock pclk -max 5386.6 $apb_in
+set_input_delay  -clock pclk -min 357.1 $apb_in
+set_output_delay -clock pclk -max 4613.4 $apb_out
+set_output_delay -clock pclk -min -337.1 $apb_out
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -45,50 +45,50 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at TT, g_port[1].u_port.u_wd_fifo.g_entry[0].entry_q[184]$_DFF_P_/CLK,
-# is reached 284.8 ps late and 239.2 ps early. Input delays below add
+# The register nearest the mean mclk arrival at TT, g_port[0].u_port.u_wd_fifo.g_entry[1].entry_q[149]$_DFF_P_/CLK,
+# is reached 282.4 ps late and 237.8 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 649.8 $west_in
-set_input_delay  -clock mclk -min 259.2 $west_in
-set_output_delay -clock mclk -max 80.2 $west_out
-set_output_delay -clock mclk -min -239.2 $west_out
+set_input_delay  -clock mclk -max 647.4 $west_in
+set_input_delay  -clock mclk -min 257.8 $west_in
+set_output_delay -clock mclk -max 82.6 $west_out
+set_output_delay -clock mclk -min -237.8 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 739.8 $east_in
-set_input_delay  -clock mclk -min 259.2 $east_in
-set_output_delay -clock mclk -max 170.2 $east_out
-set_output_delay -clock mclk -min -239.2 $east_out
+set_input_delay  -clock mclk -max 737.4 $east_in
+set_input_delay  -clock mclk -min 257.8 $east_in
+set_output_delay -clock mclk -max 172.6 $east_out
+set_output_delay -clock mclk -min -237.8 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 739.8 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 239.2 [get_ports scan_in*]
-set_output_delay -clock mclk -max 170.2 [get_ports scan_out*]
-set_output_delay -clock mclk -min -239.2 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 737.4 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 237.8 [get_ports scan_in*]
+set_output_delay -clock mclk -max 172.6 [get_ports scan_out*]
+set_output_delay -clock mclk -min -237.8 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean pclk arrival at TT, u_apb_bridge.wdata_hold_q[31]$_SDFF_PN0_/CLK,
-# is reached 284.3 ps late and 248.6 ps early. Input delays below add
+# The register nearest the mean pclk arrival at TT, u_apb_bridge.prdata_q[25]$_SDFF_PP0_/CLK,
+# is reached 285.0 ps late and 249.1 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # APB3 and its interrupt, north end
 set apb_in  [get_ports apb_* -filter "direction == input"]
 set apb_out [get_ports apb_* -filter "direction == output"]
-set_input_delay  -clock pclk -max 5284.3 $apb_in
-set_input_delay  -clock pclk -min 268.6 $apb_in
-set_output_delay -clock pclk -max 4715.7 $apb_out
-set_output_delay -clock pclk -min -248.6 $apb_out
+set_input_delay  -clock pclk -max 5285.0 $apb_in
+set_input_delay  -clock pclk -min 269.1 $apb_in
+set_output_delay -clock pclk -max 4715.0 $apb_out
+set_output_delay -clock pclk -min -249.1 $apb_out
 
 # ------------------------------------------------------------------------------
 # Resets
