@@ -62,6 +62,13 @@ scripts/v1_pairs.tcl            make signoff-v1              V1 corner pairs wit
                                                              (V1.S.2) over the whole die of the  orientation that it does not
                                                              final database (physical design     handle, a database that cannot be
                                                              document, section 8.5)              read
+scripts/repeat_check            make repeat-check            Two builds of one commit: every     Any item that differs, a missing
+                                OTHER=...                    stage's exit, the digest, route     log, line, report, file or figure,
+                                                             entry, ECO and trim lines, stage    a log without its time line, a
+                                                             summaries, views, final DEF,        stage killed by a signal or
+                                                             netlist and GDS byte for byte,      exiting non-zero; figures left out
+                                                             sign-off's figures (physical design only with FIGURES=0, which it
+                                                             document, section 8.2.2)            prints
 =============================== ============================ =================================== ==================================
 
 

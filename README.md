@@ -68,9 +68,8 @@ again), and Release 1.0 was run 14.
 - Icarus Verilog
 - rumur, for the Murphi models
 - KLayout
-- jemalloc (Debian package libjemalloc2), preloaded by the routing stages,
-  because with glibc's allocator the detailed router passed 35 GB halfway
-  through its first pass
+- GNU time (Debian package time), which gives each stage's time and peak
+  memory at the end of its log
 - Python 3
 
 ## Use
@@ -78,7 +77,8 @@ again), and Release 1.0 was run 14.
     make ci             # the checks that run on every landing (the test command)
     make place          # synthesis, floorplan, scan, timed placement in build/flow
     make cts            # clock trees and hold repair
-    make route          # global and detailed routing
+    make route_global   # global routing and repair on its parasitics
+    make route          # detailed routing, in a process of its own
     make gds views      # ECO, trim stage, final database, GDS and the hand-off views
     make views-check    # the views' SDCs and models against the flat timing, at SS
     make views-commit   # copies the built LEF, Liberty and SDC views into views/
@@ -88,6 +88,10 @@ again), and Release 1.0 was run 14.
                         # (RECORD=1 on either also writes runs/signoff.csv)
     make check-lanes    # LANES = 3 must be refused at elaboration
     make picture-final  # runs/layout.png style picture of the final design
+    make stage-times    # time and peak memory of each stage of build/flow
+    make repeat-check OTHER=../other/build/flow OTHER_REPORT=...
+                        # this build against another of the same commit
+                        # (FIGURES=0 where the other stopped at its views)
     make model          # the Murphi models, outside CI
     make bench          # every testbench run, outside signoff
 
