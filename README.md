@@ -25,9 +25,19 @@ no flow input. Every figure below comes from run 16. Release 1.2 is run 16:
 `signoff run signoff/dorab_ddc.toml --release` on its build at commit
 5327e66 gave `SIGNOFF PASS`, 29 passed, with the record check holding 20 of
 20 figures within 2% of runs/signoff.csv, and the gate-level runs passing
-with the bench of that commit. Later commits change only documents and the
-Murphi models. Release 1.1 was run 15 (the ECO and later stages of run 14
-again), and Release 1.0 was run 14.
+with the bench of that commit. Release 1.1 was run 15 (the ECO and later
+stages of run 14 again), and Release 1.0 was run 14.
+
+Since release 1.2 the flow has changed so that a build repeats (commit
+6ac425b, physical design document, section 8.2.2): the tree stage mirrors
+cells in a session of its own, global and detailed routing run in two
+processes, every stage runs under glibc's allocator and must exit 0, and
+each step prints a digest line. Runs 17 and 18 are two clean builds of that
+commit (runs/17_repeat.rst). The committed views are run 17's (776dc4a). At
+this commit run 17's build is complete (setup +10.16 ps and hold +1.88 ps in
+the flow's final report, 0 router markers), its checks have not yet run,
+and run 18 has printed the same lines as run 17 up to its ECO's detailed
+route. The table below still gives run 16, the signed-off release 1.2.
 
 | Target                                   | Specification                             | Measured (run 16) |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
@@ -209,8 +219,13 @@ Open:
   `tb/run.sh` catch it, but sign-off's bench may not reach inside the
   design (its design check, bench/inside), so it still counts as a
   survivor in sign-off's figure.
-- The routing stage does not repeat exactly at 8 threads: from the same
-  inputs, run 16 entered at +5.0 ps where run 14 entered at +4.5 ps.
+- Repeatable rebuild (release 1.3): runs 17 and 18 agree in every line
+  printed so far, through the detailed route; the comparison of the two
+  whole builds (`make repeat-check`), run 17's checks and `signoff run
+  --release` on it are still to run. The difference between earlier runs
+  came from the tree stage's mirroring, not from routing, and every crash
+  came with jemalloc, which the flow no longer preloads (physical design
+  document, section 8.2.2).
 - The Murphi model of the pair path (sequencer document, section 10) had to
   assume that the partner-half capture register of `pair_buf` is free in
   time: a buffer write start registered in the cycle that a partner half is
