@@ -429,6 +429,13 @@ scripts/fourstate/run.sh    RTL in which the interrupt enable,      apb_irq unkn
                             keep their value in reset
 scripts/view_timing.tcl     Run 11's func SDC at SS with the west   Setup -53.17 ps against sign-off's
                             outputs' maximum delay 62.3 ps larger   -29.02 ps, FAIL; hold within 0.04 ps
+scripts/repeat_check        Run 17's build against a copy of it     FAIL, 20 items differ: the crashed log's
+                            with run 16's Liberty and SDC views and exit (signal 11), its lines, and each of
+                            a global-stage log that crashed under   the 18 views
+                            jemalloc
+\                           Run 17's GDS with one bit of its body   The digest differs from run 17's; the GDS
+                            flipped                                 of runs 17 and 18, which differ only in
+                                                                    their time stamps, give equal digests
 =========================== ======================================= ===========================================
 
 The first run of the clock report in shift mode failed on its own, with

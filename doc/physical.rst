@@ -985,8 +985,11 @@ The routing stage repeats from one tree database under either allocator
 K2's in 50, although every instance, every net with its pins in order, every
 port, guide and access point read back from them was equal, ids included.
 The differing bytes are small ids and counts in another order, in tables
-that were not identified; what they hold was not traced. Two whole builds
-show whether they matter (runs 17 and 18).
+that were not identified; what they hold was not traced. They changed no
+result: runs 17 and 18, two whole builds of commit 6ac425b, printed the same
+digest, entry, ECO and trim lines and gave the same final DEF, netlist and
+views byte for byte, and the same GDS and SPEF but for their time stamps
+(``runs/17_repeat.rst``).
 A host without FMA would see other results from glibc's mathematical
 functions (a test program's 20 million values of exp, log, pow and sin
 differed with FMA and AVX2 masked), but the routing stage's results did not
@@ -1006,8 +1009,11 @@ and a stage passes only if its program exits 0.
 ``scripts/repeat_check`` (``make repeat-check OTHER=...``) compares two
 builds of one commit: every stage's exit, the digest lines, the route entry
 line, the ECO's and trim stage's lines, the stage summaries, the views, the
-final DEF, netlist and GDS byte for byte, and sign-off's figures. Runs 17
-and 18 (``runs/17_repeat.rst``) are its first use.
+final DEF, netlist and GDS byte for byte (without the writers' time stamps
+in the GDS and SPEF), and sign-off's figures. Runs 17 and 18
+(``runs/17_repeat.rst``) are its first use. Two builds can share the
+machine only if their detailed routes, their ECOs and the checks do not
+overlap: those take 23.3, 26.5 and about 20 GB.
 
 8.3 Floorplan check
 -------------------

@@ -16,7 +16,7 @@ apart so that they would not exceed its memory: run 18 was stopped
 (SIGSTOP) when its detailed route started, from 18:25 to 19:34, until run
 17's ECO had ended, and run 17 was held after its views until run 18's ECO
 had ended. The held time is counted in run 18's routed stage (104 minutes
-in its log, 35 of them running) and in run 17's checks.
+in its log, about 35 of them running).
 
 Run 17 then ran ``make signoff-checks RECORD=1`` on its build, after its
 views had been committed (776dc4a) and pulled into its clone; the commits
@@ -27,13 +27,29 @@ final DEF, GDS, netlist, SPEF and views do not already give.
 Comparison
 ==========
 
-At this commit run 18 has reached its ECO. Every line that both builds have
-printed so far is equal: ``synth.v`` and ``placed.def`` byte for byte (also
-to run 16's), the digest lines of the tree stage and of each step of the
-global stage, the route entry line, the digest of the routed database in
-DEF (every cell and wire), and the ECO's lines and digests up to its
-detailed route. ``make repeat-check`` on the two finished builds, and run
-17's checks, follow in the next record of this file.
+``make repeat-check`` (``scripts/repeat_check`` on the two build folders,
+with ``--no-figures`` since run 18 has no checks) passed::
+
+    same  lines cts.log: 1 lines
+    same  lines cts_mirror.log: 4 lines
+    same  lines route_global.log: 20 lines
+    same  lines routed.log: 2 lines
+    same  lines eco.log: 19 lines
+    same  lines trim.log: 8 lines
+    files compared byte for byte, without the writers' time stamps: 28
+    SKIPPED figures: --no-figures was given, so sign-off's figures were not compared
+    PASS repeat: 114 items equal (/var/cache/dorab/r1/build/flow against /var/cache/dorab/r2/build/flow)
+
+Every one of the 37 stage logs of each build ends with its time line, and
+none says that its program was killed or exited non-zero. The six stage
+summaries are equal, and so are ``synth.v``, ``placed.def``, the final DEF
+and netlist, the LEF abstract and the 18 Liberty and SDC views, byte for
+byte. The first run of the comparison failed on the GDS and the three
+SPEFs alone, which differed only in the writers' time stamps: the SPEF's
+``*DATE`` line (5 bytes) and the GDS's creation and modification times
+(1,260 bytes, in the library's and each cell's header). The comparison now
+leaves those fields out and compares the rest byte for byte; a copy of run
+17's GDS with one bit flipped in its body still differs from it.
 
 The comparison was seen to fail on a pair of builds that differ: run 17's
 build against a copy of it that holds run 16's Liberty and SDC views and,
