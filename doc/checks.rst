@@ -506,6 +506,19 @@ All seven scripts Final database of run 16 (``make                 Every script 
 view_timing.tcl   Hand-off views of run 16, func, shift and        Slack within 0.04 ps of sign-off;
                   capture at SS                                    models within 0.82 ps of flat
                                                                    timing (sc0_rd_ready), pass
+All seven scripts Final database of run 17 (``make                 Every script passes: skew 64.2 ps
+                  signoff-checks``), the SPEF of each corner       at SS, port spread 22.0 ps,
+                                                                   clock-pin slew 54.0 ps at TT,
+                                                                   hold cells 3.74%, SLVT 1.54%, 24
+                                                                   chains flushed, four-state clean,
+                                                                   floorplan met, no V1 pair
+view_timing.tcl   Hand-off views of run 17, func, shift and        Slack within 0.05 ps of sign-off;
+                  capture at SS                                    models within 0.88 ps of flat
+                                                                   timing (sc0_rd_ready), pass
+repeat_check      Builds of runs 17 and 18 (two clean clones of    114 items equal, PASS; before the
+                  6ac425b)                                         writers' time stamps were left
+                                                                   out, FAIL on the GDS and the
+                                                                   three SPEFs alone
 ================= ================================================ ===================================
 
 Runs 09 to 14 ran the scripts on their final databases too, and their

@@ -107,7 +107,7 @@ mclk comes from the memory PLL, is shared with the controllers and enters the
 block at the middle of its west edge. The block's tree is built to a
 two-sided insertion target so that its port registers are clocked with the
 controllers. The figures at each corner are given in the following table,
-from the project's clock report on the final layout of run 16: the mean
+from the project's clock report on the final layout of run 17: the mean
 arrival at the 3,712 port registers, the largest distance of a port
 register from it, and the skew over all registers. The SS window is the
 target. The TT and FF figures are the arrivals that the owners of the
@@ -117,11 +117,11 @@ controllers and the mesh stop must match.
 Corner       Mean arrival at port         Port-path     Skew      Run
              registers                    spread
 ============ ============================ ============= ========= ===============
-SS           343.7 ps (target 330 to      24.5 ps       68.0 ps   16
+SS           340.8 ps (target 330 to      22.0 ps       64.2 ps   17
              350 ps)                      (target 25)   (target
                                                         80)
-TT           264.0 ps                     21.1 ps       57.1 ps   16
-FF           218.7 ps                     20.3 ps       51.6 ps   16
+TT           261.6 ps                     18.5 ps       54.0 ps   17
+FF           216.5 ps                     16.4 ps       48.8 ps   17
 ============ ============================ ============= ========= ===============
 
 The block's clock can arrive up to 20 ps earlier than the controllers' at SS
@@ -318,16 +318,16 @@ to its -max budget and the early arrival to its -min budget, and an output
 delay subtracts them, as the timer does with a reference register. The
 arrival differs by corner, so there is one file for each mode and corner.
 Everything else, exceptions and their reasons included, is the mode's own
-text. The arrivals of run 16 are given in the following table.
+text. The arrivals of run 17 are given in the following table.
 
 ======= ====== ============= ============= =============
 Mode    Clock  SS, ps        TT, ps        FF, ps
                (late/early)  (late/early)  (late/early)
 ======= ====== ============= ============= =============
-func    mclk   371.8/311.5   284.8/239.2   235.2/198.3
-func    pclk   385.8/336.4   284.3/248.6   224.7/196.8
-shift   tclk   566.1/484.0   427.5/365.7   349.8/300.2
-capture tclk   566.1/484.0   427.5/365.7   349.8/300.2
+func    mclk   369.4/309.2   282.4/237.8   233.5/196.8
+func    pclk   386.6/337.1   285.0/249.1   225.2/197.2
+shift   tclk   564.1/481.5   426.1/364.2   349.0/299.3
+capture tclk   564.1/481.5   426.1/364.2   349.0/299.3
 ======= ====== ============= ============= =============
 
 Flat timing with these files must read two settings beside them, as the
@@ -366,29 +366,29 @@ sign-off command's figure of the same build. It then reads each model and
 compares the clock insertion, the largest input setup and the latest clock
 to output with flat timing read the same way as the model (no driving cell,
 no derates, 5 fF on the output). Every figure must lie within 1 ps. The
-results on run 16's final database are given in the following table.
+results on run 17's final database are given in the following table.
 
 ======= ================================ ========== ========== =======
 Mode    Figure                           Views, ps  Flat or    Diff,
                                                     sign-off,  ps
                                                     ps
 ======= ================================ ========== ========== =======
-func    Worst setup slack                9.49       9.52       -0.04
-func    Worst hold slack                 25.82      25.82      0.00
-shift   Worst setup slack                4328.35    4328.39    -0.04
-shift   Worst hold slack                 17.74      17.78      -0.04
-capture Worst setup slack                4328.35    4328.39    -0.04
-capture Worst hold slack                 17.74      17.78      -0.04
-func    mclk insertion, earliest/latest  290.21/    290.21/    0.00
-                                         379.52     379.52
-func    pclk insertion, earliest/latest  343.06/    343.06/    0.00
-                                         360.72     360.72
-func    apb_psel setup                   199.31     199.31     0.00
-func    sc0_rd_ready clock to output     804.06     804.88     -0.82
-shift   tclk insertion, earliest/latest  408.62/    408.62/    0.00
-                                         501.26     501.26
-shift   apb_psel setup                   88.11      88.11      0.00
-shift   sc0_rd_ready clock to output     925.80     926.62     -0.82
+func    Worst setup slack                9.95       9.92       0.03
+func    Worst hold slack                 26.33      26.34      -0.00
+shift   Worst setup slack                4335.50    4335.55    -0.05
+shift   Worst hold slack                 8.57       8.62       -0.05
+capture Worst setup slack                4335.50    4335.55    -0.05
+capture Worst hold slack                 8.57       8.62       -0.05
+func    mclk insertion, earliest/latest  289.51/    289.51/    0.00
+                                         375.03     375.03
+func    pclk insertion, earliest/latest  343.84/    343.84/    0.00
+                                         361.31     361.31
+func    apb_psel setup                   195.01     195.01     0.00
+func    sc0_rd_ready clock to output     805.45     806.33     -0.88
+shift   tclk insertion, earliest/latest  409.01/    409.01/    0.00
+                                         497.67     497.67
+shift   apb_psel setup                   82.18      82.18      0.00
+shift   sc0_rd_ready clock to output     905.25     906.12     -0.88
 ======= ================================ ========== ========== =======
 
 Every figure passes. In runs 14 and 15 the func model's latest clock to
@@ -433,25 +433,25 @@ class's endpoints on the hand-off views twice, as built and with every hold
 cell's delay annotated to zero. The mode and corner that needs a class is
 the one where its endpoints fail hold by the most without the cells. The
 annotation leaves the cells' input load and slew in place, so that figure is
-close, not exact. The classes of run 16 are given in the following table.
+close, not exact. The classes of run 17 are given in the following table.
 
 =================================== ====== ======== ======== =========== ===========
 Class                               Cells  Share    Budget   Needed in   Without, ps
 =================================== ====== ======== ======== =========== ===========
-West inputs                         1,165  0.60%    1.29%    shift SS    -73.9
-SRAM inputs                         187    0.10%    0.86%    func FF     -35.9
-Scan hops                           4,586  2.36%    3.14%    shift SS    -82.6
-Capture crossings and configuration 69     0.04%    1.14%    shift SS    -42.7
-Other functional                    1,359  0.69%    1.57%    shift SS    -96.1
-Total                               7,366  3.78%    8.00%
+West inputs                         1,155  0.59%    1.29%    shift SS    -72.7
+SRAM inputs                         187    0.10%    0.86%    shift FF    -34.1
+Scan hops                           4,572  2.35%    3.14%    shift SS    -84.0
+Capture crossings and configuration 69     0.04%    1.14%    shift SS    -45.8
+Other functional                    1,299  0.66%    1.57%    shift SS    -99.9
+Total                               7,282  3.74%    8.00%
 =================================== ====== ======== ======== =========== ===========
 
 Without their cells, all classes fail hold at every corner in shift and
 capture, except the SRAM inputs at SS. All but the SRAM inputs need them
 most in scan shift, whose constraints give every input a minimum delay of 0 ps where func
 gives the west and east links 20 ps. With the cells the worst hold slack of
-their endpoints is 1.9 ps (other functional, shift and capture at FF). The SRAM
-inputs fail by 35.9 ps at FF in every mode without their cells, and the
+their endpoints is 4.8 ps (other functional, shift and capture at FF). The SRAM
+inputs fail by 34.1 ps at FF in every mode without their cells, and the
 mode that the report names is the lowest by less than 0.05 ps.
 The report also gives each class's worst slack by mode and corner, as built
 and without the cells.
@@ -461,15 +461,15 @@ and without the cells.
 7 Known limits
 ==============
 
-The block is signed off in run 16 (SIGNOFF PASS), from an empty build
-folder. The items in the following table are the limits that remain. The
+The block passed sign-off in run 17 (SIGNOFF PASS), from an empty build
+folder, and release 1.2 is run 16. The items in the following table are the limits that remain. The
 project's pending list gives the open ones with their figures.
 
 =============================================== ===============================
 Limit                                           Effect on the neighbours
 =============================================== ===============================
-Hold at FF is met by +0.6 ps at sign-off        A top that times the block flat
-(run 16)                                        can read hold inside it a few
+Hold at FF is met by +1.9 ps at sign-off        A top that times the block flat
+(run 17)                                        can read hold inside it a few
                                                 ps differently; the margin
                                                 leaves little room for that.
 The output buffers at far ports add to their    None within the port budgets,

@@ -1152,4 +1152,5 @@ causes this marker, not the kit's stock layout alone: the other nine
 AO31x2 cells of run 16, with the same layout in every flavour, have none.
 The technology LEF gives the router no such rule, as with V1.S.2 in
 section 8.5. One marker was left as it is; a rule that the router is not
-given can come and go with each route.
+given can come and go with each route. Run 17, routed anew, has none: its
+drc item found 49,516 markers in the 15 rules of run 15.

@@ -84,6 +84,20 @@ Lines of run 17
     eco: 8256 V1 keep-outs of 5 database units around the CLK cuts of 1376 clock gates
     trim: after, setup 10.2 ps, TNS 0.0 ps at SS in func, hold at FF func 1.9 ps, shift 6.5 ps, capture 1.9 ps, 0 pins over 320 ps slew at SS, 0 clock pins over 67 ps at SS, 249 cells swapped
     final_summary.rpt: worst slack max 10.16, worst slack min 1.88, router markers 0
+    v1 pairs: 0 in build/flow/final.odb (4340222 V1 cuts)
+    SIGNOFF PASS dorab_ddc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    signoff took 65 minutes
+    every step passed
+
+Sign-off's figures of run 17: setup +9.9 ps at SS in func; hold +26.3,
++14.0 and +1.9 ps in func at SS, TT and FF, +8.6, +11.0 and +1.9 ps in
+shift and capture; skew 64.2 ps at SS; power 87.3 mW; IR drop 0.54%;
+49,516 unjudged DRC markers in 15 rules (run 16: 49,499 in 16, section 8.6
+of the physical design document). The project's scripts: hold cells 3.74%
+of the standard-cell area, SLVT 1.54% of cells, 24 chains flushed,
+four-state clean, floorplan met, no V1 pair; ``make views-check`` passed,
+every figure within 0.88 ps (sc0_rd_ready clock to output in each mode).
+``runs/signoff.csv`` now holds run 17's figures from ``--record``.
 
 Run 17 differs from run 16 from the tree stage's mirroring on (42,557
 cells mirrored against 42,555), as any build of the new flow does. Its

@@ -36,6 +36,7 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 14  `Hold fix <14_hold_leaves.rst>`_      sign-off     +10.2    0        +1.1  0        0      25,610 um2, 61%
 15  `V1 keep-outs <15_v1_keepouts.rst>`_ sign-off     +10.2    0        +1.1  0        0      25,610 um2, 61%
 16  `Port buffers <16_clean_run.rst>`_   sign-off     +9.5     0        +0.6  0        0      25,623 um2, 61%
+17  `Repeat <17_repeat.rst>`_            sign-off     +9.9     0        +1.9  0        0      25,611 um2, 61%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
@@ -54,7 +55,10 @@ from run 14's routed database, and its DRC column counts router markers, as
 in the earlier rows; it is the first run without a V1 corner pair over the
 whole die. Run 16 is the first with the verdict SIGNOFF PASS in which
 every stage ran from an empty build folder on one commit's flow scripts.
+Run 17 is the first build of the flow that repeats; run 18, the second
+build of the same commit through its views, is not a row of its own, since
+``make repeat-check`` found it equal to run 17 (``runs/17_repeat.rst``).
 
-``runs/signoff.csv`` holds the figures of run 16 as ``signoff run --record``
+``runs/signoff.csv`` holds the figures of run 17 as ``signoff run --record``
 wrote them (``make signoff RECORD=1``); it is not edited by hand. The
 sign-off command's record check compares later runs with it.

@@ -15,34 +15,33 @@ SRAMs, planned at about 50,000 cells.
 ## Targets and results
 
 The targets come from the requirements and the specification's limits in
-`signoff/dorab_ddc.limits.toml`. The block is signed off: run 16 (its record
-is runs/16_clean_run.rst) gave `SIGNOFF PASS`, 28 checks passed, and every
-one of the project's scripts and `make views-check` passed with it. Run 16
-is `make signoff THREADS=8 ROUTE_THREADS=12 RECORD=1` from an empty build
-folder in a clean clone of commit 11faf50. Its checks ran on a6c059f, which
-adds this run's views and changes the bench, the CI steps and documents, but
-no flow input. Every figure below comes from run 16. Release 1.2 is run 16:
+`signoff/dorab_ddc.limits.toml`. Every figure below comes from run 17, the
+candidate for release 1.3 (its record is runs/17_repeat.rst, with
+runs/17_reports.txt). Run 17 is `make signoff-build THREADS=8
+ROUTE_THREADS=12` from an empty build folder in a clean clone of commit
+6ac425b, then `make signoff-checks THREADS=8 ROUTE_THREADS=12 RECORD=1` on
+776dc4a, which adds its views and no flow input. It gave `SIGNOFF PASS`, 28
+checks passed, and every one of the project's scripts and `make views-check`
+passed with it. Run 18, a second clean clone of the same commit built with
+the same command line, repeats it: `make repeat-check` found 114 items
+equal, every stage exiting 0, and the final DEF, netlist and views equal
+byte for byte. Release 1.3 is not yet made: `signoff run --release` has not
+been run on run 17's build.
+
+The signed-off release is still release 1.2, run 16 (runs/16_clean_run.rst):
 `signoff run signoff/dorab_ddc.toml --release` on its build at commit
-5327e66 gave `SIGNOFF PASS`, 29 passed, with the record check holding 20 of
-20 figures within 2% of runs/signoff.csv, and the gate-level runs passing
-with the bench of that commit. Release 1.1 was run 15 (the ECO and later
-stages of run 14 again), and Release 1.0 was run 14.
+5327e66 gave `SIGNOFF PASS`, 29 passed. Release 1.1 was run 15 (the ECO and
+later stages of run 14 again), and Release 1.0 was run 14. The flow has
+changed since release 1.2 so that a build repeats (physical design
+document, section 8.2.2): the tree stage mirrors cells in a session of its
+own, global and detailed routing run in two processes, every stage runs
+under glibc's allocator and must exit 0, and each step prints a digest
+line.
 
-Since release 1.2 the flow has changed so that a build repeats (commit
-6ac425b, physical design document, section 8.2.2): the tree stage mirrors
-cells in a session of its own, global and detailed routing run in two
-processes, every stage runs under glibc's allocator and must exit 0, and
-each step prints a digest line. Runs 17 and 18 are two clean builds of that
-commit (runs/17_repeat.rst). The committed views are run 17's (776dc4a). At
-this commit run 17's build is complete (setup +10.16 ps and hold +1.88 ps in
-the flow's final report, 0 router markers), its checks have not yet run,
-and run 18 has printed the same lines as run 17 up to its ECO's detailed
-route. The table below still gives run 16, the signed-off release 1.2.
-
-| Target                                   | Specification                             | Measured (run 16) |
+| Target                                   | Specification                             | Measured (run 17) |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
-| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup slack >= 0                  | met: +9.5 ps at SS in func                 |
-| Hold, SS, TT and FF                      | clean in func, shift and capture          | met: +17.8 ps at SS, +12.6 TT, +0.6 FF (worst of the three modes) |
+| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup slack >= 0                  | met: +9.9 ps at SS in func                 |
+| Hold, SS, TT and FF                      | clean in func, shift and capture          | met: +8.6 ps at SS, +11.0 TT, +1.9 FF (worst of the three modes) |
 | Old-format read rate                     | >= 1.0 line per cycle                     | 1.0                                        |
 | Lockstep decode rate                     | <= 4.0 cycles per lockstep codeword       | 4.0                                        |
 | Old-format read latency                  | <= 6 cycles                               | 5 in the workload, at most 6 with held returns (review F1, fixed) |
@@ -51,14 +50,14 @@ route. The table below still gives run 16, the signed-off release 1.2.
 | Cells                                    | planned 90,300 (requirements: about 50,000; limit 100,000) | 94,443 logic cells          |
 | Die area                                 | <= 44,141 um2, outline frozen             | 44,140.3 um2                               |
 | Starting utilization                     | 52% for the outline at RTL freeze         | 54.9% of the frozen core at the floorplan  |
-| mclk skew (tclk in the test modes)       | <= 80 ps                                  | 68.0 ps at SS, 57.1 TT, 51.6 FF; tclk over all trees in shift and capture alike |
-| mclk arrival at port registers, SS       | 330 to 350 ps                             | 343.7 ps                                   |
-| Port-path registers                      | within 25 ps of the mean, every corner    | 24.5 ps at SS, 21.1 TT, 20.3 FF            |
-| Clock-pin slew at TT                     | <= 60 ps                                  | 55.0 ps                                    |
+| mclk skew (tclk in the test modes)       | <= 80 ps                                  | 64.2 ps at SS, 54.0 TT, 48.8 FF; tclk over all trees in shift and capture alike |
+| mclk arrival at port registers, SS       | 330 to 350 ps                             | 340.8 ps                                   |
+| Port-path registers                      | within 25 ps of the mean, every corner    | 22.0 ps at SS, 18.5 TT, 16.4 FF            |
+| Clock-pin slew at TT                     | <= 60 ps                                  | 54.0 ps                                    |
 | Port budgets                             | half the period on every port in func     | passes (sdc, 34 of 34)                     |
 | Electrical (slew, capacitance)           | within Liberty's and the SDC's limits     | met (19 of 19)                             |
-| SLVT cells                               | <= 35% of cells                           | 1.45%                                      |
-| Hold buffers and delay cells             | <= 8% of standard-cell area               | 3.78%                                      |
+| SLVT cells                               | <= 35% of cells                           | 1.54%                                      |
+| Hold buffers and delay cells             | <= 8% of standard-cell area               | 3.74%                                      |
 | Static IR drop, 3 mW per SRAM            | <= 3% per rail                            | 0.54% on the worst rail                    |
 | Power, workload at TT                    | no target                                 | 87.3 mW                                    |
 | Scan                                     | 24 chains, every chain flushed            | 24 chains of 1,094 or 1,095, all flushed   |
@@ -67,7 +66,7 @@ route. The table below still gives run 16, the signed-off release 1.2.
 | LVS                                      | connections traced                        | passes                                     |
 | RTL against netlist                      | proved, or held by random runs            | passes                                     |
 | Coverage and mutants                     | 90% of lines and branches; every mutant caught or explained | 97.39% and 98.51%; 29 of 30 mutants caught; the survivor is caught by the clock-gate checks of `tb/run.sh` |
-| Hand-off timing models                   | within 1 ps of flat timing (own check, `make views-check`) | 0.82 ps at worst (func, sc0_rd_ready clock to output) |
+| Hand-off timing models                   | within 1 ps of flat timing (own check, `make views-check`) | 0.88 ps at worst (sc0_rd_ready clock to output, in each mode) |
 
 ## Tools
 
@@ -105,14 +104,29 @@ route. The table below still gives run 16, the signed-off release 1.2.
     make model          # the Murphi models, outside CI
     make bench          # every testbench run, outside signoff
 
-In run 16 the stages of `make signoff` took about 2 hours 35 minutes on 8
-threads (12 for detailed routing): 5 minutes of synthesis, 12 of placement,
-17 for the tree, 53 for routing, 44 for the ECO (its repair, then a full
-detailed route), 8 for the trim stage with its extraction, 7 for the final
-database and GDS, and 8 for the views. The checks then took 71 minutes, so
-a whole run takes about 3 hours 45 minutes. Peak memory is about 26 GB, in
-the ECO, and the checks take about 20 GB, so the two must not run side by
-side on a 48 GB machine.
+In run 17 a whole `make signoff` took about 3 hours 50 minutes on 8 threads
+(12 for detailed routing): 2 hours 45 minutes for the build, beside run 18
+and a CI run, and 65 minutes for the checks. The time and peak memory of
+each stage, from the time lines of its logs (`make stage-times`), are given
+below. The views run four sessions at a time, on two threads each.
+
+| Stage                         | Minutes | Peak memory |
+|-------------------------------|---------|-------------|
+| synth                         | 4.8     | 6.0 GB      |
+| floorplan, scan, global       | 11.3    | 2.2 GB      |
+| placed                        | 2.1     | 3.3 GB      |
+| cts, cts_mirror               | 20.1    | 4.9 GB      |
+| route_global                  | 27.6    | 5.6 GB      |
+| routed (detailed route)       | 34.6    | 23.3 GB     |
+| extract                       | 1.0     | 1.2 GB      |
+| eco                           | 39.3    | 26.5 GB     |
+| eco_extract, trim             | 8.2     | 4.2 GB      |
+| final, gds                    | 7.0     | 6.4 GB      |
+| views (21 sessions)           | about 9 | 2.5 GB each |
+| checks                        | 65      | about 20 GB, as read in run 16 |
+
+The ECO's 26.5 GB and the checks' 20 GB must not run side by side on a
+48 GB machine, nor two detailed routes.
 
 The hand-off views are the GDS (`build/flow/final.gds`), the LEF abstract
 `views/dorab_ddc.lef`, a Liberty model and a stand-alone SDC for each of
@@ -137,19 +151,31 @@ verdict `SIGNOFF PASS` of the `signoff` command signs the block off.
 
 Closed:
 
-- Sign-off from an empty build folder: `SIGNOFF PASS` in run 16, with
-  setup met in every mode and corner (+9.5 ps at SS in func), hold met in
-  func, shift and capture at SS, TT and FF (+0.6 ps at FF), every project
+- Sign-off from an empty build folder: `SIGNOFF PASS` in run 17, with
+  setup met in every mode and corner (+9.9 ps at SS in func), hold met in
+  func, shift and capture at SS, TT and FF (+1.9 ps at FF), every project
   script passing and `make views-check` passing. The ECO reads the
   parasitics before the constraints, so that the port budgets count from
   the same reference as sign-off's, halves clock gates whose registers see
   too much clock slew, gives endpoints that hold repair leaves a delay cell
   of their own, and places a buffer at each output port whose driver
   stands more than 10 um away.
+- A build repeats: runs 17 and 18, two clean clones of 6ac425b with one
+  command line, agree in every digest, route entry, ECO and trim line, and
+  in the final DEF, netlist and views byte for byte (`make repeat-check`,
+  114 items, runs/17_repeat.rst). Earlier builds parted at the tree stage's
+  `optimize_mirroring`, which gave a different result in each run inside the
+  stage's own session and now runs in a session of its own; the routing
+  stage itself repeated from one tree database (physical design document,
+  section 8.2.2).
+- No stage depends on a crash: every stage exits 0 or fails. Every crash
+  seen came with jemalloc preloaded (pin access, and the exit after
+  `write_db`); the flow runs under glibc, with the detailed route in a
+  process of its own at 23.3 GB.
 - Release 1.2: `signoff run --release` on run 16's build at 5327e66,
   `SIGNOFF PASS` with 29 passed (Release 1.1 was run 15).
 - The hand-off timing models: every figure of `make views-check` within
-  1 ps in run 16. The func model's clock to output at sc0_rd_ready lay
+  1 ps in runs 16 and 17. The func model's clock to output at sc0_rd_ready lay
   2.03 ps early in runs 14 and 15, through a 35 um wire from its port
   buffer, and lies 0.82 ps early with the buffer at the port (integration
   notes, section 6.3).
@@ -164,10 +190,10 @@ Closed:
   write-data entries per port (T3), and migration bursts that wait in their
   port for room in the hold or spare (F1). test=timing_review measures the
   held-returns case at 6 cycles (limit 6).
-- The testbench with the reset cases of the requirements. In run 16 the
+- The testbench with the reset cases of the requirements. In run 17 the
   bench, gate-level runs, equivalence, coverage (97.39% of lines, 98.51% of
-  branches) and mutants (29 of 30 caught) checks pass with the bench of
-  a6c059f. The APB read-data mutant is caught by the interface's rule that
+  branches) and mutants (29 of 30 caught) checks pass with the locked bench
+  (equal to the lock's files). The APB read-data mutant is caught by the interface's rule that
   apb_prdata never carries a value other than zero, the last result or the
   read's own data, which the bench checks in every cycle. `tb/run.sh`, which
   `make ci` runs, adds checks bound into the design: the clock-gate
@@ -175,22 +201,23 @@ Closed:
   discard and write-data checks of review findings A1 and F2. The release
   run on 5327e66 passed the bench, gate-level runs, coverage and mutants
   with the bench of e96374f, with the same figures.
-- The clock tree: skew of 68.0 ps at SS, also for tclk over the registers
+- The clock tree: skew of 64.2 ps at SS, also for tclk over the registers
   of all three trees in shift and capture, a mean port-register arrival of
-  343.7 ps, port-path registers within 24.5 ps and clock-pin slew of
-  55.0 ps at TT (run 16).
+  340.8 ps, port-path registers within 22.0 ps and clock-pin slew of
+  54.0 ps at TT (run 17).
 - V1 corner pairs (V1.S.2): the ECO's detailed route keeps its cuts 23 nm
   from the clock gates' own CLK cuts, and scripts/v1_pairs.tcl counts none
-  over the whole die of run 16 (physical design document, section 8.5).
+  over the whole die of runs 16 and 17 (physical design document, section
+  8.5).
 - The final stage's report reads its extraction before the constraints and
-  agrees with sign-off (run 16: setup +10.50 ps against sign-off's +9.52
-  ps, hold +0.58 ps).
+  agrees with sign-off (run 17: setup +10.16 ps against sign-off's +9.92
+  ps, hold +1.88 ps against +1.88 ps).
 - The frozen outline, a 2.16 um space between the two SRAMs of each bank
   column, and 0 router markers.
 - Stand-alone hand-off SDCs per mode and corner, Liberty models written one
   corner a session, the committed views held by the rebuilt check, and the
-  hold-buffer report by class with its mode and corner (3.78% of the
-  standard-cell area against 8%).
+  hold-buffer report by class with its mode and corner (3.74% of the
+  standard-cell area against 8%, run 17).
 - The planned size corrected to the measured 90,300 logic cells, checked
   within 10% after synthesis.
 - The Murphi models: a third model, of one port's read path, holds the line
@@ -200,32 +227,29 @@ Closed:
 
 Open:
 
-- Route entry: +5.0 ps at SS in run 16 against the flow's own target of
-  +15 ps, after three different attempts (a 25 ps repair margin, threshold
-  swaps at the entry, and useful skew on the capture registers, which gave
-  -4.7 ps). Only the mesh line clock-gate enables fed by the ms_wd_valid
-  input lie under +25 ps at the entry, a port path that skew cannot move
-  (physical design document, section 8.2.1); an RTL or placement change
-  would be needed. The ECO and trim stage carry the rest; in
-  signoff/pending.
-- Hold at FF is met by only +0.6 ps (run 15: +1.1 ps). The ECO's full
-  detailed route takes 4 to 7 ps of the repaired hold, and a hold repair
-  after that route is not yet written.
+- Release 1.3: `signoff run signoff/dorab_ddc.toml --release` on run 17's
+  build has not been run yet.
+- Route entry: +8.1 ps at SS in runs 17 and 18 (run 16: +5.0 ps) against
+  the flow's own target of +15 ps, after three different attempts (a 25 ps
+  repair margin, threshold swaps at the entry, and useful skew on the
+  capture registers, which gave -4.7 ps). Only the mesh line clock-gate
+  enables fed by the ms_wd_valid input lie under +25 ps at the entry, a
+  port path that skew cannot move (physical design document, section
+  8.2.1); an RTL or placement change would be needed. The ECO and trim
+  stage carry the rest; in signoff/pending.
+- Hold at FF is met by +1.9 ps in run 17 (run 16: +0.6 ps). The ECO's full
+  detailed route takes some of the repaired hold, and a hold repair after
+  that route is not written.
 - The buffers at far output ports cost those outputs time: sc0_rd_ready's
-  clock to output rose by 55 ps, to 804.9 ps at SS without derates, and
-  keeps 38 ps of its budget.
+  clock to output is 806.3 ps at SS without derates in run 17's flat
+  timing, about 37 ps inside its budget.
+- Starting utilization: 54.9% of the frozen core at the floorplan against
+  the requirements' 52%.
 - One mutant of sign-off's draw survives there, the RS(10,8) decoder's
   output gate enable, which no port shows. The clock-gate checks of
   `tb/run.sh` catch it, but sign-off's bench may not reach inside the
   design (its design check, bench/inside), so it still counts as a
   survivor in sign-off's figure.
-- Repeatable rebuild (release 1.3): runs 17 and 18 agree in every line
-  printed so far, through the detailed route; the comparison of the two
-  whole builds (`make repeat-check`), run 17's checks and `signoff run
-  --release` on it are still to run. The difference between earlier runs
-  came from the tree stage's mirroring, not from routing, and every crash
-  came with jemalloc, which the flow no longer preloads (physical design
-  document, section 8.2.2).
 - The Murphi model of the pair path (sequencer document, section 10) had to
   assume that the partner-half capture register of `pair_buf` is free in
   time: a buffer write start registered in the cycle that a partner half is
