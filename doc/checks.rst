@@ -133,8 +133,10 @@ except buffers, tie cells and the SRAMs, flops included. The count must lie
 within 10% of the planned 90,300 cells, so from 81,270 to 99,330. The
 Makefile runs it after every synthesis and deletes the netlist when it
 fails, which stops the flow there, in CI too. With ``--units`` and a
-netlist it also splits the logic cells by unit, as in the specification,
-section 4.1, and that split is reported only.
+netlist it also splits the logic cells, their area (from the kit's LEF)
+and the flops by unit, as in the specification, section 4.1. With
+``--registers`` and a netlist it counts the flops by register. Both are
+reported only.
 
 
 =============
@@ -164,11 +166,13 @@ document. The targets are:
   file, and a limits file without that goal is a miss. The die and core of
   both databases equal the settings to the database unit.
 * The utilization at the floorplan, every instance and the taps included,
-  lies between 1.5 points under 52% and 52% x 1.10 (57.2%), and the core's
-  ratio within 0.05 of 4. The ceiling is the growth that the cell-count
-  check allows over the planned size, since the outline stays fixed while
-  the RTL changes after the freeze. A copy of the check with a ceiling of
-  52% x 1.05 misses on the first netlist after the freeze (55.3%).
+  lies between 52% x 0.90 (46.8%) and 52.0%, and the core's ratio within
+  0.05 of 4. The outline is frozen, so the netlist may not fill it past the
+  52% that it was drawn at. The floor is the shrink that the cell-count
+  check allows under the planned size. The check misses on run 17's
+  floorplan database, which holds the netlist of runs 16 and 17 (55.29%,
+  exit 1). Before the area recovery of the physical design document,
+  section 9, the band ran from 50.5% to 57.2%.
 * Every SRAM is in R0, four in each bank, bank 0 in the south half on the
   core's south edge and bank 1 in the north half on its north edge.
 * Each bank stands in two columns, the east one flush with the core's east
@@ -397,6 +401,9 @@ scripts/check_floorplan.tcl Run 02's placed database with an SRAM   Eight misses
 \                           Run 11's floorplan made one site wider  Three misses, exit 1
                             and 0.27 um taller, and a limits file
                             with the goal renamed
+\                           Run 17's floorplan database, 55.29% of  One miss (the utilization), exit 1
+                            the frozen core, after the top of the
+                            band was set to 52.0%
 \                           Run 11's databases, whose SRAMs abut    Four misses, one for each column
 scripts/clock_report.tcl    The flow's scan database, before the    FAIL in all nine sessions, no clock tree,
                             clock tree                              the mclk root mux driving 2,632 clock pins

@@ -11,12 +11,11 @@ set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB)
 set placed_db    [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/placed.odb"}]
 set limits_file  signoff/dorab_ddc.limits.toml
 
-# The outline was drawn at 52% for the netlist at RTL freeze. Later RTL
-# changes fill it further, up to the growth that the cell-count check allows
-# (10% over the planned size), so the measured figure may lie from 1.5 points
-# under 52% to 52% x 1.10.
-set utilization_tolerance 0.015
-set utilization_growth    0.10
+# The outline was drawn at 52% for the netlist at RTL freeze and is frozen, so
+# the measured figure may not exceed 52%. Mapping for area fills it less, and
+# a netlist may shrink as far as the cell-count check allows (10% under the
+# planned size) before the figure is a miss.
+set utilization_shrink    0.10
 set channel_tolerance     0.5
 
 set misses 0
@@ -113,11 +112,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set measured  [expr {$used / $core_area}]
-set utilization_ceiling [expr {$utilization * (1 + $utilization_growth)}]
-verdict [expr {$measured >= $utilization - $utilization_tolerance && $measured <= $utilization_ceiling}] \
-  [format "utilization at the floorplan %.1f%% of the frozen core (drawn at %.0f%%, allowed %.1f%% to %.1f%%)" \
+set utilization_floor [expr {$utilization * (1 - $utilization_shrink)}]
+verdict [expr {$measured >= $utilization_floor && $measured <= $utilization}] \
+  [format "utilization at the floorplan %.2f%% of the frozen core (drawn at %.0f%%, allowed %.1f%% to %.1f%%)" \
     [expr {100 * $measured}] [expr {100 * $utilization}] \
-    [expr {100 * ($utilization - $utilization_tolerance)}] [expr {100 * $utilization_ceiling}]]
+    [expr {100 * $utilization_floor}] [expr {100 * $utilization}]]
 set ratio [expr {double([$core dy]) / [$core dx]}]
 verdict [expr {abs($ratio - $aspect_ratio) < 0.05}] [format "core height to width %.3f" $ratio]
 
