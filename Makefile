@@ -66,7 +66,7 @@ scan: $(BUILD)/scan.odb
 global: $(BUILD)/global.odb
 place: $(BUILD)/placed.odb
 
-$(BUILD)/synth.stamp: $(RTL) flow/synth.tcl flow/settings.tcl FORCE | $(BUILD)
+$(BUILD)/synth.stamp: $(RTL) flow/synth.tcl flow/abc_map.script flow/settings.tcl FORCE | $(BUILD)
 	@scripts/stamp $@ $(filter-out FORCE,$^) LANES=$(LANES)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp

@@ -664,7 +664,11 @@ Die, 2.16 um margin             106.434 um wide, 414.720 um high (44,140 um2)
 =============================== ===============================================
 
 The first plan assumed 7,000 um2 of standard cells, which gave a core of
-about 78 by 311 um (section 4.1).
+about 78 by 311 um (section 4.1). The RTL changes after the freeze (section
+14.1) filled the frozen core to 55.3% at the floorplan. The outline did not
+grow. Synthesis now maps with the small cells of section 12 and without
+buffering, which brings the same RTL to 50.4% (physical design document,
+section 9).
 
 10.2 Placement
 --------------
@@ -782,6 +786,9 @@ corners so that the controllers can be matched.
 Cells are RVT first, with LVT and SLVT for repair, and SLVT stays at most 35%
 of cells. Hold buffers and delay cells stay within 8% of standard-cell area,
 and hold repair may use the HB delay cells that the platform bars by default.
+Logic may use the xp5 and xp67 cells, which the platform also bars, while
+the xp33, xp25, xp2 and x1p cells stay barred (physical design document,
+section 9.1).
 
 The hold budget of each sink is given in the following table, as a share of
 the 560 um2 that 8% of the planned 7,000 um2 allows. The estimates are the

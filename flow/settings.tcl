@@ -44,10 +44,11 @@ set cell_lefs   [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
-# The platform bars the small x1p and xp cells for routability, and the scan
-# and clock-gate cells, which only the flow places. DFFHQx4 is barred too,
-# because it has no scan twin.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+# The xp5 and xp67 logic cells are allowed for area. xp33 gains no area over
+# them, xp25 and xp2 have the weakest drive, x1p is larger than x1, and the
+# HB delay cells are left to hold repair. Scan and clock-gate cells are placed
+# only by the flow, and DFFHQx4 has no scan twin (physical design, 9.1).
+set dont_use {*x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* HB* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -56,7 +57,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set synth_flavour  RVT
 set synth_corner   SS
 set clock_period   909
-set abc_script     $::env(FLOW_HOME)/scripts/abc_speed.script
+set abc_script     flow/abc_map.script
 set abc_driver     BUFx2_ASAP7_75t_R
 set abc_load_ff    3.898
 set tie_high       {TIEHIx1_ASAP7_75t_R H}
