@@ -462,8 +462,9 @@ and without the cells.
 ==============
 
 The block passed sign-off in run 17 (SIGNOFF PASS), from an empty build
-folder, and release 1.2 is run 16. The items in the following table are the limits that remain. The
-project's pending list gives the open ones with their figures.
+folder, and run 17 is release 1.3, whose views are the committed ones. The
+items in the following table are the limits that remain. The project's
+pending list gives the open ones with their figures.
 
 =============================================== ===============================
 Limit                                           Effect on the neighbours

@@ -1217,11 +1217,14 @@ DFFHQx4, DFFLQx4 barred   No scan twin.
 ================ ======== ==================================================
 
 Drive is judged at global placement, where electrical repair first sees
-wires. Pin access is judged on the placed database with the detailed
-router's own pin access step (``pin_access``), which finds the access points
-of every pin of each distinct placed cell pattern. Router markers can only
-be judged on a routed design, and are given with the full run that takes
-this list.
+wires (section 9.3). Pin access was judged on the placed databases with the
+detailed router's own pin access step, run alone in OpenROAD (``read_db``,
+``set_routing_layers -signal M2-M7``, ``pin_access``), which finds the
+access points of every pin of each distinct placed cell pattern. Run 17's
+placed database has 521 patterns, S2's 620 and S4's 559, and in each of them
+every one of about 400,000 cell pins has an access point (``#stdCellPinNoAp =
+0``), as in run 17's own detailed route. Router markers can only be judged
+on a routed design, and are given with the full run that takes this list.
 
 9.2 Mapping
 -----------

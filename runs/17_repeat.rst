@@ -135,3 +135,22 @@ views        about 9    2.5      four sessions at a time
 
 The build took 2 hours 45 minutes from 17:13 to 19:58 beside run 18 and the
 CI dry run; the stages sum to 156 minutes without the views.
+
+Release
+=======
+
+``signoff run signoff/dorab_ddc.toml --release -j 8`` ran on run 17's build
+from 23:14 to 00:35, with an empty HOME, after its clone was brought to
+11acb67, whose flow inputs are those of 6ac425b, so that nothing was built
+again. Synthesis and placement trials of the area plan ran beside it. It
+ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dorab_ddc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The 29 checks are run 17's 28 and the record check, which compared the
+run's figures with ``runs/signoff.csv`` as run 17 wrote it. The lock check
+reads no lock from the clone's place on the machine and is not applicable
+there; ``signoff lock`` in the project's checkout passes. Run 17 is release
+1.3.
+

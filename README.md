@@ -15,28 +15,30 @@ SRAMs, planned at about 50,000 cells.
 ## Targets and results
 
 The targets come from the requirements and the specification's limits in
-`signoff/dorab_ddc.limits.toml`. Every figure below comes from run 17, the
-candidate for release 1.3 (its record is runs/17_repeat.rst, with
-runs/17_reports.txt). Run 17 is `make signoff-build THREADS=8
-ROUTE_THREADS=12` from an empty build folder in a clean clone of commit
-6ac425b, then `make signoff-checks THREADS=8 ROUTE_THREADS=12 RECORD=1` on
-776dc4a, which adds its views and no flow input. It gave `SIGNOFF PASS`, 28
-checks passed, and every one of the project's scripts and `make views-check`
-passed with it. Run 18, a second clean clone of the same commit built with
-the same command line, repeats it: `make repeat-check` found 114 items
-equal, every stage exiting 0, and the final DEF, netlist and views equal
-byte for byte. Release 1.3 is not yet made: `signoff run --release` has not
-been run on run 17's build.
+`signoff/dorab_ddc.limits.toml`. Every figure below comes from run 17,
+release 1.3 (its record is runs/17_repeat.rst, with runs/17_reports.txt).
+Run 17 is `make signoff-build THREADS=8 ROUTE_THREADS=12` from an empty
+build folder in a clean clone of commit 6ac425b, then `make signoff-checks
+THREADS=8 ROUTE_THREADS=12 RECORD=1` on 776dc4a, which adds its views and
+no flow input. It gave `SIGNOFF PASS`, 28 checks passed, and every one of
+the project's scripts and `make views-check` passed with it. Run 18, a
+second clean clone of the same commit built with the same command line,
+repeats it: `make repeat-check` found 114 items equal, every stage exiting
+0, and the final DEF, netlist and views equal byte for byte. `signoff run
+signoff/dorab_ddc.toml --release` on run 17's build at commit 11acb67,
+whose flow inputs are those of 6ac425b, then gave `SIGNOFF PASS` with 29
+passed, the record check among them (20 of 20 figures within 2% of
+runs/signoff.csv). Release 1.2 was run 16, release 1.1 run 15 and release
+1.0 run 14. Since release 1.2 a build repeats (physical design document,
+section 8.2.2).
 
-The signed-off release is still release 1.2, run 16 (runs/16_clean_run.rst):
-`signoff run signoff/dorab_ddc.toml --release` on its build at commit
-5327e66 gave `SIGNOFF PASS`, 29 passed. Release 1.1 was run 15 (the ECO and
-later stages of run 14 again), and Release 1.0 was run 14. The flow has
-changed since release 1.2 so that a build repeats (physical design
-document, section 8.2.2): the tree stage mirrors cells in a session of its
-own, global and detailed routing run in two processes, every stage runs
-under glibc's allocator and must exit 0, and each step prints a digest
-line.
+The flow since release 1.3 maps for area (physical design document,
+section 9): the block's own cell list allows the xp5 and xp67 cells, and
+synthesis leaves out the buffering that placement removes anyway. The same
+RTL then fills 50.41% of the frozen core at the floorplan, against 55.29%
+in run 17. Run 19, the first full build of that flow, has not yet given its
+sign-off figures, so nothing below comes from it, and the committed views
+are still run 17's, which a build of the head's flow does not reproduce.
 
 | Target                                   | Specification                             | Measured (run 17) |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
@@ -49,7 +51,7 @@ line.
 | Old-format write rate to one subchannel  | one line every two cycles (review T3)     | 0.500 lines a cycle                        |
 | Cells                                    | planned 90,300 (requirements: about 50,000; limit 100,000) | 94,443 logic cells          |
 | Die area                                 | <= 44,141 um2, outline frozen             | 44,140.3 um2                               |
-| Starting utilization                     | 52% for the outline at RTL freeze         | 54.9% of the frozen core at the floorplan  |
+| Starting utilization                     | 52% for the outline at RTL freeze         | 55.29% of the frozen core at the floorplan, taps included (54.91% without) |
 | mclk skew (tclk in the test modes)       | <= 80 ps                                  | 64.2 ps at SS, 54.0 TT, 48.8 FF; tclk over all trees in shift and capture alike |
 | mclk arrival at port registers, SS       | 330 to 350 ps                             | 340.8 ps                                   |
 | Port-path registers                      | within 25 ps of the mean, every corner    | 22.0 ps at SS, 18.5 TT, 16.4 FF            |
@@ -172,8 +174,9 @@ Closed:
   seen came with jemalloc preloaded (pin access, and the exit after
   `write_db`); the flow runs under glibc, with the detailed route in a
   process of its own at 23.3 GB.
-- Release 1.2: `signoff run --release` on run 16's build at 5327e66,
-  `SIGNOFF PASS` with 29 passed (Release 1.1 was run 15).
+- Release 1.3: `signoff run --release` on run 17's build at 11acb67,
+  `SIGNOFF PASS` with 29 passed, in 81 minutes beside other runs (release
+  1.2 was run 16 at 5327e66, release 1.1 run 15).
 - The hand-off timing models: every figure of `make views-check` within
   1 ps in runs 16 and 17. The func model's clock to output at sc0_rd_ready lay
   2.03 ps early in runs 14 and 15, through a 35 um wire from its port
@@ -227,8 +230,6 @@ Closed:
 
 Open:
 
-- Release 1.3: `signoff run signoff/dorab_ddc.toml --release` on run 17's
-  build has not been run yet.
 - Route entry: +8.1 ps at SS in runs 17 and 18 (run 16: +5.0 ps) against
   the flow's own target of +15 ps, after three different attempts (a 25 ps
   repair margin, threshold swaps at the entry, and useful skew on the
@@ -243,8 +244,11 @@ Open:
 - The buffers at far output ports cost those outputs time: sc0_rd_ready's
   clock to output is 806.3 ps at SS without derates in run 17's flat
   timing, about 37 ps inside its budget.
-- Starting utilization: 54.9% of the frozen core at the floorplan against
-  the requirements' 52%.
+- Starting utilization: release 1.3 (run 17) fills 55.29% of the frozen
+  core at the floorplan, taps included, against the requirements' 52%. The
+  area-recovery flow at the head brings the same RTL to 50.41% at the
+  floorplan, and the floorplan check now misses above 52.0%; the full run of
+  that flow (run 19) and release 1.4 are open.
 - One mutant of sign-off's draw survives there, the RS(10,8) decoder's
   output gate enable, which no port shows. The clock-gate checks of
   `tb/run.sh` catch it, but sign-off's bench may not reach inside the
