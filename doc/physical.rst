@@ -186,8 +186,8 @@ and each copy, on the same enable and test enable, drives a group of at most
 24 registers and stands in the middle of them. The groups start as equal
 cuts across the longer side of the registers' box. In three rounds every
 register then moves to the nearest group centre that has room, and a group
-whose registers still span more than 60 um (half perimeter) is halved until
-it fits. Registers of one gate can lie along the whole strip, and without
+whose registers still span more than 40 um (half perimeter) is halved until
+it fits (60 um until run 19, section 9.5). Registers of one gate can lie along the whole strip, and without
 these steps a copy drove 16 registers over 168 um with 150 ps of slew at
 their clock pins (run 08). Every copy is an ICGx8DC, the strongest gate of
 the kit, because it drives its registers without a buffer and the slew at
@@ -196,7 +196,7 @@ see more than 67 ps at SS on the routed extraction is halved once more in
 the ECO (section 8.1), which took three gates in run 14.
 
 The ungated registers on the mclk root are grouped in the same way, at most
-24 within 60 um, and each group gets a BUFx12 in its middle as its leaf
+24 within the same span, and each group gets a BUFx12 in its middle as its leaf
 driver. The root then drives only gates and these buffers, and the tree
 builder draws a single tree over them, with up to 8 of them within 40 um on
 one leaf buffer. A gate's clock pin takes 6.2 fF, and a leaf of 16 gates
@@ -1346,3 +1346,54 @@ them would break again. The RTL is therefore
 not changed for area: the cell list and the mapping reach the target at the
 floorplan alone (section 9.3), so the bench, equivalence, mutants and
 coverage are judged on the unchanged RTL.
+
+9.5 First full run
+------------------
+
+Run 19 took S4's flow from an empty build folder through the views
+(``runs/19_area.rst``). It met the area target and missed hold and slew,
+which sign-off's slack and electrical checks confirm on its build.
+
+================================== =================== ===================
+Figure                             Run 17              Run 19
+================================== =================== ===================
+Utilization at the floorplan       55.29%              50.41%
+Design area at the end             25,611 um2, 61%     24,520 um2, 59%
+Route entry, setup at SS           +8.1 ps             +10.6 ps
+Clock gates halved by the ECO      2                   18
+Setup at SS (sign-off)             +9.9 ps             +12.6 ps
+Hold at FF (sign-off)              +1.9 ps             -11.4 ps (shift and
+                                                       capture), -2.0 ps
+                                                       (func)
+Pins over the 320 ps slew limit    0                   11 at SS, 17 at FF
+Power, workload at TT              87.3 mW             86.1 mW
+================================== =================== ===================
+
+The misses come from the clock gates' leaf nets. With the tree stage
+unchanged, the nets from the clock gates to their registers span 28.0 um on
+average after detailed routing (half perimeter, over the 700 gates with 20
+registers or more) against 22.9 um in run 17, and their register clock pins
+see more slew. On the tree
+stage's own estimate, 431 register clock pins are over 55 ps and 4 over 67
+ps (run 17: 24 and none); after detailed routing, 216 are over 67 ps at SS
+(run 17: 17). The ECO halves every gate with a register clock pin over 67
+ps, and halved 18 (run 17: 2). Each half gate adds a test-enable pin to a
+scan_en net that was already near the limit, which gives the 11 pins over
+320 ps, all at clock-gate SE pins. The halves also move the clock arrival of
+their registers, and the full detailed route of the ECO then leaves scan
+hops into them short of hold: the worst is scan_in[19] to a tracker pair
+field register behind a halved gate of ``g_fields[24]`` (-11.4 ps at FF).
+Hold buffers and delay cells also took more area: 954.7 um2, 5.09% of the
+standard-cell area (run 17: 742.0 um2, 3.74%), of which 661.8 um2 are on
+scan hops, against the 749.7 um2 that the area recovery may not exceed.
+The SLVT share was 2.25% of cells (run 17: 1.54%).
+
+The fix belongs in the tree stage, which must bring the leaf nets back to
+run 17's slew before the ECO is judged again. The tree stage halves a
+group whose registers span more than a set half perimeter, which was 60 um.
+Run again from run 19's placed database with 40 um, the tree stage left 4
+register clock pins over 55 ps on its own estimate, all of them over 67
+ps (run 19: 431 and 4, run 17: 24 and none), with 680 more instances, and setup -5.4 ps and hold -39.3 ps before
+routing (run 19: -1.7 and +2.9 ps; hold is repaired at global route). The
+flow now uses 40 um. That was judged at the tree stage only: routing, the
+ECO, hold-cell area and sign-off on it are not yet run.

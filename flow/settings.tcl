@@ -160,9 +160,11 @@ set clock_gate_cell          ICGx8DC_ASAP7_75t_L
 set clock_gate_sinks         24
 
 # Rounds of moving registers to the nearest group centre, and the widest
-# spread of a group's registers (half perimeter) before it is halved
+# spread of a group's registers (half perimeter) before it is halved. At 60
+# um, 431 register clock pins of run 19 were over 55 ps at the tree stage
+# (run 17: 24), and 40 um left 4 on the same placement.
 set clock_gate_rounds        3
-set clock_gate_span_um       60
+set clock_gate_span_um       40
 
 set cts_driver               BUFx24_ASAP7_75t_L
 set cts_buffers              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
