@@ -37,6 +37,7 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 15  `V1 keep-outs <15_v1_keepouts.rst>`_ sign-off     +10.2    0        +1.1  0        0      25,610 um2, 61%
 16  `Port buffers <16_clean_run.rst>`_   sign-off     +9.5     0        +0.6  0        0      25,623 um2, 61%
 17  `Repeat <17_repeat.rst>`_            sign-off     +9.9     0        +1.9  0        0      25,611 um2, 61%
+19  `Area <19_area.rst>`_                sign-off     +12.6    0        -11.4 0        0      24,520 um2, 59%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
@@ -58,6 +59,10 @@ every stage ran from an empty build folder on one commit's flow scripts.
 Run 17 is the first build of the flow that repeats; run 18, the second
 build of the same commit through its views, is not a row of its own, since
 ``make repeat-check`` found it equal to run 17 (``runs/17_repeat.rst``).
+Run 17 is release 1.3. Run 19 is the first build with the area plan's cell
+list and mapping; sign-off ran only its slack, electrical, power and size
+checks, and the first two failed (hold at FF in shift and capture, and 11
+slew misses at clock-gate SE pins at SS).
 
 ``runs/signoff.csv`` holds the figures of run 17 as ``signoff run --record``
 wrote them (``make signoff RECORD=1``); it is not edited by hand. The

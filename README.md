@@ -36,9 +36,25 @@ The flow since release 1.3 maps for area (physical design document,
 section 9): the block's own cell list allows the xp5 and xp67 cells, and
 synthesis leaves out the buffering that placement removes anyway. The same
 RTL then fills 50.41% of the frozen core at the floorplan, against 55.29%
-in run 17. Run 19, the first full build of that flow, has not yet given its
-sign-off figures, so nothing below comes from it, and the committed views
-are still run 17's, which a build of the head's flow does not reproduce.
+in run 17. Run 19, the first full build of that flow (`make signoff-build
+THREADS=8 ROUTE_THREADS=12` from an empty build folder in a clean clone of
+4d55bac, runs/19_area.rst), is not signed off: sign-off's slack and electrical checks fail on it, so the
+table below stays at run 17, and the committed views are still run 17's,
+which a build of the head's flow does not reproduce. The following table
+puts run 19 beside release 1.3.
+
+| Figure                                  | Release 1.3 (run 17) | Run 19 (head's flow, not signed off) |
+|-----------------------------------------|----------------------|--------------------------------------|
+| Logic cells at synthesis                | 94,443               | 93,215                               |
+| Standard-cell area at synthesis         | 15,478.0 um2         | 13,436.4 um2                         |
+| Utilization at the floorplan, taps included | 55.29%           | 50.41%                               |
+| Design area at the end, SRAMs included  | 25,611 um2, 61%      | 24,520 um2, 59%                      |
+| Setup at SS (sign-off)                  | +9.9 ps              | +12.6 ps                             |
+| Hold at FF (sign-off)                   | +1.9 ps              | -11.4 ps in shift and capture, -2.0 ps in func |
+| Slew (sign-off electrical)              | met                  | 11 pins over 320 ps at SS, all clock-gate SE pins |
+| Power, workload at TT                   | 87.3 mW              | 86.1 mW                              |
+| Hold buffers and delay cells            | 742.0 um2, 3.74%     | 954.7 um2, 5.09% (over the 749.7 um2 that the recovery may spend) |
+| SLVT share of cells                     | 1.54%                | 2.25%                                |
 
 | Target                                   | Specification                             | Measured (run 17) |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
@@ -244,11 +260,20 @@ Open:
 - The buffers at far output ports cost those outputs time: sc0_rd_ready's
   clock to output is 806.3 ps at SS without derates in run 17's flat
   timing, about 37 ps inside its budget.
-- Starting utilization: release 1.3 (run 17) fills 55.29% of the frozen
-  core at the floorplan, taps included, against the requirements' 52%. The
-  area-recovery flow at the head brings the same RTL to 50.41% at the
-  floorplan, and the floorplan check now misses above 52.0%; the full run of
-  that flow (run 19) and release 1.4 are open.
+- Starting utilization and release 1.4: release 1.3 (run 17) fills 55.29%
+  of the frozen core at the floorplan, taps included, against the
+  requirements' 52%. The area-recovery flow at the head brings the same RTL
+  to 50.41%, and the floorplan check now misses above 52.0%. Its first full
+  run (run 19) misses hold by 11.4 ps at FF in shift and capture and 2.0 ps
+  in func, and has 11 slew misses at clock-gate SE pins: the clock gates'
+  leaf nets span more in its placement, the ECO halves 18 gates instead of
+  2, and the halves load scan_en and move their registers' clocks after
+  hold repair (physical design document, section 9.5). Its hold cells
+  take 954.7 um2 against the 749.7 um2 that the recovery may spend. The
+  tree stage now halves clock-gate groups at 40 um instead of 60, which
+  left 4 register clock pins over 55 ps at the tree stage against 431; the
+  flow has not been run past the tree stage with it. Release 1.4, its full
+  run, repeat build and `--release` are open.
 - One mutant of sign-off's draw survives there, the RS(10,8) decoder's
   output gate enable, which no port shows. The clock-gate checks of
   `tb/run.sh` catch it, but sign-off's bench may not reach inside the
