@@ -1395,5 +1395,8 @@ Run again from run 19's placed database with 40 um, the tree stage left 4
 register clock pins over 55 ps on its own estimate, all of them over 67
 ps (run 19: 431 and 4, run 17: 24 and none), with 680 more instances, and setup -5.4 ps and hold -39.3 ps before
 routing (run 19: -1.7 and +2.9 ps; hold is repaired at global route). The
-flow now uses 40 um. That was judged at the tree stage only: routing, the
-ECO, hold-cell area and sign-off on it are not yet run.
+flow now uses 40 um. Taken on through the global routing stage, the trial
+met the entry target for the first time: setup +24.9 ps at SS and hold
++3.3 ps at FF on global-route parasitics (run 19: +10.6 and -6.4 ps, run
+17: +8.1 and -7.4 ps), with no overflow. Detailed routing, the ECO, the
+hold-cell area and sign-off on it are not yet run.

@@ -114,6 +114,14 @@ wires' RC from M5, parasitics from placement) with the same script for run
 
 The trial's tree stage ended with 123,744 instances (run 19: 123,064),
 setup -5.4 ps and hold -39.3 ps. The flow takes 40 um from f5abad9. The
-trial was not routed, so its effect on the ECO's halving, on hold and on
-the hold-cell area is not known yet.
+trial then ran the global routing stage (``flow/route.tcl`` on 8 threads,
+36 minutes, 5.5 GB), with no overflow and 1,324,487 um of wire::
+
+    route entry: setup 24.9 ps at SS (u_mesh_port.awaiting_q[3]$_SDFF_PN0_/D), TNS 0.0 ps, hold 3.3 ps at FF on global-route parasitics, target setup +15 ps met
+
+Run 19's entry was +10.6 ps and -6.4 ps, and run 17's +8.1 ps and -7.4 ps.
+Hold repair at the entry found 137 endpoints under its margin (run 19: 181,
+run 17: 218). The trial was not routed in detail, so its effect on the
+ECO's halving, on the final hold and on the hold-cell area is not known
+yet.
 

@@ -271,9 +271,10 @@ Open:
   hold repair (physical design document, section 9.5). Its hold cells
   take 954.7 um2 against the 749.7 um2 that the recovery may spend. The
   tree stage now halves clock-gate groups at 40 um instead of 60, which
-  left 4 register clock pins over 55 ps at the tree stage against 431; the
-  flow has not been run past the tree stage with it. Release 1.4, its full
-  run, repeat build and `--release` are open.
+  left 4 register clock pins over 55 ps at the tree stage against 431, and
+  gave a route entry of +24.9 ps at SS and +3.3 ps of hold at FF in a trial
+  on run 19's placement; the flow has not been run past global routing with
+  it. Release 1.4, its full run, repeat build and `--release` are open.
 - One mutant of sign-off's draw survives there, the RS(10,8) decoder's
   output gate enable, which no port shows. The clock-gate checks of
   `tb/run.sh` catch it, but sign-off's bench may not reach inside the
