@@ -106,7 +106,7 @@ trim: $(BUILD)/trim.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/cts_mirror.tcl flow/digest.tcl $(SETUP) FORCE
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/restitch.tcl flow/cts_mirror.tcl flow/digest.tcl $(SETUP) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 # Mirroring runs in a session of its own (flow/cts_mirror.tcl gives why).

@@ -109,8 +109,8 @@ CLOCK_CORNERS     SS TT FF                          Corners of the clock report
 CLOCK_MODES       func shift capture                Modes of the clock report
 CLOCK_TIMEOUT     1800 s                            Limit of one clock-report session
 HOLD_TIMEOUT      1800 s                            Limit of one hold-report session
-SCAN_CHAINS       scan_chains.rpt beside the        Chain lengths that the flow
-                  database                          stitched
+SCAN_CHAINS       scan_chains_tree.rpt beside the   Chain lengths that the flow
+                  database                          stitched at the tree stage
 SCAN_TIMEOUT      3600 s                            Limit of the flush simulation
 FLOORPLAN_DB      build/flow/floorplan.odb          Floorplan database of the
                                                     floorplan check

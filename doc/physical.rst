@@ -425,6 +425,21 @@ tclk like every other. A synchronizer's first stage shifts straight into its
 own second stage, so no chain ends on a first stage. The flow writes the
 chains, in order, to ``build/flow/scan_chains.rpt``, one flop per line.
 
+The tree stage stitches the chains again once the tree is built and before
+timing repair (``flow/restitch.tcl``). A scan hop between two registers of
+one leaf net needs no hold buffer, and a hop between the leaves of two clock
+gates needed one in about a third of cases (section 9.6). Each chain keeps
+its first and last element, and with them its ports and their wires; the
+other flops are pooled by leaf net, the leaves are dealt to the chains from
+west to east in the order of the chains' first flops, and a leaf is split
+only where a chain is full. A chain then runs south through the western half
+of its leaves and back north through the eastern half, each leaf in
+nearest-neighbour order. Chain lengths stay within one synchronizer pair of
+the scan stage's, synchronizer pairs stay whole, and buffers that placement
+repair had put on a scan hop and that drive nothing after it are removed.
+The stage writes the chains, in order, to ``build/flow/scan_chains_tree.rpt``,
+which the scan flush simulation reads.
+
 
 =========
 7 Budgets

@@ -761,6 +761,16 @@ foreach name [dict keys $srams] {
 write_db $build/cts_sram.odb
 
 # ------------------------------------------------------------------------------
+# Scan chains along the leaves
+# ------------------------------------------------------------------------------
+
+# With the leaves known, the chains are stitched again leaf by leaf, so that
+# few scan hops cross between clock branches (flow/restitch.tcl gives why).
+source flow/restitch.tcl
+restitch_by_leaf $build/scan_chains_tree.rpt
+write_db $build/cts_restitched.odb
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 

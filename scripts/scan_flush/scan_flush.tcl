@@ -7,7 +7,7 @@ source flow/settings.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/final.odb"}]
 set out_dir  [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/scripts"}]
 set chains_report [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : \
-  "[file dirname $database]/scan_chains.rpt"}]
+  "[file dirname $database]/scan_chains_tree.rpt"}]
 set timeout [expr {[info exists ::env(SCAN_TIMEOUT)] ? $::env(SCAN_TIMEOUT) : 3600}]
 
 set bench_dir [file dirname [info script]]
