@@ -1415,3 +1415,87 @@ met the entry target for the first time: setup +24.9 ps at SS and hold
 +3.3 ps at FF on global-route parasitics (run 19: +10.6 and -6.4 ps, run
 17: +8.1 and -7.4 ps), with no overflow. Detailed routing, the ECO, the
 hold-cell area and sign-off on it are not yet run.
+
+9.6 Scan hops and hold cells
+----------------------------
+
+Run 20 is a clean build of the flow with the 40 um group span (0d33d7d). At
+its tree stage, hold repair put 9,069 cells (925.6 um2) into the design, of
+which 6,540 drive a scan input, against the 749.7 um2 that release 1.2's
+hold cells took and the area recovery may not exceed. The cause was read
+with ``scripts/scan_hops`` on the tree stage's database before repair
+(``cts_sram.odb``, placement parasitics, both corners, 10 ps repair margin):
+
+========================================= ======== =========== ============
+Scan hops of run 20, before repair        Hops     Under 10 ps Under 0 ps
+========================================= ======== =========== ============
+Both flops on one leaf net                5,711    0           0
+Leaves of one clock gate's clones         937      230         (in below)
+Leaves of different gates or leaf buffers 19,593   6,310       1,390 (all
+                                                               leaf
+                                                               crossings)
+========================================= ======== =========== ============
+
+A hop on one leaf net shares its whole clock path, so common-path pessimism
+removal takes back the derating, and its worst hold slack was +19.8 ps. A
+hop between leaves sees the skew between their arrivals (the leaves' mean
+late arrival on tclk at SS spreads from 573 to 652 ps, 603 to 631 ps
+between the 5th and 95th percentiles) and the 5% derating of the clock path
+below the point where the two branches part. The worst hop,
+``g_slot[0].second_q[124]`` into ``g_slot[1].second_q[124]``, had -31.6 ps
+at FF: its capturing gate clone drives a long leaf wire and its register's
+clock came 47 ps after the launching one. Hold repair fixes each hop with
+one HB4xp67, the kit's delay cell with the most delay per area (HB1xp67 to
+HB4xp67 at SS, RVT, 10 ps input slew and 0.72 fF: 28, 42, 58 and 75 ps for
+0.058, 0.073, 0.087 and 0.102 um2), so every leaf crossing under the margin
+costs 0.102 um2. The scan stage stitched by location before there was a
+tree, and the gate groups lie mixed together in the strip, so three in four
+hops crossed leaves.
+
+Two other orders were tried at the scan stage only, before there is a tree,
+where the clock gates stand for the leaves. Stitching each gate's flops
+together as one group left 333 hops between gates, but the scan wire grew
+from 30,548 to 170,835 um at the scan stage's first placement and chain
+ends lay up to 324.6 um from the north edge (110.6 um before), far from the
+scan ports. Keeping the columns and ordering by gate within tiles along
+each chain, worked out on the flop locations without a run, left 9,948
+gate changes for 57,348 um of wire with 10 um tiles and 4,659 for 170,173
+um with 80 um tiles (18,720 for 29,369 um as stitched): the gates' flops
+lie mixed together, so an order by gate must span them. After the tree, a
+leaf is a compact group of at most 40 um half perimeter, and an order by
+leaf spans far less.
+
+The tree stage now stitches the chains again leaf by leaf (section 6). On
+run 20's placed database (trial at 4 threads):
+
+========================================= ================ ================
+Figure                                    Run 20           Stitched by leaf
+========================================= ================ ================
+Hops between leaves                       20,529           2,194
+Leaf crossings under 10 ps, before repair 6,540            286
+Hold cells after the tree stage           9,069, 925.6 um2 2,843, 290.2 um2
+Hold cells on scan inputs                 6,540            296
+Instances after the tree stage            123,744          117,550
+Setup at SS after the tree stage          -5.4 ps          -9.2 ps
+Scan wire (flop origins, Manhattan)       61,934 um        111,052 um
+========================================= ================ ================
+
+The price is 49,100 um of scan wire, about 5% of the 960,000 um of
+half-perimeter wire that the tree stage's legalization reported, on the QN
+nets that also carry data.
+
+Run 21 took the change through the whole flow on run 20's placement
+(``runs/20_scan_hops.rst``). Global routing had no overflow and 1,389,154
+um of wire (run 20: 1,324,487 um), with M2 at 44.0% and M3 at 52.0% of
+their tracks (42.8% and 50.1%). The route entry fell to +7.9 ps at a mesh
+line clock-gate enable fed by ms_wd_valid, the path of the pending route
+entry row (run 20: +24.9 ps), and detailed routing and the ECO's reroute
+took longer (62.6 and 90.2 minutes against 46.6 and 51.3 in run 19). The
+final database holds 3,106 hold cells of 316.5 um2, 299 of them on scan
+inputs, against 954.7 um2 in run 19 and the 749.7 um2 limit; the final
+stage reads +11.36 ps of setup at SS and +3.20 ps of hold. The ECO halved
+2 clock gates (run 19: 18). The trim stage left 22 pins over the 320 ps
+slew limit at SS: 18 inputs of logic cells, the six that were traced on two
+functional nets of 27 and 30 sinks that placement repair buffered, and 4
+clock-gate SE pins. The trim stage swaps thresholds only; a driver that
+needs a larger size is not handled after the ECO's reroute, which is open.

@@ -38,6 +38,8 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 16  `Port buffers <16_clean_run.rst>`_   sign-off     +9.5     0        +0.6  0        0      25,623 um2, 61%
 17  `Repeat <17_repeat.rst>`_            sign-off     +9.9     0        +1.9  0        0      25,611 um2, 61%
 19  `Area <19_area.rst>`_                sign-off     +12.6    0        -11.4 0        0      24,520 um2, 59%
+20  `Scan hops <20_scan_hops.rst>`_      global route +24.9    0        +3.3  0        ---    24,889 um2, 59%
+21  `Scan hops <20_scan_hops.rst>`_      final        +11.4    0        +3.2  0        0      24,316 um2, 58%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
@@ -63,6 +65,12 @@ Run 17 is release 1.3. Run 19 is the first build with the area plan's cell
 list and mapping; sign-off ran only its slack, electrical, power and size
 checks, and the first two failed (hold at FF in shift and capture, and 11
 slew misses at clock-gate SE pins at SS).
+Run 20 is a clean build of the flow with the 40 um group span, stopped in
+detailed routing; its row gives the route entry on global-route
+parasitics. Run 21 adds the scan chains stitched by clock leaf at the tree
+stage; its row gives the final stage's own timing (setup at SS, hold at FF
+with the ECO's extraction), and its trim stage left 22 pins over the slew
+limit, so it is not signed off.
 
 ``runs/signoff.csv`` holds the figures of run 17 as ``signoff run --record``
 wrote them (``make signoff RECORD=1``); it is not edited by hand. The

@@ -38,23 +38,31 @@ synthesis leaves out the buffering that placement removes anyway. The same
 RTL then fills 50.41% of the frozen core at the floorplan, against 55.29%
 in run 17. Run 19, the first full build of that flow (`make signoff-build
 THREADS=8 ROUTE_THREADS=12` from an empty build folder in a clean clone of
-4d55bac, runs/19_area.rst), is not signed off: sign-off's slack and electrical checks fail on it, so the
-table below stays at run 17, and the committed views are still run 17's,
-which a build of the head's flow does not reproduce. The following table
-puts run 19 beside release 1.3.
+4d55bac, runs/19_area.rst), failed sign-off's slack and electrical checks.
+The tree stage has since halved clock-gate groups at 40 um instead of 60
+(run 20, a clean build of 0d33d7d stopped in detailed routing) and stitches
+the scan chains again along the clock leaves (run 21, a41036c, built in a
+clean clone from run 20's placed stages with `make gds THREADS=8
+ROUTE_THREADS=12` and the views; runs/20_scan_hops.rst). Run 21 is not
+signed off either: its trim stage leaves 22 pins over the 320 ps slew
+limit at SS. The table below therefore stays at run 17, and the committed
+views are still run 17's, which a build of the head's flow does not
+reproduce. The following table puts runs 19 and 21 beside release 1.3;
+run 21's figures are the flow's own (final stage, and hold cells counted
+on its database) unless marked as sign-off's.
 
-| Figure                                  | Release 1.3 (run 17) | Run 19 (head's flow, not signed off) |
-|-----------------------------------------|----------------------|--------------------------------------|
-| Logic cells at synthesis                | 94,443               | 93,215                               |
-| Standard-cell area at synthesis         | 15,478.0 um2         | 13,436.4 um2                         |
-| Utilization at the floorplan, taps included | 55.29%           | 50.41%                               |
-| Design area at the end, SRAMs included  | 25,611 um2, 61%      | 24,520 um2, 59%                      |
-| Setup at SS (sign-off)                  | +9.9 ps              | +12.6 ps                             |
-| Hold at FF (sign-off)                   | +1.9 ps              | -11.4 ps in shift and capture, -2.0 ps in func |
-| Slew (sign-off electrical)              | met                  | 11 pins over 320 ps at SS, all clock-gate SE pins |
-| Power, workload at TT                   | 87.3 mW              | 86.1 mW                              |
-| Hold buffers and delay cells            | 742.0 um2, 3.74%     | 954.7 um2, 5.09% (over the 749.7 um2 that the recovery may spend) |
-| SLVT share of cells                     | 1.54%                | 2.25%                                |
+| Figure                                  | Release 1.3 (run 17) | Run 19 (not signed off) | Run 21 (head's flow, not signed off) |
+|-----------------------------------------|----------------------|-------------------------|--------------------------------------|
+| Logic cells at synthesis                | 94,443               | 93,215                  | 93,215                               |
+| Standard-cell area at synthesis         | 15,478.0 um2         | 13,436.4 um2            | 13,436.4 um2                         |
+| Utilization at the floorplan, taps included | 55.29%           | 50.41%                  | 50.41%                               |
+| Design area at the end, SRAMs included  | 25,611 um2, 61%      | 24,520 um2, 59%         | 24,316 um2, 58%                      |
+| Setup at SS                             | +9.9 ps (sign-off)   | +12.6 ps (sign-off)     | +11.4 ps (final stage)               |
+| Hold at FF                              | +1.9 ps (sign-off)   | -11.4 ps in shift and capture, -2.0 ps in func (sign-off) | +3.2 ps (final stage) |
+| Slew                                    | met (sign-off)       | 11 pins over 320 ps at SS (sign-off) | 22 pins over 320 ps at SS (trim stage) |
+| Power, workload at TT                   | 87.3 mW              | 86.1 mW                 | not yet read                         |
+| Hold buffers and delay cells            | 742.0 um2, 3.74%     | 954.7 um2, 5.09%        | 316.5 um2, 1.71% (3,106 cells)       |
+| SLVT share of cells                     | 1.54%                | 2.25%                   | 2.23%                                |
 
 | Target                                   | Specification                             | Measured (run 17) |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
@@ -264,17 +272,18 @@ Open:
   of the frozen core at the floorplan, taps included, against the
   requirements' 52%. The area-recovery flow at the head brings the same RTL
   to 50.41%, and the floorplan check now misses above 52.0%. Its first full
-  run (run 19) misses hold by 11.4 ps at FF in shift and capture and 2.0 ps
-  in func, and has 11 slew misses at clock-gate SE pins: the clock gates'
-  leaf nets span more in its placement, the ECO halves 18 gates instead of
-  2, and the halves load scan_en and move their registers' clocks after
-  hold repair (physical design document, section 9.5). Its hold cells
-  take 954.7 um2 against the 749.7 um2 that the recovery may spend. The
-  tree stage now halves clock-gate groups at 40 um instead of 60, which
-  left 4 register clock pins over 55 ps at the tree stage against 431, and
-  gave a route entry of +24.9 ps at SS and +3.3 ps of hold at FF in a trial
-  on run 19's placement; the flow has not been run past global routing with
-  it. Release 1.4, its full run, repeat build and `--release` are open.
+  run (run 19) missed hold and slew and spent 954.7 um2 on hold cells
+  against the 749.7 um2 that the recovery may spend (physical design
+  document, section 9.5). The tree stage now halves clock-gate groups at
+  40 um and stitches the scan chains again leaf by leaf, since a scan hop
+  between the leaves of two clock gates needed a hold cell in a third of
+  cases and one on a single leaf never did (section 9.6). In run 21 the
+  hold cells take 316.5 um2, hold is +3.2 ps and setup +11.4 ps at the
+  final stage, and the ECO halved 2 gates (run 19: 18), but the trim stage
+  leaves 22 pins over the 320 ps slew limit at SS (18 logic inputs on
+  buffered functional nets, 4 clock-gate SE pins), which it cannot fix by
+  threshold swaps, and the route entry fell to +7.9 ps. Sign-off's full
+  run, the views, the repeat build and `--release` of release 1.4 are open.
 - One mutant of sign-off's draw survives there, the RS(10,8) decoder's
   output gate enable, which no port shows. The clock-gate checks of
   `tb/run.sh` catch it, but sign-off's bench may not reach inside the
