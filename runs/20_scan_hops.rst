@@ -125,3 +125,28 @@ and the SRAMs). ``make signoff-vt`` on the final database::
     PASS  SLVT share 2.23% of cells, limit 35%
 
 so the hold cells take 1.71% of the 18,539.5 um2 of standard cells.
+
+Sign-off items
+==============
+
+The trim line showed slew misses, so the whole sign-off was not run.
+``signoff run --only slack,electrical,power,size`` on run 21's build, with
+its own output folder, gave::
+
+    PASS  size         2 of 2 items passed, 44 s
+    FAIL  electrical   10 of 19 items passed, 1636 s
+            fail slew/func/SS: 22 pins over; worst _134960_/A1 0.3362 ns (at most 0.32), _134446_/A1 0.3354 ns (at most 0.32)
+            fail slew/func/TT: 4 pins over; worst g_port[1].u_port.g_slot[1].u_row0_cg.u_icg_clone1/SE 0.3229 ns (at most 0.32), ...
+            fail slew/func/FF: 7 pins over; worst g_port[1].u_port.g_slot[1].u_row0_cg.u_icg_clone1/SE 0.3308 ns (at most 0.32), ...
+    PASS  slack        69 of 69 items passed, 1642 s
+    PASS  power        5 of 5 items passed, 1754 s
+    figures: synth_cells=93217 power_mw=90 period_ns=0.909 setup_slack_ns=0.011355 hold_slack_ns=0.004521
+
+Shift and capture read the same slew misses as func. Hold is met in every
+mode and corner, the worst +4.5 ps at FF in shift and capture (ms_req_write
+into ``u_mesh_port.awaiting_q[0]``) and +4.8 ps in func. The report gives
+89.9997 mW in the TT workload: 49.2 mW in the SRAMs, 18.3 mW in the clock
+network, 12.4 mW sequential and 10.1 mW combinational; 44.9 mW internal,
+20.0 mW switching, 1.1 mW leakage. That is 3.9 mW over run 19 and 2.7 mW
+over the 87.3 mW of release 1.2, which the area recovery may not exceed.
+Run 19's split was not kept, so where the increase lies is not yet shown.

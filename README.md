@@ -44,12 +44,13 @@ The tree stage has since halved clock-gate groups at 40 um instead of 60
 the scan chains again along the clock leaves (run 21, a41036c, built in a
 clean clone from run 20's placed stages with `make gds THREADS=8
 ROUTE_THREADS=12` and the views; runs/20_scan_hops.rst). Run 21 is not
-signed off either: its trim stage leaves 22 pins over the 320 ps slew
-limit at SS. The table below therefore stays at run 17, and the committed
+signed off either: `signoff run --only slack,electrical,power,size` on
+its build passes slack (69 of 69) but fails electrical, with 22 pins over
+the 320 ps slew limit at SS, and its power is 90.0 mW. The table below therefore stays at run 17, and the committed
 views are still run 17's, which a build of the head's flow does not
 reproduce. The following table puts runs 19 and 21 beside release 1.3;
-run 21's figures are the flow's own (final stage, and hold cells counted
-on its database) unless marked as sign-off's.
+run 21's hold cells are counted on its final database and its SLVT share
+is `make signoff-vt`'s.
 
 | Figure                                  | Release 1.3 (run 17) | Run 19 (not signed off) | Run 21 (head's flow, not signed off) |
 |-----------------------------------------|----------------------|-------------------------|--------------------------------------|
@@ -57,10 +58,10 @@ on its database) unless marked as sign-off's.
 | Standard-cell area at synthesis         | 15,478.0 um2         | 13,436.4 um2            | 13,436.4 um2                         |
 | Utilization at the floorplan, taps included | 55.29%           | 50.41%                  | 50.41%                               |
 | Design area at the end, SRAMs included  | 25,611 um2, 61%      | 24,520 um2, 59%         | 24,316 um2, 58%                      |
-| Setup at SS                             | +9.9 ps (sign-off)   | +12.6 ps (sign-off)     | +11.4 ps (final stage)               |
-| Hold at FF                              | +1.9 ps (sign-off)   | -11.4 ps in shift and capture, -2.0 ps in func (sign-off) | +3.2 ps (final stage) |
-| Slew                                    | met (sign-off)       | 11 pins over 320 ps at SS (sign-off) | 22 pins over 320 ps at SS (trim stage) |
-| Power, workload at TT                   | 87.3 mW              | 86.1 mW                 | not yet read                         |
+| Setup at SS                             | +9.9 ps (sign-off)   | +12.6 ps (sign-off)     | +11.4 ps (sign-off)                  |
+| Hold, worst of all modes and corners    | +1.9 ps at FF (sign-off) | -11.4 ps at FF in shift and capture, -2.0 ps in func (sign-off) | +4.5 ps at FF in shift and capture, +4.8 ps in func (sign-off) |
+| Slew                                    | met (sign-off)       | 11 pins over 320 ps at SS (sign-off) | 22 pins over 320 ps at SS, 4 at TT, 7 at FF (sign-off) |
+| Power, workload at TT                   | 87.3 mW              | 86.1 mW                 | 90.0 mW (sign-off), over release 1.2's 87.3 mW |
 | Hold buffers and delay cells            | 742.0 um2, 3.74%     | 954.7 um2, 5.09%        | 316.5 um2, 1.71% (3,106 cells)       |
 | SLVT share of cells                     | 1.54%                | 2.25%                   | 2.23%                                |
 
@@ -282,8 +283,12 @@ Open:
   final stage, and the ECO halved 2 gates (run 19: 18), but the trim stage
   leaves 22 pins over the 320 ps slew limit at SS (18 logic inputs on
   buffered functional nets, 4 clock-gate SE pins), which it cannot fix by
-  threshold swaps, and the route entry fell to +7.9 ps. Sign-off's full
-  run, the views, the repeat build and `--release` of release 1.4 are open.
+  threshold swaps, and the route entry fell to +7.9 ps. Its power in the
+  TT workload is 90.0 mW against release 1.2's 87.3 mW, which the
+  recovery may not exceed; where the 3.9 mW over run 19 comes from is not
+  yet established (the restitched chains add about 49,000 um of scan wire
+  on data-carrying QN nets). Sign-off's full run, committed views, the
+  repeat build and `--release` of release 1.4 are open.
 - One mutant of sign-off's draw survives there, the RS(10,8) decoder's
   output gate enable, which no port shows. The clock-gate checks of
   `tb/run.sh` catch it, but sign-off's bench may not reach inside the
