@@ -429,8 +429,11 @@ The tree stage stitches the chains again once the tree is built and before
 timing repair (``flow/restitch.tcl``). A scan hop between two registers of
 one leaf net needs no hold buffer, and a hop between the leaves of two clock
 gates needed one in about a third of cases (section 9.6). Each chain keeps
-its first and last element, and with them its ports and their wires; the
-other flops are pooled by leaf net, the leaves are dealt to the chains from
+its first and last element, and with them its ports and their wires. With
+``restitch_penalty`` above 0, as the flow runs, each chain also keeps its
+flops and takes them in nearest-neighbour order from its first element,
+where a step to another leaf costs the penalty (5 um) on top of its length.
+With 0 (run 21), the other flops are pooled by leaf net, the leaves are dealt to the chains from
 west to east in the order of the chains' first flops, and a leaf is split
 only where a chain is full. A chain then runs south through the western half
 of its leaves and back north through the eastern half, each leaf in
@@ -1499,3 +1502,31 @@ slew limit at SS: 18 inputs of logic cells, the six that were traced on two
 functional nets of 27 and 30 sinks that placement repair buffered, and 4
 clock-gate SE pins. The trim stage swaps thresholds only; a driver that
 needs a larger size is not handled after the ECO's reroute, which is open.
+
+Run 21's power in the TT workload was 90.0 mW, against 86.1 mW in run 19
+and the 87.3 mW of release 1.2 that the recovery may not exceed. With
+OpenSTA's default activity on the two global-route databases of one
+placement, run 21 draws 3.8% more than run 20, about the same share: the
+49,100 um of scan wire hang on QN nets that switch with the data. Whole
+leaves therefore buy more hold area than the limit needs at a power that
+it does not allow. A nearest-neighbour order inside each chain, with a
+penalty for a step to another leaf, trades the two (worked out on run 20's
+hop table, ``runs/20_scan_hops.rst``): 5 um halves the leaf crossings for
+3,800 um of wire, and 10 um takes them to 8,509 for 17,700 um. The flow
+now uses 5 um. Its tree stage on run 20's placed database (8 threads):
+
+========================================= ================ ================
+Figure                                    Whole leaves     Penalty 5 um
+========================================= ================ ================
+Hops between leaves                       2,194            10,460
+Scan wire (flop origins, Manhattan)       111,052 um       66,013 um
+Hold cells after the tree stage           2,843, 290.2 um2 5,974, 609.7 um2
+Hold cells on scan inputs                 296              3,437
+Setup at SS after the tree stage          -9.2 ps          -9.0 ps
+========================================= ================ ================
+
+against 9,069 cells and 925.6 um2 for the chains as the scan stage left
+them. Runs 19 and 21 added 28 and 26 um2 of hold cells after the tree
+stage, so about 640 um2 is expected at the end, under the 749.7 um2 limit,
+with 4,100 um of scan wire over the scan stage's order instead of 49,100
+um. Global routing, power and sign-off on it have not been run.

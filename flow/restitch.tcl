@@ -175,6 +175,44 @@ proc restitch_walk {from elements} {
   return $order
 }
 
+# Nearest-neighbour order of a chain's middle elements, in which a step to
+# another leaf costs its distance plus the penalty (um, database units here)
+proc restitch_penalty_walk {from from_leaf elements penalty} {
+  set n [llength $elements]
+  for {set i 0} {$i < $n} {incr i} {
+    set element [lindex $elements $i]
+    lassign [restitch_point [lindex $element 0]] x y
+    set xs($i) $x
+    set ys($i) $y
+    set leaf($i) [restitch_leaf [lindex $element 0]]
+    lassign [restitch_point [lindex $element end]] x y
+    set xe($i) $x
+    set ye($i) $y
+    set le($i) [restitch_leaf [lindex $element end]]
+    set left($i) 1
+  }
+  lassign $from px py
+  set pl $from_leaf
+  set order {}
+  while {[array size left]} {
+    set best ""
+    set best_cost ""
+    foreach i [array names left] {
+      set cost [expr {abs($xs($i) - $px) + abs($ys($i) - $py) + ($leaf($i) eq $pl ? 0 : $penalty)}]
+      if {$best_cost eq "" || $cost < $best_cost || ($cost == $best_cost && $i < $best)} {
+        set best_cost $cost
+        set best $i
+      }
+    }
+    unset left($best)
+    lappend order [lindex $elements $best]
+    set px $xe($best)
+    set py $ye($best)
+    set pl $le($best)
+  }
+  return $order
+}
+
 proc restitch_by_leaf {report_file} {
   set block [ord::get_db_block]
 
@@ -310,18 +348,27 @@ proc restitch_by_leaf {report_file} {
         lappend located [list [expr {$sx / $n}] [expr {$sy / $n}] $part]
       }
     }
-    set by_x [lsort -real -index 0 $located]
-    set half [expr {([llength $by_x] + 1) / 2}]
-    set west [lsort -real -decreasing -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
-    set east [lsort -real -index 1 [lrange $by_x $half end]]
-    set new [list $head]
-    set from [restitch_point [lindex $head end]]
-    foreach item [concat $west $east] {
-      set walked [restitch_walk $from [lindex $item 2]]
-      lappend new {*}$walked
-      set from [restitch_point [lindex $walked end end]]
+    if {$::restitch_penalty > 0} {
+      set new [list $head]
+      lappend new {*}[restitch_penalty_walk [restitch_point [lindex $head end]] \
+        [restitch_leaf [lindex $head end]] [lrange $elements 1 end-1] \
+        [expr {round($::restitch_penalty * [$block getDbUnitsPerMicron])}]]
+      lappend new $tail
+      set located [lrange $elements 1 end-1]
+    } else {
+      set by_x [lsort -real -index 0 $located]
+      set half [expr {([llength $by_x] + 1) / 2}]
+      set west [lsort -real -decreasing -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
+      set east [lsort -real -index 1 [lrange $by_x $half end]]
+      set new [list $head]
+      set from [restitch_point [lindex $head end]]
+      foreach item [concat $west $east] {
+        set walked [restitch_walk $from [lindex $item 2]]
+        lappend new {*}$walked
+        set from [restitch_point [lindex $walked end end]]
+      }
+      lappend new $tail
     }
-    lappend new $tail
     set sequence [concat {*}$new]
     set old_sequence [concat {*}$elements]
     if {$sequence ne $old_sequence} {

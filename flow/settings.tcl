@@ -195,6 +195,12 @@ set post_cts_flavours        {RVT LVT SLVT}
 set hold_margin              10
 set post_cts_setup_passes     5
 
+# Scan chains stitched again at the tree stage (flow/restitch.tcl): with a
+# penalty above 0 (um), each chain keeps its flops and takes them in
+# nearest-neighbour order, where a step to another leaf costs the penalty
+# on top of its length; with 0, the chains take whole leaves.
+set restitch_penalty         5
+
 # Leaf buffer of each group of ungated registers on the mclk root, in place
 # of a gate copy
 set cts_free_leaf_cell       BUFx12_ASAP7_75t_L

@@ -150,3 +150,49 @@ network, 12.4 mW sequential and 10.1 mW combinational; 44.9 mW internal,
 20.0 mW switching, 1.1 mW leakage. That is 3.9 mW over run 19 and 2.7 mW
 over the 87.3 mW of release 1.2, which the area recovery may not exceed.
 Run 19's split was not kept, so where the increase lies is not yet shown.
+
+Power of the restitched chains
+==============================
+
+``report_power -corner slow`` with OpenSTA's default activity, test pins at
+their functional values, on the global routing stage's databases of runs
+20 and 21 (same placement; not the sign-off workload)::
+
+    run 20  Sequential 2.50e-02  Combinational 5.61e-02  Clock 1.15e-02  Total 1.04e-01
+    run 21  Sequential 2.62e-02  Combinational 5.86e-02  Clock 1.16e-02  Total 1.08e-01
+
+Run 21 draws 3.8% more, about what sign-off's workload shows against run
+19 (90.0 against 86.1 mW). The chains stitched by whole leaves add 49,100
+um of scan wire on QN nets, which switch with the data.
+
+A penalty between the two orders
+--------------------------------
+
+Worked out on run 20's scan hop table (flop locations and leaves of
+``cts_sram.odb``), with each chain keeping its flops, ends and ports and
+taking them in nearest-neighbour order, where a step to another leaf costs
+a penalty on top of its length; hold cells are estimated from the share of
+leaf crossings under the margin by leaf arrival difference in run 20
+(which gives 6,468 for the chains as stitched, against 6,540 counted)::
+
+    as stitched: wire 61934, crossings 20530, est. cells 6468
+    P=5 all: wire 65751, crossings 10450, est. cells 3311
+    P=10 all: wire 79666, crossings 8509, est. cells 2695
+    P=20 rate: wire 96902, crossings 8399, est. cells 2178
+
+A 5 um penalty halves the crossings for 3,800 um of wire. Weighting the
+penalty by the crossing's hold risk from the leaves' arrival difference
+gave no better trade (``P=5 rate``: 11,943 crossings, 66,566 um), because
+most leaf means lie within 10 ps of each other and the misses come from
+the derated uncommon clock path. ``flow/restitch.tcl`` in the flow then
+gave 10,460 crossings and 66,013 um on the tree database of the 4-thread
+trial, whose digests equal run 21's. The tree stage with it, run directly
+(``flow/cts.tcl`` and ``flow/cts_mirror.tcl`` at 8 threads) in a copy of
+run 20's placed stages, gave::
+
+    restitch: 26265 flops in 24 chains, 2151 leaves, hops between leaves 20529 before and 10460 after, scan wire 61934 um before and 66013 um after (flop origins)
+    [INFO RSZ-0046] Found 6211 endpoints with hold violations.
+    digest: tree stage, 120783 instances, cells 5b280e4c6d07, routes none, setup -9.0430 ps, hold -39.0736 ps
+
+and its ``cts.odb`` holds 5,974 hold cells of 609.7 um2, 3,437 of them on
+scan inputs. Its global route and everything after it have not been run.

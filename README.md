@@ -43,7 +43,9 @@ The tree stage has since halved clock-gate groups at 40 um instead of 60
 (run 20, a clean build of 0d33d7d stopped in detailed routing) and stitches
 the scan chains again along the clock leaves (run 21, a41036c, built in a
 clean clone from run 20's placed stages with `make gds THREADS=8
-ROUTE_THREADS=12` and the views; runs/20_scan_hops.rst). Run 21 is not
+ROUTE_THREADS=12` and the views; runs/20_scan_hops.rst). The head's flow
+has since changed that order to a nearest-neighbour one with a penalty
+for a step to another leaf, judged at the tree stage only. Run 21 is not
 signed off either: `signoff run --only slack,electrical,power,size` on
 its build passes slack (69 of 69) but fails electrical, with 22 pins over
 the 320 ps slew limit at SS, and its power is 90.0 mW. The table below therefore stays at run 17, and the committed
@@ -287,8 +289,14 @@ Open:
   TT workload is 90.0 mW against release 1.2's 87.3 mW, which the
   recovery may not exceed; where the 3.9 mW over run 19 comes from is not
   yet established (the restitched chains add about 49,000 um of scan wire
-  on data-carrying QN nets). Sign-off's full run, committed views, the
-  repeat build and `--release` of release 1.4 are open.
+  on data-carrying QN nets). The head's flow therefore keeps each chain's
+  flops and orders them by nearest neighbour with a 5 um penalty for a
+  step to another leaf: at the tree stage on run 20's placement this gave
+  5,974 hold cells of 609.7 um2 for 4,100 um more scan wire instead of
+  49,100 um (physical design document, section 9.6); it has not been run
+  past the tree stage. The slew misses after the ECO are not yet fixed.
+  Sign-off's full run, committed views, the repeat build and `--release`
+  of release 1.4 are open.
 - One mutant of sign-off's draw survives there, the RS(10,8) decoder's
   output gate enable, which no port shows. The clock-gate checks of
   `tb/run.sh` catch it, but sign-off's bench may not reach inside the
