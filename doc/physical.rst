@@ -1529,4 +1529,11 @@ against 9,069 cells and 925.6 um2 for the chains as the scan stage left
 them. Runs 19 and 21 added 28 and 26 um2 of hold cells after the tree
 stage, so about 640 um2 is expected at the end, under the 749.7 um2 limit,
 with 4,100 um of scan wire over the scan stage's order instead of 49,100
-um. Global routing, power and sign-off on it have not been run.
+um. Its global route had no overflow, but the route entry fell to -0.1 ps
+(whole leaves +7.9 ps, run 20 +24.9 ps), and with default activity it drew
+107 mW against run 20's 104 and run 21's 108 mW: sequential power follows
+the scan wire, but most of the rise is combinational, in the setup repair
+of the route stage. The power cost of restitching is therefore not
+settled, and the mesh line clock-gate enables from ms_wd_valid (the route
+entry pending row) limit both orders. Detailed routing and sign-off on
+the penalty order have not been run.

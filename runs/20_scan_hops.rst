@@ -195,4 +195,19 @@ run 20's placed stages, gave::
     digest: tree stage, 120783 instances, cells 5b280e4c6d07, routes none, setup -9.0430 ps, hold -39.0736 ps
 
 and its ``cts.odb`` holds 5,974 hold cells of 609.7 um2, 3,437 of them on
-scan inputs. Its global route and everything after it have not been run.
+scan inputs. Its global routing stage (``flow/route.tcl`` run directly at
+8 and 12 threads) had no overflow and 1,347,248 um of wire, but::
+
+    route entry: setup -0.1 ps at SS (u_mesh_port.g_line[0].u_line_cg.u_icg_clone5/ENA), TNS -0.1 ps, hold -45.5 ps at FF on global-route parasitics, target setup +15 ps MISSED
+
+and the same power report on its database::
+
+    penalty Sequential 2.56e-02  Combinational 5.79e-02  Clock 1.15e-02  Total 1.07e-01
+
+Sequential power follows the scan wire (run 20 4.56, penalty 4.90, run 21
+5.42 mW of switching), but most of the increase over run 20 is
+combinational (56.1, 57.9 and 58.6 mW), where the route stage's setup
+repair works harder as the entry slack falls (+24.9, -0.1 and +7.9 ps).
+So the scan wire is not the whole cause of run 21's power, and the
+penalty order does not restore run 20's entry. Detailed routing was not
+run on it.

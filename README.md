@@ -289,12 +289,14 @@ Open:
   TT workload is 90.0 mW against release 1.2's 87.3 mW, which the
   recovery may not exceed; where the 3.9 mW over run 19 comes from is not
   yet established (the restitched chains add about 49,000 um of scan wire
-  on data-carrying QN nets). The head's flow therefore keeps each chain's
+  on data-carrying QN nets, but see below). The head's flow therefore keeps each chain's
   flops and orders them by nearest neighbour with a 5 um penalty for a
   step to another leaf: at the tree stage on run 20's placement this gave
   5,974 hold cells of 609.7 um2 for 4,100 um more scan wire instead of
-  49,100 um (physical design document, section 9.6); it has not been run
-  past the tree stage. The slew misses after the ECO are not yet fixed.
+  49,100 um (physical design document, section 9.6); at global route its
+  entry is -0.1 ps and its power with default activity sits between run
+  20's and run 21's, so the power rise is mostly in the route stage's setup
+  repair and is not settled. It has not been run past global routing. The slew misses after the ECO are not yet fixed.
   Sign-off's full run, committed views, the repeat build and `--release`
   of release 1.4 are open.
 - One mutant of sign-off's draw survives there, the RS(10,8) decoder's
