@@ -328,8 +328,9 @@ Old-format write rate on ms_wd            One line every two cycles to
                                           or both
 Lockstep read rate                        One pair every ceil(8 / LANES)
                                           cycles, set by the codec
-Migration and read-modify-write           One pair every four cycles, set by
-                                          the banks and the encoder
+Migration and read-modify-write           At most one pair every four
+                                          cycles, set by the banks and the
+                                          encoder
 ========================================= ====================================
 
 The corrected-codeword and poison events are registered once at the top level

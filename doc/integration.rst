@@ -247,8 +247,9 @@ scan_out    out    ---        data       ---        24 chain outputs
 =========== ====== ========== ========== ========== ============================
 
 The block has full scan with 24 chains, from scan_in[i] to scan_out[i]. The
-chains are balanced in length and stitched by location, each within one
-clock tree. The scan flops are SDFH cells, which have only an inverted
+chains are balanced in length and stitched by location. The pclk tree's
+flops lie in the middle of the last chain, so both ends of every chain are
+on the mclk tree. The scan flops are SDFH cells, which have only an inverted
 output, so every flop inverts the shifted data and a chain of odd length
 inverts as a whole. The order, length and inversion of each chain are handed
 over with the netlist.

@@ -175,8 +175,10 @@ cycle and was not taken in it.
 2.4 APB3
 --------
 
-The port is an APB3 slave. Every access has wait states, because it crosses
-to mclk and back. apb_pready rises within 16 pclk cycles of the later of the
+The port is an APB3 slave. Every access that reaches the mclk side has wait
+states, because it crosses to mclk and back. One that starts while the pclk
+side sees the mclk domain in reset ends with PSLVERR in its first access
+cycle. apb_pready rises within 16 pclk cycles of the later of the
 access's setup phase and the end of the pclk reset, with mclk running, even
 while mrst_n is asserted. apb_pslverr is valid only in the cycle in which
 apb_pready is high. apb_prdata is valid in that cycle for a read that ends
@@ -327,7 +329,7 @@ The following table gives the figures that the testbench's workload run
 measures, with their names as printed and their limits. Latency counts mclk
 edges from the edge that takes the last read beat to the edge at which
 ms_rd_valid is first high for that read, with no other response waiting for
-ms_rd.
+ms_rd. A line that waits for other responses is not held to these limits.
 
 =================================== ======= ===================================
 FIGURE                              Limit   Measured over
@@ -478,6 +480,9 @@ A codeword counts as corrected when a decoder whose result is used (mesh read,
 read-modify-write or migration read) changed at least one of its symbols and
 marked neither half uncorrectable or poisoned. An erasure that reads back
 wrong is therefore counted on every read.
+
+A POISON event is recorded when the half's write-back starts, before its
+commands reach the links.
 
 apb_irq is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. It
 follows a change of either within 4 pclk cycles, so it can stay high for up to
@@ -695,7 +700,9 @@ taken two at a time as the burst of the oldest read in flight, which leaves
 the list after its beat 1 whatever the tags. When the tag of either beat
 differs from the read's tag, the read fails once and both beats are
 discarded. A beat that arrives with no read in flight is discarded and counts
-as a failure with no read to answer.
+as a failure with no read to answer. A beat's tag is checked when the beat
+leaves the port register, so the failure of a beat that waits there is
+recorded when it moves on.
 
 Every failure sets IRQ_STATUS.PROTO_ERR and clears CTRL.MIG_RUN. The failed
 read is answered as the following table gives.

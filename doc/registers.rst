@@ -9,7 +9,7 @@ The registers of Dorab-DDC live in the mclk domain, in ``ddc_regs``, next to
 the sequencer that reads them every cycle. Firmware reaches them over APB3 on
 pclk through ``apb_bridge``, which turns each APB access into one register
 access on mclk with a four-phase request and acknowledge handshake. Every
-access therefore has wait states. A normal access ends about 8 pclk cycles
+access that reaches the mclk side therefore has wait states. A normal access ends about 8 pclk cycles
 after the edge that samples its setup phase, and never more than 16 pclk
 cycles after the later of that edge and the end of the pclk reset.
 
