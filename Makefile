@@ -140,7 +140,7 @@ $(BUILD)/routed.spef: $(BUILD)/extract.stamp
 	$(call stage,extract,EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl)
 
 # The ECO keeps the routed database when it has no violation.
-$(BUILD)/eco.stamp: $(BUILD)/routed.spef flow/eco.tcl flow/digest.tcl $(SETUP) FORCE
+$(BUILD)/eco.stamp: $(BUILD)/routed.spef flow/eco.tcl flow/swap.tcl flow/digest.tcl $(SETUP) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
 # The ECO routes every signal net again on its guides (flow/eco.tcl gives

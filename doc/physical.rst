@@ -584,6 +584,17 @@ signal net's wires after the incremental global route and routes them all
 again on their guides, as the routing stage did; that costs the pin access
 and a full detailed route, about 40 minutes at 12 threads.
 
+Before its legalization the ECO also strengthens weak drivers. A pin within
+8% of the 320 ps slew limit at SS on the routed extraction (294 ps) has its
+net's driver replaced by the next larger drive of the same function and
+flavour (BUFx5 by BUFx6f, NAND2xp5 by NAND2x1), in up to four rounds, where
+the driver's hold slack is at least 15 ps. The resized cells then move and
+their nets are routed again with the rest. The margin allows for the full
+reroute and the trim stage's extraction, and the trim stage cannot change a
+size. The step has so far run only on a placed database of 1fba6d9, with
+placement parasitics and the limit lowered to 120 ps to exercise it, where
+four rounds resized 5,780 cells in 15 minutes.
+
 The full detailed route of the ECO gives the repaired paths new wires, and
 run 12 lost 29 ps of the repair's slack in it (+6.6 ps before, -22.75 ps at
 sign-off). The trim stage therefore times the ECO's database on its own
@@ -1500,8 +1511,8 @@ stage reads +11.36 ps of setup at SS and +3.20 ps of hold. The ECO halved
 2 clock gates (run 19: 18). The trim stage left 22 pins over the 320 ps
 slew limit at SS: 18 inputs of logic cells, the six that were traced on two
 functional nets of 27 and 30 sinks that placement repair buffered, and 4
-clock-gate SE pins. The trim stage swaps thresholds only; a driver that
-needs a larger size is not handled after the ECO's reroute, which is open.
+clock-gate SE pins. The trim stage swaps thresholds only, so the ECO now
+gives such drivers a larger size before its reroute (section 8.1).
 
 Run 21's power in the TT workload was 90.0 mW, against 86.1 mW in run 19
 and the 87.3 mW of release 1.2 that the recovery may not exceed. With

@@ -6,6 +6,7 @@ set from_database 1
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/digest.tcl
+source flow/swap.tcl
 
 read_db $build/routed.odb
 apply_dont_use
@@ -81,7 +82,10 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "eco: [dict size $slow_gates] clock gates with register clock pins over $trim_clock_slew ps at SS"
 
-if {$setup_before >= 0 && $hold_before >= 0 && ![dict size $slow_gates] && ![llength $far_outputs]} {
+set slew_before [llength [slew_violators [expr {$trim_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]]]
+puts "eco: $slew_before pins within $eco_slew_margin% of the $trim_slew_limit ps slew limit at SS"
+
+if {$setup_before >= 0 && $hold_before >= 0 && ![dict size $slow_gates] && ![llength $far_outputs] && !$slew_before} {
   puts "eco: no violation, the routed database is kept"
   file copy -force $build/routed.odb $build/eco.odb
   file copy -force $build/routed_drc.rpt $build/eco_drc.rpt
@@ -236,6 +240,38 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts [format "eco: %d delay cells ahead of endpoints, hold now %.1f ps" $mended [worst_slack -min]]
 apply_dont_use
+
+# ------------------------------------------------------------------------------
+# Drive
+# ------------------------------------------------------------------------------
+
+# Drivers of pins within eco_slew_margin of the slow corner's slew limit get
+# the next stronger drive of their function and flavour, a step a round. The
+# trim stage's threshold swaps after the ECO cannot cure a weak driver: run 21
+# ended with 22 pins over 320 ps at SS, six of them on two nets of 27 and 30
+# sinks behind a BUFx5 and a BUFx3 that placement repair had sized. The
+# resized cells are legalized and their nets routed again below.
+set eco_slew_limit [expr {$trim_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+set upsized 0
+for {set round 1} {$round <= 4} {incr round} {
+  set pins [slew_violators $eco_slew_limit]
+  set count 0
+  dict for {name driver} [pin_drivers $pins] {
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    if {[get_property $driver slack_min] < $swap_hold_guard} continue
+    set inst   [$iterm getInst]
+    set master [stronger_master [$inst getMaster]]
+    if {$master eq "NULL"} continue
+    replace_cell [$inst getName] [$master getName]
+    incr count
+  }
+  puts [format "eco: drive round %d, %d pins over %.0f ps at SS, %d drivers made stronger" \
+    $round [llength $pins] $eco_slew_limit $count]
+  incr upsized $count
+  if {!$count} break
+}
+puts "eco: $upsized drive steps, [llength [slew_violators $trim_slew_limit]] pins over $trim_slew_limit ps at SS"
 flow_digest "eco repair" none
 
 # Cells that repair left as they were stay where they are, so that only new

@@ -269,6 +269,9 @@ set swap_hold_guard     15
 set trim_setup_target   10
 set trim_slew_limit     320
 set trim_slew_margin    3
+# The ECO makes drivers stronger below this margin, because its full reroute
+# and the final extraction can still move a pin's slew by several percent.
+set eco_slew_margin     8
 set trim_clock_slew     67
 
 # ------------------------------------------------------------------------------

@@ -1,10 +1,75 @@
 # ------------------------------------------------------------------------------
-# swap.tcl    Threshold swaps on the cells of failing paths
+# swap.tcl    Cell swaps on failing paths and slow nets
 # ------------------------------------------------------------------------------
 
 # The flavours of a cell share one footprint and the same pin shapes, so a
 # swap moves no cell and leaves every wire as it is.
 set swaps {}
+
+# Pins over the slew limit at the slow corner
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set report [sta::redirect_string_end]
+  set_max_transition $::trim_slew_limit [current_design]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      error "slew: unparsed line of the slew report: $line"
+    }
+    lappend pins $name
+  }
+  return $pins
+}
+
+# The next stronger drive of a combinational master in its own flavour, or
+# NULL. Drives of one function share the name up to the drive (BUFx5 and
+# BUFx6f, NAND2xp5 and NAND2x1) and have the same pins.
+proc stronger_master {master} {
+  set name [$master getName]
+  if {[$master isSequential] || [$master isBlock] || [string match ICG* $name]} {
+    return NULL
+  }
+  if {![regexp {^(.+?)x(p?[0-9][0-9p]*f?)_ASAP7_75t_(R|L|SL)$} $name -> function drive flavour]} {
+    return NULL
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best NULL
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set other [$candidate getName]
+      if {![regexp {^(.+?)x(p?[0-9][0-9p]*f?)_ASAP7_75t_(R|L|SL)$} $other -> other_function other_drive other_flavour]} continue
+      if {$other_function ne $function || $other_flavour ne $flavour} continue
+      if {[$candidate getWidth] <= [$master getWidth]} continue
+      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+      set cell [lindex [get_lib_cells -quiet */$other] 0]
+      if {$cell eq "" || [get_property $cell dont_use]} continue
+      if {$best eq "NULL" || [$candidate getWidth] < [$best getWidth]} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+
+# Output pins that drive the given pins or ports
+proc pin_drivers {names} {
+  set drivers {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -of_objects $pin]
+    } else {
+      set net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  return $drivers
+}
 
 # The next faster flavour of a master, or NULL
 proc faster_master {master} {

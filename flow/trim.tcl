@@ -28,24 +28,6 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 source flow/swap.tcl
 
-# Pins over the slew limit at the slow corner
-proc slew_violators {limit} {
-  set_max_transition $limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -corner slow
-  set report [sta::redirect_string_end]
-  set_max_transition $::trim_slew_limit [current_design]
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      error "trim: unparsed line of the slew report: $line"
-    }
-    lappend pins $name
-  }
-  return $pins
-}
-
 # ------------------------------------------------------------------------------
 # Modes and masters
 # ------------------------------------------------------------------------------
@@ -169,16 +151,7 @@ if {$gate_swaps} {
 # flavour, scan flops included, whose QN drives the scan hop and the logic.
 set slew_limit [expr {$trim_slew_limit * (1.0 - $trim_slew_margin / 100.0)}]
 set slew_pins  [slew_violators $slew_limit]
-set slew_drivers {}
-foreach name $slew_pins {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports $name]
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    dict set slew_drivers [get_full_name $driver] $driver
-  }
-}
+set slew_drivers [pin_drivers $slew_pins]
 set slew_swaps 0
 dict for {name driver} $slew_drivers {
   set iterm  [sta::sta_to_db_pin $driver]
