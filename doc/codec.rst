@@ -33,8 +33,8 @@ Module          Function                                 Latency (cycles)
 ``ls_encoder``  Two encode lanes, row pair to link beat  3
                 r of both subchannels
 ``ls_gather``   Half register per port, lane feed        ---
-``ls_erasure``  Erasure locator and divisor table for    1 after a FAIL_DEV
-                FAIL_DEV                                 change
+``ls_erasure``  Erasure locator and divisor table for    1, 3 and 4 after a
+                FAIL_DEV                                 FAIL_DEV change
 ``ls_dec_lane`` Erasure plus one error decode of one     5
                 RS(20,16) codeword
 ``ls_codec``    Gather, lanes and pair assembly          9 (LANES = 2),
@@ -144,10 +144,24 @@ pair. The pair is decoded in either case.
 ``ls_erasure`` turns FAIL_DEV into the constants that the lanes share: the
 one-hot erased position, alpha^f, and the divisor 1 / (alpha^j + alpha^f) for
 every position j (zero at j = f). The tables are read from constant columns
-by the one-hot position and registered when ``fail_dev`` changes. A change
-therefore reaches the lanes one cycle later, and codewords in flight at that
-moment decode against either value. FAIL_DEV can change only while the
-migration is stopped and drained.
+by the one-hot position and registered when ``fail_dev`` changes.
+
+Each table is registered for the lane stage that reads it, and follows
+``fail_dev`` by as many cycles as that stage follows the lane input, as the
+following table gives.
+
+=================================== ====== ========= =====================
+Table                               Bits   Read by   Follows ``fail_dev``
+=================================== ====== ========= =====================
+``erase_loc`` (alpha^f)             8      Stage 2   1 cycle
+``erase_onehot``, ``divisor``       180    Stage 4   3 cycles
+``erase_data`` (data positions)     16     Stage 5   4 cycles
+=================================== ====== ========= =====================
+
+Because a lane never stalls, a codeword that enters a lane in cycle c
+decodes against ``fail_dev`` of cycle c in every stage. Codewords in flight
+at a change decode against either value, each against one of them. FAIL_DEV
+can change only while the migration is stopped and drained.
 
 5.3 Decode lane
 ---------------

@@ -72,6 +72,7 @@ module ls_codec #(
   logic [19:0]  erase_onehot;
   logic [7:0]   erase_loc;
   logic [159:0] divisor;
+  logic [15:0]  erase_data;
 
   ls_erasure u_erasure (
     .clk          (clk),
@@ -80,7 +81,8 @@ module ls_codec #(
     .fail_dev     (fail_dev),
     .erase_onehot (erase_onehot),
     .erase_loc    (erase_loc),
-    .divisor      (divisor)
+    .divisor      (divisor),
+    .erase_data   (erase_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -105,6 +107,7 @@ module ls_codec #(
         .erase_onehot  (erase_onehot),
         .erase_loc     (erase_loc),
         .divisor       (divisor),
+        .erase_data    (erase_data),
         .in_valid      (feed_valid[l]),
         .in_cw         (feed_cw[l]),
         .in_tag        ({feed_group, feed_last, feed_fail, feed_meta}),
@@ -124,6 +127,7 @@ module ls_codec #(
         .erase_onehot  (erase_onehot),
         .erase_loc     (erase_loc),
         .divisor       (divisor),
+        .erase_data    (erase_data),
         .in_valid      (feed_valid[l]),
         .in_cw         (feed_cw[l]),
         .in_tag        (1'b0),

@@ -11,6 +11,7 @@ module ls_dec_lane #(
   input  logic [19:0]      erase_onehot,
   input  logic [7:0]       erase_loc,
   input  logic [159:0]     divisor,
+  input  logic [15:0]      erase_data,
   input  logic             in_valid,
   input  logic [159:0]     in_cw,
   input  logic [TAG_W-1:0] in_tag,
@@ -43,11 +44,6 @@ module ls_dec_lane #(
   endfunction
 
   localparam logic [5119:0] SYNDROME_MASKS = syndrome_masks();
-
-  // Data positions 0 to 7 and 10 to 17
-  logic [15:0] erase_data;
-
-  assign erase_data = {erase_onehot[17:10], erase_onehot[7:0]};
 
   // ---------------------------------------------------------------------------
   // Stage 1: syndromes S0 to S3

@@ -9,7 +9,8 @@ module ls_erasure (
   input  logic [4:0]   fail_dev,
   output logic [19:0]  erase_onehot,
   output logic [7:0]   erase_loc,
-  output logic [159:0] divisor
+  output logic [159:0] divisor,
+  output logic [15:0]  erase_data
 );
 
   // ---------------------------------------------------------------------------
@@ -56,49 +57,106 @@ module ls_erasure (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Registers, loaded when fail_dev changes
+  // Tables by lane stage
   // ---------------------------------------------------------------------------
+  // A codeword that enters a lane in cycle c reaches stage 2 in c + 1, stage 4
+  // in c + 3 and stage 5 in c + 4. The tables of those stages follow fail_dev
+  // one, three and four cycles late, so every stage of the codeword sees
+  // fail_dev of cycle c. This holds only because a lane never stalls.
   logic [4:0]   fail_dev_q;
+  logic [4:0]   fail_dev_late;
+  logic         change;
+  logic [2:0]   change_q;
   logic [19:0]  onehot;
-  logic [167:0] lookup;
-  logic         table_gclk;
+  logic [19:0]  onehot_late;
+  logic [7:0]   locator;
+  logic [159:0] lookup;
 
   always_comb begin
-    for (int f = 0; f < 20; f++)
-      onehot[f] = fail_dev == 5'(f);
+    for (int f = 0; f < 20; f++) begin
+      onehot[f]      = fail_dev == 5'(f);
+      onehot_late[f] = fail_dev_late == 5'(f);
+    end
   end
 
-  for (genvar k = 0; k < 168; k++) begin : g_lookup
+  for (genvar k = 0; k < 8; k++) begin : g_locator
+    localparam logic [19:0] COLUMN = table_column(20, k);
+    assign locator[k] = |(onehot & COLUMN);
+  end
+
+  for (genvar k = 0; k < 160; k++) begin : g_lookup
     localparam logic [19:0] COLUMN = table_column(k / 8, k % 8);
-    assign lookup[k] = |(onehot & COLUMN);
+    assign lookup[k] = |(onehot_late & COLUMN);
   end
 
-  // The reset value of fail_dev_q matches no position, so the tables load in
-  // the first cycle after reset.
+  assign change = fail_dev != fail_dev_q;
+
+  // The reset value of the delay registers matches no position, so the
+  // tables load after reset as after a change.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      fail_dev_q <= 5'h1F;
-    else
-      fail_dev_q <= fail_dev;
+    if (!rst_n) begin
+      fail_dev_q    <= 5'h1F;
+      fail_dev_late <= 5'h1F;
+      change_q      <= '0;
+    end else begin
+      fail_dev_q    <= fail_dev;
+      fail_dev_late <= fail_dev_q;
+      change_q      <= {change_q[1:0], change};
+    end
   end
 
-  clk_gate u_table_gate (
+  // Stage 2
+  logic locator_gclk;
+
+  clk_gate u_locator_gate (
     .clk     (clk),
-    .en      (fail_dev != fail_dev_q | ~rst_n),
+    .en      (change | ~rst_n),
     .test_en (test_en),
-    .gclk    (table_gclk)
+    .gclk    (locator_gclk)
   );
 
-  always_ff @(posedge table_gclk) begin
+  always_ff @(posedge locator_gclk) begin
+    if (!rst_n)
+      erase_loc <= '0;
+    else
+      erase_loc <= locator;
+  end
+
+  // Stage 4
+  logic divisor_gclk;
+
+  clk_gate u_divisor_gate (
+    .clk     (clk),
+    .en      (change_q[1] | ~rst_n),
+    .test_en (test_en),
+    .gclk    (divisor_gclk)
+  );
+
+  always_ff @(posedge divisor_gclk) begin
     if (!rst_n) begin
       erase_onehot <= '0;
       divisor      <= '0;
-      erase_loc    <= '0;
     end else begin
-      erase_onehot <= onehot;
-      divisor      <= lookup[159:0];
-      erase_loc    <= lookup[167:160];
+      erase_onehot <= onehot_late;
+      divisor      <= lookup;
     end
+  end
+
+  // Stage 5, data positions 0 to 7 and 10 to 17
+  logic data_gclk;
+
+  clk_gate u_data_gate (
+    .clk     (clk),
+    .en      (change_q[2] | ~rst_n),
+    .test_en (test_en),
+    .gclk    (data_gclk)
+  );
+
+  always_ff @(posedge data_gclk) begin
+    if (!rst_n)
+      erase_data <= '0;
+    else
+      erase_data <= {erase_onehot[17:10], erase_onehot[7:0]};
   end
 
 endmodule

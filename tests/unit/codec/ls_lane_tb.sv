@@ -36,6 +36,7 @@ module ls_lane_tb;
   logic [19:0]      erase_onehot;
   logic [7:0]       erase_loc;
   logic [159:0]     divisor;
+  logic [15:0]      erase_data;
 
   ls_erasure u_erasure (
     .clk          (clk),
@@ -44,7 +45,8 @@ module ls_lane_tb;
     .fail_dev     (fail_dev),
     .erase_onehot (erase_onehot),
     .erase_loc    (erase_loc),
-    .divisor      (divisor)
+    .divisor      (divisor),
+    .erase_data   (erase_data)
   );
 
   logic             in_valid;
@@ -65,6 +67,7 @@ module ls_lane_tb;
     .erase_onehot  (erase_onehot),
     .erase_loc     (erase_loc),
     .divisor       (divisor),
+    .erase_data    (erase_data),
     .in_valid      (in_valid),
     .in_cw         (in_cw),
     .in_tag        (in_tag),
