@@ -67,6 +67,7 @@ package ctrl_pkg;
     logic        half;
     logic        bad;
     logic        fail;
+    logic [3:0]  corr;
   } mig_event_t;
 
   // ---------------------------------------------------------------------------

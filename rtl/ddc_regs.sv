@@ -38,7 +38,7 @@ module ddc_regs
   input  logic [30:0] ev_poison_pair,
   input  logic        ev_uncorr,
   input  logic [7:0]  ev_uncorr_tag,
-  input  logic [4:0]  ev_corr,
+  input  logic [5:0]  ev_corr,
   output logic        irq
 );
 
@@ -68,12 +68,12 @@ module ddc_regs
   // come from registered all-ones flags of blocks 1 to 3, so the add is no
   // deeper than one block. The flags of the result are returned above it.
   function automatic logic [34:0] saturating_add(input logic [31:0] count, input logic [2:0] ones,
-                                                 input logic [4:0] amount);
+                                                 input logic [5:0] amount);
     logic [8:0]  low;
     logic [3:0]  carry;
     logic [31:0] sum;
     logic [2:0]  sum_ones;
-    low      = {1'b0, count[7:0]} + {4'd0, amount};
+    low      = {1'b0, count[7:0]} + {3'd0, amount};
     carry[0] = low[8];
     carry[1] = carry[0] && ones[0];
     carry[2] = carry[1] && ones[1];
@@ -246,7 +246,7 @@ module ddc_regs
   // ---------------------------------------------------------------------------
   logic [4:0] irq_set;
 
-  assign irq_set = {(ev_corr != 5'd0), ev_uncorr, (ev_poison != 2'd0), ev_proto_err, ev_mig_done};
+  assign irq_set = {(ev_corr != 6'd0), ev_uncorr, (ev_poison != 2'd0), ev_proto_err, ev_mig_done};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,7 +269,7 @@ module ddc_regs
 
   clk_gate u_count_gate (
     .clk     (clk),
-    .en      (ev_uncorr | (ev_poison != 2'd0) | (ev_corr != 5'd0) | write_ok | !rst_n),
+    .en      (ev_uncorr | (ev_poison != 2'd0) | (ev_corr != 6'd0) | write_ok | !rst_n),
     .test_en (test_en),
     .gclk    (count_clk)
   );
@@ -293,12 +293,12 @@ module ddc_regs
         err_tag_q <= ev_uncorr_tag;
       end
       // The clear selects after the add, to keep the address decode off the carry
-      {corr_ones_q, corr_count_q}     <= wr_corr_count   ? {3'd0, 27'd0, ev_corr}
+      {corr_ones_q, corr_count_q}     <= wr_corr_count   ? {3'd0, 26'd0, ev_corr}
                                        : saturating_add(corr_count_q, corr_ones_q, ev_corr);
       {uncorr_ones_q, uncorr_count_q} <= wr_uncorr_count ? {3'd0, 31'd0, ev_uncorr}
-                                       : saturating_add(uncorr_count_q, uncorr_ones_q, {4'd0, ev_uncorr});
+                                       : saturating_add(uncorr_count_q, uncorr_ones_q, {5'd0, ev_uncorr});
       {poison_ones_q, poison_count_q} <= wr_poison_count ? {3'd0, 30'd0, ev_poison}
-                                       : saturating_add(poison_count_q, poison_ones_q, {3'd0, ev_poison});
+                                       : saturating_add(poison_count_q, poison_ones_q, {4'd0, ev_poison});
     end
   end
 

@@ -157,7 +157,7 @@ module dorab_ddc #(
   logic [30:0] ev_poison_pair;
   logic        ev_uncorr;
   logic [7:0]  ev_uncorr_tag;
-  logic [4:0]  ev_corr;
+  logic [5:0]  ev_corr;
 
   apb_bridge u_apb_bridge (
     .clk_p         (pclk_root),
@@ -333,7 +333,7 @@ module dorab_ddc #(
   logic [1:0]        ls_in_bad;
   ls_meta_t [1:0]    ls_in_meta;
 
-  logic [2:0]   port_corr [2];
+  logic [3:0]   port_corr [2];
   logic [1:0]   port_proto_err;
   logic [1:0]   mig_fail;
   logic [5:0]   mig_fail_slot [2];
@@ -557,6 +557,7 @@ module dorab_ddc #(
   logic [7:0]  wc_mtag [3];
   logic [2:0]  wc_status;
   logic        seq_proto_err;
+  logic [4:0]  seq_corr;
   logic [1:0]  seq_poison;
   logic [30:0] seq_poison_pair;
 
@@ -576,6 +577,7 @@ module dorab_ddc #(
     .ev_poison        (seq_poison),
     .ev_poison_pair   (seq_poison_pair),
     .ev_proto_err     (seq_proto_err),
+    .ev_corr          (seq_corr),
     .trk_free         (trk_free),
     .trk_room         (trk_room),
     .req_valid        (req_valid),
@@ -671,7 +673,7 @@ module dorab_ddc #(
       ev_poison      <= '0;
       ev_poison_pair <= '0;
     end else begin
-      ev_corr   <= 5'(port_corr[0]) + 5'(port_corr[1]) + 5'(ls_corr);
+      ev_corr   <= 6'(port_corr[0]) + 6'(port_corr[1]) + 6'(seq_corr) + 6'(ls_corr);
       ev_poison <= seq_poison;
       if (seq_poison != 2'd0) begin
         ev_poison_pair <= seq_poison_pair;

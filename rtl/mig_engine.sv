@@ -49,7 +49,8 @@ module mig_engine
   input  mig_event_t   mig_done_info [2],
   input  logic [1:0]   wr_done,
   input  logic [6:0]   wr_done_slot [2],
-  output logic         discard
+  output logic         discard,
+  output logic [4:0]   ev_corr
 );
 
   // ===========================================================================
@@ -174,6 +175,7 @@ module mig_engine
   logic [1:0] accept_q;
   logic [1:0] accept;
   wire  [1:0][5:0] done_slot;
+  wire  [1:0][3:0] done_corr;
 
   // The window check uses the pointers of the arrival cycle. A half that a
   // discard in that cycle leaves outside the window lands in a slot that the
@@ -213,7 +215,11 @@ module mig_engine
     assign acc_valid[s]  = wr_done[s] && wr_done_slot[s][6];
     assign bad_event[s]  = info_q.bad;
     assign done_slot[s]  = info_q.slot[5:0];
+    assign done_corr[s]  = half_valid[s] ? info_q.corr : 4'd0;
   end
+
+  // Corrected codewords of the halves taken for reserved pairs
+  assign ev_corr = 5'(done_corr[0]) + 5'(done_corr[1]);
 
   for (genvar k = 0; k < 64; k++) begin : g_slot_event
     assign half_set0[k] = half_valid[0] && done_slot[0] == 6'(k);

@@ -79,7 +79,7 @@ module sc_port
   // Events
   output logic         mig_fail,
   output logic [5:0]   mig_fail_slot,
-  output logic [2:0]   ev_corr,
+  output logic [3:0]   ev_corr,
   output logic         ev_proto_err
 );
 
@@ -87,8 +87,8 @@ module sc_port
   // Command register
   // ===========================================================================
   // The scheduler's grant is registered here before it fans out to the
-  // command, expected-tag and write queues. Credits are taken at the grant,
-  // so the queues still never overflow, and a command leaves one cycle later.
+  // command and write queues. Credits are taken at the grant, so the queues
+  // still never overflow, and a command leaves one cycle later.
   logic        issue_valid_q;
   logic        issue_write_q;
   logic [30:0] issue_pair_q;
@@ -125,19 +125,20 @@ module sc_port
   // ===========================================================================
   // Command channel
   // ===========================================================================
+  // A read carries its expected-tag fields above the link fields
   logic        cmd_head_valid;
-  logic [38:0] cmd_head;
+  logic [49:0] cmd_head;
   logic        cmd_accept;
 
   registered_fifo #(
-    .WIDTH (39),
+    .WIDTH (50),
     .DEPTH (CMD_DEPTH)
   ) u_cmd_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_en    (test_en),
     .push       (issue_valid_q),
-    .push_data  ({issue_write_q, issue_pair_q, issue_slot_q}),
+    .push_data  ({issue_kind_q, issue_half_q, issue_mtag_q, issue_write_q, issue_pair_q, issue_slot_q}),
     .pop        (cmd_accept),
     .head_valid (cmd_head_valid),
     .head_data  (cmd_head),
@@ -156,14 +157,38 @@ module sc_port
   // ===========================================================================
   // Expected-tag FIFO
   // ===========================================================================
-  tag_entry_t tag_in;
+  // A read enters the FIFO at the edge after its command's transfer, to keep
+  // scN_cmd_ready off the FIFO's controls. Its beat 0 transfers at that edge
+  // at the earliest and is checked one cycle later from the port register,
+  // when the entry is already queued.
+  logic       tag_push_q;
+  tag_entry_t tag_in_q;
   tag_entry_t tag_head;
   logic       tag_head_valid;
+  logic       tag_in_gclk;
 
-  assign tag_in.kind = issue_kind_q;
-  assign tag_in.half = issue_half_q;
-  assign tag_in.mtag = issue_mtag_q;
-  assign tag_in.slot = issue_slot_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_push_q <= 1'b0;
+    end else begin
+      tag_push_q <= cmd_accept && !sc_cmd_write;
+    end
+  end
+
+  // Follows a read at the head of the command queue until it transfers
+  clk_gate u_tag_in_cg (
+    .clk     (clk),
+    .en      ((cmd_head_valid && !cmd_head[38]) || !rst_n),
+    .test_en (test_en),
+    .gclk    (tag_in_gclk)
+  );
+
+  always_ff @(posedge tag_in_gclk) begin
+    tag_in_q.kind <= cmd_head[49:48];
+    tag_in_q.half <= cmd_head[47];
+    tag_in_q.mtag <= cmd_head[46:39];
+    tag_in_q.slot <= cmd_head[6:0];
+  end
 
   registered_fifo #(
     .WIDTH ($bits(tag_entry_t)),
@@ -172,8 +197,8 @@ module sc_port
     .clk        (clk),
     .rst_n      (rst_n),
     .test_en    (test_en),
-    .push       (issue_valid_q && !issue_write_q),
-    .push_data  (tag_in),
+    .push       (tag_push_q),
+    .push_data  (tag_in_q),
     .pop        (tag_pop),
     .head_valid (tag_head_valid),
     .head_data  (tag_head),
@@ -380,13 +405,15 @@ module sc_port
     end
   end
 
-  logic land;
-  logic land_beat;
-  logic land_fail;
+  logic       land;
+  logic       land_beat;
+  logic       land_fail;
+  logic [2:0] land_corr;
 
   assign land      = stage_valid_q[1];
   assign land_beat = stage_beat_q[1];
   assign land_fail = stage_fail_q[1];
+  assign land_corr = 3'(dec_corrected[0]) + 3'(dec_corrected[1]) + 3'(dec_corrected[2]) + 3'(dec_corrected[3]);
 
   // ===========================================================================
   // Line slots
@@ -400,6 +427,7 @@ module sc_port
   logic [1:0]   done_q;
   logic [1:0]   bad_q;
   logic [1:0]   fail_q;
+  logic [1:0][3:0] corr_q;
   logic         older_q;
   logic         line_valid_q;
   logic         line_slot_q;
@@ -468,6 +496,7 @@ module sc_port
       line_count_q <= 2'd0;
       bad_q        <= 2'b00;
       fail_q       <= 2'b00;
+      corr_q       <= '0;
     end else begin
       busy_q       <= busy_next;
       done_q       <= done_next;
@@ -480,6 +509,7 @@ module sc_port
       if (land) begin
         bad_q[fill_slot]  <= (land_beat && bad_q[fill_slot]) || (!land_fail && |dec_uncorrectable);
         fail_q[fill_slot] <= (land_beat && fail_q[fill_slot]) || land_fail;
+        corr_q[fill_slot] <= (land_beat ? corr_q[fill_slot] : 4'd0) + 4'(land_corr);
       end
     end
   end
@@ -543,6 +573,21 @@ module sc_port
   assign line_data  = {row1_q[line_slot_q], row0_q[line_slot_q]};
   assign line_free  = line_valid && line_take;
 
+  // Corrected codewords of a line returned without a tag failure. A
+  // migration half carries its count to the sequencer, which counts it when
+  // it takes the half for a reserved pair.
+  logic [3:0] line_corr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_corr_q <= 4'd0;
+    end else begin
+      line_corr_q <= (line_free && !fail_q[line_slot_q]) ? corr_q[line_slot_q] : 4'd0;
+    end
+  end
+
+  assign ev_corr = line_corr_q;
+
   // ===========================================================================
   // Migration hold
   // ===========================================================================
@@ -559,12 +604,14 @@ module sc_port
   logic [6:0]   hold_tag_q;
   logic         hold_bad_q;
   logic         hold_fail_q;
+  logic [3:0]   hold_corr_q;
   logic [255:0] hold_low_q;
   logic [255:0] hold_high_q;
   logic         spare_valid_q;
   logic [6:0]   spare_tag_q;
   logic         spare_bad_q;
   logic         spare_fail_q;
+  logic [3:0]   spare_corr_q;
   logic [255:0] spare_low_q;
   logic [255:0] spare_high_q;
   logic         hold_free;
@@ -606,6 +653,7 @@ module sc_port
     spare_tag_q  <= slot_tag_q[half_slot_q];
     spare_bad_q  <= bad_q[half_slot_q];
     spare_fail_q <= fail_q[half_slot_q];
+    spare_corr_q <= corr_q[half_slot_q];
     spare_low_q  <= row0_q[half_slot_q];
     spare_high_q <= row1_q[half_slot_q];
   end
@@ -621,6 +669,7 @@ module sc_port
     hold_tag_q  <= spare_valid_q ? spare_tag_q  : slot_tag_q[half_slot_q];
     hold_bad_q  <= spare_valid_q ? spare_bad_q  : bad_q[half_slot_q];
     hold_fail_q <= spare_valid_q ? spare_fail_q : fail_q[half_slot_q];
+    hold_corr_q <= spare_valid_q ? spare_corr_q : corr_q[half_slot_q];
     hold_high_q <= spare_valid_q ? spare_high_q : row1_q[half_slot_q];
   end
 
@@ -650,6 +699,7 @@ module sc_port
   assign mig_info.half = PORT;
   assign mig_info.bad  = hold_bad_q;
   assign mig_info.fail = hold_fail_q;
+  assign mig_info.corr = hold_corr_q;
   assign mig_row       = hold_low_q;
 
   assign mig_queued      = spare_valid_q || half_valid_q;
@@ -663,11 +713,6 @@ module sc_port
       mig_count_q <= mig_count_q + 2'(alloc && head_migration) - 2'(hold_done);
     end
   end
-
-  // Corrected codewords of every beat whose tag matched
-  assign ev_corr = (land && !land_fail) ? 3'(dec_corrected[0]) + 3'(dec_corrected[1])
-                                          + 3'(dec_corrected[2]) + 3'(dec_corrected[3])
-                                        : 3'd0;
 
   // ===========================================================================
   // Write-data channel

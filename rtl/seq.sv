@@ -22,6 +22,7 @@ module seq
   output logic [1:0]   ev_poison,
   output logic [30:0]  ev_poison_pair,
   output logic         ev_proto_err,
+  output logic [4:0]   ev_corr,
 
   // Mesh port
   output logic         trk_free,
@@ -133,7 +134,8 @@ module seq
     .mig_done_info    (mig_done_info),
     .wr_done          (wr_done),
     .wr_done_slot     (wr_done_slot),
-    .discard          (ev_proto_err)
+    .discard          (ev_proto_err),
+    .ev_corr          (ev_corr)
   );
 
   // ===========================================================================
