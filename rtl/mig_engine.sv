@@ -156,6 +156,7 @@ module mig_engine
   logic [1:0] in_q    [64];
   logic [1:0] bad_q   [64];
   logic [1:0] acc_q   [64];
+  logic [3:0] corr_q  [64][2];
   logic [5:0] cursor_slot;
   wire  [63:0]      half_set0;
   wire  [63:0]      half_set1;
@@ -215,11 +216,8 @@ module mig_engine
     assign acc_valid[s]  = wr_done[s] && wr_done_slot[s][6];
     assign bad_event[s]  = info_q.bad;
     assign done_slot[s]  = info_q.slot[5:0];
-    assign done_corr[s]  = half_valid[s] ? info_q.corr : 4'd0;
+    assign done_corr[s]  = info_q.corr;
   end
-
-  // Corrected codewords of the halves taken for reserved pairs
-  assign ev_corr = 5'(done_corr[0]) + 5'(done_corr[1]);
 
   for (genvar k = 0; k < 64; k++) begin : g_slot_event
     assign half_set0[k] = half_valid[0] && done_slot[0] == 6'(k);
@@ -253,6 +251,21 @@ module mig_engine
             bad_q[k][1] <= bad_event[1];
           end
         end
+      end
+    end
+  end
+
+  // A half's corrected codewords wait in its slot until the write-back of its
+  // pair starts, because a failure of a lower pair can still discard the pair
+  // unwritten. Each half loads its count at the edge that sets its in flag,
+  // and only a full slot is read, so the counts need no reset or clear.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 64; k++) begin
+      if (half_set0[k]) begin
+        corr_q[k][0] <= done_corr[0];
+      end
+      if (half_set1[k]) begin
+        corr_q[k][1] <= done_corr[1];
       end
     end
   end
@@ -293,6 +306,19 @@ module mig_engine
   assign wb_valid   = wb_valid_q;
   assign wb_pair    = wb_q;
   assign wb_poison  = bad_q[wb_q[5:0]];
+
+  // Corrected codewords of the pair whose write-back starts
+  logic [4:0] wb_corr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_corr_q <= 5'd0;
+    end else begin
+      wb_corr_q <= wb_grant ? 5'(corr_q[wb_q[5:0]][0]) + 5'(corr_q[wb_q[5:0]][1]) : 5'd0;
+    end
+  end
+
+  assign ev_corr = wb_corr_q;
 
   // ===========================================================================
   // Pointer update
