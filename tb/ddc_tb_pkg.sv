@@ -898,6 +898,13 @@ package ddc_tb_pkg;
   longint unsigned tolerance_until = 0;
   int unsigned     tolerated = 0;
 
+  // Wrong tag on beat 1 alone, for every response while set
+  bit              beat1_tag_error [0:1] = '{0, 0};
+
+  // Stray burst: sent on the link at once with this tag, ahead of any response
+  int              stray_tag [0:1] = '{-1, -1};
+  burst_t          stray_burst [0:1];
+
   // Mesh-stop bookkeeping
   int unsigned     outstanding = 0;
   int unsigned     reads_done = 0;
@@ -982,6 +989,8 @@ package ddc_tb_pkg;
     tag_error_skip      = '{0, 0};
     wd_allowance        = -1;
     rd_hold             = '{0, 0};
+    beat1_tag_error     = '{0, 0};
+    stray_tag           = '{-1, -1};
   endfunction
 
 endpackage

@@ -2555,6 +2555,388 @@ module dorab_ddc_tb;
   endtask
 
   // ===========================================================================
+  // stray_burst: read beats that arrive while the read's command still waits
+  // ===========================================================================
+  typedef struct packed {
+    logic        valid;
+    logic        ready;
+    logic        write;
+    logic [30:0] pair;
+    logic [6:0]  tag;
+  } link_command_t;
+
+  function automatic link_command_t link_command(input int subchannel);
+    link_command_t command;
+    if (subchannel == 0)
+      command = '{sc0_cmd_valid, sc0_cmd_ready, sc0_cmd_write, sc0_cmd_addr, sc0_cmd_tag};
+    else
+      command = '{sc1_cmd_valid, sc1_cmd_ready, sc1_cmd_write, sc1_cmd_addr, sc1_cmd_tag};
+    return command;
+  endfunction
+
+  function automatic bit read_beat_taken(input int subchannel);
+    return subchannel == 0 ? sc0_rd_valid && sc0_rd_ready : sc1_rd_valid && sc1_rd_ready;
+  endfunction
+
+  task automatic expect_count(input logic [11:0] address, input longint unsigned expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (longint'(data) != expected)
+      fail($sformatf("%s: %s reads %0d, expected %0d", what, reg_name(address), data, expected));
+  endtask
+
+  task automatic expect_irq(input int event_bit, input bit expected, input string what);
+    logic [31:0] data;
+    reg_read(REG_IRQ_STATUS, data);
+    if (expected && !data[event_bit])
+      fail($sformatf("%s: IRQ_STATUS reads %08h, bit %0d not set", what, data, event_bit));
+    if (!expected && data[event_bit])
+      fail($sformatf("%s: IRQ_STATUS reads %08h, bit %0d set", what, data, event_bit));
+  endtask
+
+  // The read command of a pair presented on a link with scN_cmd_ready held
+  // low gets a stray burst with its own tag, a valid RS(10,8) burst of another
+  // line. Both beats must be taken while the command still waits, and nothing
+  // may be answered from them.
+  task automatic stray_on_waiting_read(input int subchannel, input longint unsigned pair, input string what);
+    link_command_t command;
+    logic [31:0]   data;
+    int unsigned   reads_before;
+    int            beats;
+    bit            seen;
+
+    seen = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3000 && !seen; i++) begin
+      @(posedge mclk);
+      #(0.1ns);
+      command = link_command(subchannel);
+      seen    = command.valid && !command.write && longint'(command.pair) == pair;
+    end
+    if (!seen) begin
+      fail($sformatf("%s: no read command of pair 0x%0h on sc%0d", what, pair, subchannel));
+      return;
+    end
+
+    // Stray burst
+    reads_before = reads_done;
+    stray_burst[subchannel] = old_encode(random_line());
+    stray_tag[subchannel]   = int'(command.tag);
+    beats = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40 && beats < 2; i++) begin
+      @(posedge mclk);
+      #(0.1ns);
+      if (read_beat_taken(subchannel)) begin
+        beats++;
+        command = link_command(subchannel);
+        if (!command.valid || command.ready || longint'(command.pair) != pair)
+          fail($sformatf("%s: read command of pair 0x%0h no longer waits at stray beat %0d", what, pair, beats - 1));
+      end
+    end
+    if (beats < 2)
+      fail($sformatf("%s: sc%0d took %0d of the two stray beats", what, subchannel, beats));
+    note($sformatf("%s: stray burst with tag 0x%0h on sc%0d while the read of pair 0x%0h waits on sc%0d_cmd", what,
+                   command.tag, subchannel, pair, subchannel));
+
+    wait_cycles(40);
+    if (reads_done != reads_before)
+      fail($sformatf("%s: %0d mesh reads answered while the read of pair 0x%0h still waited on sc%0d_cmd", what,
+                     reads_done - reads_before, pair, subchannel));
+
+    // Failure with no read to answer
+    expect_irq(IRQ_PROTO_ERR, 1'b1, {what, ", stray burst taken"});
+    reg_read(REG_CTRL, data);
+    if (data[1:0] != 2'b01)
+      fail($sformatf("%s: CTRL reads %08h after the stray burst, expected ENABLE 1 and MIG_RUN 0", what, data));
+    command = link_command(subchannel);
+    if (!command.valid || longint'(command.pair) != pair)
+      fail($sformatf("%s: read command of pair 0x%0h left sc%0d_cmd with scN_cmd_ready low", what, pair, subchannel));
+  endtask
+
+  // Mesh read of line 0x2468 + s, then four more reads on the same link
+  task automatic stray_before_mesh_read(input int subchannel);
+    longint unsigned address;
+    string           what;
+
+    address = 64'h2468 + subchannel;
+    what    = $sformatf("sc%0d mesh read of line 0x%0h", subchannel, address);
+    cmd_ready_pct[subchannel] = 0;
+    push_directed_read(address, 1'b0, line_expect(address));
+    stray_on_waiting_read(subchannel, address >> 1, what);
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 4; k++)
+      push_directed_read(address + 2 * k, 1'b0, line_expect(address + 2 * k));
+    cmd_ready_pct[subchannel] = 100;
+    drain();
+    expect_count(REG_UNCORR_COUNT, 0, what);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_PROTO_ERR);
+  endtask
+
+  // Migration read of a pair held on scN_cmd. No pair is discarded, because
+  // no read failed, and the reserved pairs are written back from their own
+  // bursts once the link takes the commands.
+  task automatic stray_before_migration_read(input int subchannel, input longint unsigned pair);
+    logic [31:0] data;
+    string       what;
+
+    what = $sformatf("sc%0d migration read of pair 0x%0h", subchannel, pair);
+    stray_on_waiting_read(subchannel, pair, what);
+    cmd_ready_pct[subchannel] = 100;
+    reg_poll(REG_STATUS, 32'h3, 32'h2, 50, {what, ", drain after the stray burst"});
+    reg_read(REG_CURSOR, data);
+    reg_expect(REG_ISSUE, data);
+    if (longint'(data) <= pair)
+      fail($sformatf("%s: CURSOR 0x%0h after the drain, the reserved pair was not written back", what, data));
+    if (next_migration_pair != longint'(data))
+      fail($sformatf("%s: CURSOR 0x%0h after the drain, write-backs reached pair 0x%0h", what, data,
+                     next_migration_pair));
+    expect_count(REG_POISON_COUNT, 0, what);
+    expect_line_bad(2 * pair, 1'b0);
+    expect_line_bad(2 * pair + 1, 1'b0);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_PROTO_ERR);
+  endtask
+
+  task automatic run_stray_burst();
+    link_command_t   command;
+    longint unsigned first_pair;
+    longint unsigned pairs;
+    bit              seen;
+
+    enable_requests();
+    stalls(1'b0);
+
+    // MODE NORMAL
+    stray_before_mesh_read(0);
+    stray_before_mesh_read(1);
+
+    // Migration from pair 0x5016 with sc0_cmd_ready low
+    first_pair = 64'h5016;
+    pairs      = 24;
+    set_fail_dev(3);
+    cmd_ready_pct[0] = 0;
+    start_migration(first_pair + pairs, first_pair);
+    stray_before_migration_read(0, first_pair);
+
+    // Resume with sc1_cmd_ready low, on the first pair it reads
+    cmd_ready_pct[1] = 0;
+    reg_write(REG_CTRL, 32'h3);
+    seen = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3000 && !seen; i++) begin
+      @(posedge mclk);
+      #(0.1ns);
+      command = link_command(1);
+      seen    = command.valid && !command.write;
+    end
+    if (!seen)
+      fail("no migration read on sc1 after the resume");
+    stray_before_migration_read(1, longint'(command.pair));
+
+    // Finish, then read the migrated pairs in lockstep
+    reg_write(REG_CTRL, 32'h3);
+    wait_migration_done(50);
+    /*verilator unroll_disable*/
+    for (longint unsigned pair = first_pair; pair < first_pair + pairs; pair++)
+      push_request(1'b0, 2 * pair + (pair % 2), '0);
+    drain();
+    expect_count(REG_UNCORR_COUNT, 0, "stray_burst");
+  endtask
+
+  // ===========================================================================
+  // fail_dev_change: FAIL_DEV written while lockstep codewords are decoded
+  // ===========================================================================
+  // A symbol error on one device in every codeword of a burst
+  function automatic burst_t device_error(input int device);
+    burst_t mask;
+    cw10_t  cw;
+    mask = '0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      cw = '0;
+      cw[8*device +: 8] = 8'($urandom_range(255, 1));
+      mask = burst_put(mask, k, cw);
+    end
+    return mask;
+  endfunction
+
+  // Every pair read carries one error on sc0 device 2 in each codeword, which
+  // the erasure at position 3 and the erasure at position 1 both correct.
+  // Each step writes FAIL_DEV to the other of the two and starts eight reads
+  // one mclk cycle later than the step before, against the same pclk edges,
+  // so that the change lands from after the last pair of the stream to before
+  // the first. The write's setup phase is sampled at the seventh pclk edge
+  // after the reference edge.
+  task automatic run_fail_dev_change();
+    longint unsigned first_pair;
+    longint unsigned pair;
+    longint unsigned setup_cycle;
+    longint unsigned last_beat;
+    int              position;
+    int              reads;
+    int              offset;
+    int              lowest;
+    int              highest;
+    int              missing;
+    bit              offsets_seen [int];
+
+    first_pair = 64'h4000_0100;
+    enable_requests();
+    stalls(1'b0);
+    read_latency = '{30, 30};
+    set_fail_dev(3);
+    reg_write(REG_MODE, MODE_LOCKSTEP);
+    mode_programmed = MODE_LOCKSTEP;
+    init_lockstep   = 1'b1;
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+
+    reads   = 0;
+    lowest  = 1000;
+    highest = -1000;
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 48; step++) begin
+      position = (step % 2 == 0) ? 1 : 3;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++)
+        fault_xor[2 * (first_pair + 8 * step + i)] = device_error(2);
+      @(posedge pclk);
+      #(1ns);
+      fork
+        begin
+          repeat (5) @(posedge pclk);
+          #(1ns);
+          set_fail_dev(position);
+        end
+        begin
+          @(posedge apb_psel);
+          @(posedge pclk);
+          setup_cycle = cycle;
+        end
+        begin
+          repeat (step) @(posedge mclk);
+          /*verilator unroll_disable*/
+          for (int i = 0; i < 8; i++)
+            push_request(1'b0, 2 * (first_pair + 8 * step + i), '0);
+        end
+      join
+      drain();
+      reads += 8;
+
+      // Setup edge against the later last beat of each pair
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        pair      = first_pair + 8 * step + i;
+        last_beat = last_beat_cycle[2 * pair] > last_beat_cycle[2 * pair + 1] ? last_beat_cycle[2 * pair] :
+                    last_beat_cycle[2 * pair + 1];
+        offset    = int'(longint'(setup_cycle) - longint'(last_beat));
+        offsets_seen[offset] = 1'b1;
+        if (offset < lowest)
+          lowest = offset;
+        if (offset > highest)
+          highest = offset;
+      end
+    end
+
+    // A pair's codewords are in the lanes from 1 to 8 cycles after its last
+    // beat, and the write reaches the lanes some cycles after its setup edge.
+    // Setup edges from 12 cycles before to 8 after a last beat cover every
+    // stage of both lanes for any such delay up to 12 cycles.
+    missing = 0;
+    /*verilator unroll_disable*/
+    for (int value = -12; value <= 8; value++)
+      if (!offsets_seen.exists(value))
+        missing++;
+    note($sformatf("FAIL_DEV written 48 times across %0d lockstep reads, setup edge from %0d to %0d cycles after a pair's last beat",
+                   reads, lowest, highest));
+    if (missing > 0)
+      fail($sformatf("FAIL_DEV sweep missed %0d of the setup offsets -12 to 8 from a pair's last beat", missing));
+
+    expect_count(REG_CORR_COUNT, 8 * reads, "fail_dev_change");
+    expect_count(REG_UNCORR_COUNT, 0, "fail_dev_change");
+    reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_CORR, 32'h1F);
+    fault_xor.delete();
+  endtask
+
+  // ===========================================================================
+  // corr_count: corrections of decodes whose result is not used
+  // ===========================================================================
+  // Old-format reads with one symbol error in link beat 0 and a wrong tag on
+  // beat 1. Each fails, so its correction is not counted.
+  task automatic corr_count_failed_reads();
+    longint unsigned address;
+    cw10_t           cw;
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++) begin
+      address = 64'h600 + 2 * i + (i % 2);
+      cw      = '0;
+      cw[8 * $urandom_range(9) +: 8] = 8'($urandom_range(255, 1));
+      fault_xor[address] = burst_put('0, i % 4, cw);
+    end
+    beat1_tag_error = '{1, 1};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++)
+      push_directed_read(64'h600 + 2 * i + (i % 2), 1'b1, '0);
+    drain();
+    beat1_tag_error = '{0, 0};
+    fault_xor.delete();
+
+    expect_irq(IRQ_PROTO_ERR, 1'b1, "wrong tag on beat 1");
+    expect_irq(IRQ_UNCORR, 1'b1, "wrong tag on beat 1");
+    expect_irq(IRQ_CORR, 1'b0, "wrong tag on beat 1");
+    expect_count(REG_CORR_COUNT, 0, "24 old-format reads with a wrong tag on beat 1");
+    expect_count(REG_UNCORR_COUNT, 24, "24 old-format reads with a wrong tag on beat 1");
+    reg_expect(REG_ERR_TAG, 32'(last_bad_tag));
+  endtask
+
+  // Migration of pairs 100h to 14Fh with sc0 device 3 failed, and the fourth
+  // migration read on sc1 returned with a wrong tag. Only the sc0 halves of
+  // the pairs written back count, eight corrected codewords each.
+  task automatic corr_count_discarded_pairs();
+    longint unsigned first_pair;
+    longint unsigned pairs;
+
+    first_pair = 64'h100;
+    pairs      = 64'h50;
+    read_latency      = '{120, 120};
+    set_fail_dev(3);
+    garbage_device[0] = 3;
+    tag_error_skip    = '{0, 3};
+    tag_error_arm     = '{0, 2};
+    start_migration(first_pair + pairs, first_pair);
+    reg_poll(REG_STATUS, 32'h3, 32'h2, 50, "drain after a migration tag error");
+    if (tag_error_arm[1] != 0)
+      fail("migration tag error armed on sc1 but never sent");
+    if (tag_error_pair != first_pair + 3)
+      fail($sformatf("wrong tag sent on the migration read of pair 0x%0h, expected 0x%0h", tag_error_pair,
+                     first_pair + 3));
+    reg_expect(REG_CURSOR, 32'(tag_error_pair));
+    if (last_beat_cycle.exists(2 * tag_error_pair))
+      note($sformatf("sc0 half of pair 0x%0h taken %0d cycles after the wrong tag", tag_error_pair,
+                     longint'(last_beat_cycle[2 * tag_error_pair]) - longint'(tag_error_cycle)));
+    expect_count(REG_CORR_COUNT, 8 * (tag_error_pair - first_pair), "migration drained after a wrong tag");
+    expect_irq(IRQ_CORR, 1'b1, "migration drained after a wrong tag");
+    expect_irq(IRQ_PROTO_ERR, 1'b1, "migration drained after a wrong tag");
+
+    // Resume and finish: every pair is written back once
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    reg_write(REG_CTRL, 32'h3);
+    wait_migration_done(100);
+    expect_count(REG_CORR_COUNT, 8 * pairs, "migration finished after a wrong tag");
+    expect_count(REG_UNCORR_COUNT, 0, "migration finished after a wrong tag");
+  endtask
+
+  task automatic run_corr_count();
+    enable_requests();
+    stalls(1'b0);
+    corr_count_failed_reads();
+    reg_write(REG_CORR_COUNT, 32'd0);
+    reg_write(REG_UNCORR_COUNT, 32'd0);
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    corr_count_discarded_pairs();
+  endtask
+
+  // ===========================================================================
   // Sequencing, watchdog and verdict
   // ===========================================================================
   initial begin
@@ -2578,17 +2960,20 @@ module dorab_ddc_tb;
     $display("RUN    test=%s seed=%0d mclk %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload":      run_workload();
-      "traffic":       run_traffic();
-      "migrate":       run_migrate();
-      "lockstep":      run_lockstep();
-      "tag":           run_tag();
-      "channel_reset": run_channel_reset();
-      "apb_reset":     run_apb_reset();
-      "codec":         run_codec();
-      "ordering":      run_ordering();
-      "timing_review": run_timing_review();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "traffic":         run_traffic();
+      "migrate":         run_migrate();
+      "lockstep":        run_lockstep();
+      "tag":             run_tag();
+      "channel_reset":   run_channel_reset();
+      "apb_reset":       run_apb_reset();
+      "codec":           run_codec();
+      "ordering":        run_ordering();
+      "timing_review":   run_timing_review();
+      "stray_burst":     run_stray_burst();
+      "fail_dev_change": run_fail_dev_change();
+      "corr_count":      run_corr_count();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     finish_run();

@@ -238,6 +238,18 @@ module sc_ctrl_model #(
         void'(commands.pop_front());
       end
 
+      // Stray burst, ahead of every response
+      if (!presenting && stray_tag[SUBCHANNEL] >= 0) begin
+        response.pair  = 64'hFFFF_FFFF;
+        response.tag   = stray_tag[SUBCHANNEL];
+        response.burst = stray_burst[SUBCHANNEL];
+        response.due   = cycle;
+        responses.push_front(response);
+        presenting     = 1'b1;
+        presented_tag  = 7'(stray_tag[SUBCHANNEL]);
+        stray_tag[SUBCHANNEL] = -1;
+      end
+
       // Next read beat
       if (!presenting && responses.size() > 0 && responses[0].due <= cycle && !rd_hold[SUBCHANNEL] &&
           !chance(rd_gap_pct[SUBCHANNEL])) begin
@@ -262,7 +274,7 @@ module sc_ctrl_model #(
       end
       if (presenting && !beat_gap) begin
         rd_valid <= #(DRIVE_DELAY) 1'b1;
-        rd_tag   <= #(DRIVE_DELAY) presented_tag;
+        rd_tag   <= #(DRIVE_DELAY) (beat == 1 && beat1_tag_error[SUBCHANNEL]) ? presented_tag ^ 7'h11 : presented_tag;
         rd_data  <= #(DRIVE_DELAY) responses[0].burst[320 * beat +: 320];
       end else begin
         rd_valid <= #(DRIVE_DELAY) 1'b0;
