@@ -85,7 +85,10 @@
       "+test=apb_reset",
       "+test=codec",
       "+test=ordering",
-      "+test=timing_review"
+      "+test=timing_review",
+      "+test=stray_burst",
+      "+test=fail_dev_change",
+      "+test=corr_count"
     ]
   },
   "spec": "doc/specification.rst",
