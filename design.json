@@ -85,10 +85,7 @@
       "+test=apb_reset",
       "+test=codec",
       "+test=ordering",
-      "+test=timing_review",
-      "+test=stray_burst",
-      "+test=fail_dev_change",
-      "+test=corr_count"
+      "+test=timing_review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2710,9 +2710,11 @@ module dorab_ddc_tb;
     stray_before_mesh_read(0);
     stray_before_mesh_read(1);
 
-    // Migration from pair 0x5016 with sc0_cmd_ready low
+    // Migration from pair 0x5016 with sc0_cmd_ready low. The range is twice
+    // the 64 pairs that the engine can hold reserved, so that pairs are left
+    // for sc1 to read once the drain has written back every reserved pair.
     first_pair = 64'h5016;
-    pairs      = 24;
+    pairs      = 128;
     set_fail_dev(3);
     cmd_ready_pct[0] = 0;
     start_migration(first_pair + pairs, first_pair);
@@ -2890,50 +2892,64 @@ module dorab_ddc_tb;
   endtask
 
   // Migration of pairs 100h to 14Fh with sc0 device 3 failed, and the fourth
-  // migration read on sc1 returned with a wrong tag. Only the sc0 halves of
-  // the pairs written back count, eight corrected codewords each.
-  task automatic corr_count_discarded_pairs();
+  // migration read on sc1 (pair 103h) returned with a wrong tag. Only pairs
+  // 100h to 102h are written back before the drain, whatever the round trip
+  // of either link, and each sc0 half counts eight corrected codewords.
+  task automatic corr_count_discarded_pairs(input int sc0_latency, input int sc1_latency);
     longint unsigned first_pair;
     longint unsigned pairs;
+    string           what;
 
     first_pair = 64'h100;
     pairs      = 64'h50;
-    read_latency      = '{120, 120};
+    what       = $sformatf("round trips %0d and %0d cycles", sc0_latency, sc1_latency);
+    read_latency      = '{sc0_latency, sc1_latency};
     set_fail_dev(3);
     garbage_device[0] = 3;
     tag_error_skip    = '{0, 3};
     tag_error_arm     = '{0, 2};
     start_migration(first_pair + pairs, first_pair);
-    reg_poll(REG_STATUS, 32'h3, 32'h2, 50, "drain after a migration tag error");
+    reg_poll(REG_STATUS, 32'h3, 32'h2, 50, {"drain after a migration tag error, ", what});
     if (tag_error_arm[1] != 0)
-      fail("migration tag error armed on sc1 but never sent");
+      fail({"migration tag error armed on sc1 but never sent, ", what});
     if (tag_error_pair != first_pair + 3)
-      fail($sformatf("wrong tag sent on the migration read of pair 0x%0h, expected 0x%0h", tag_error_pair,
-                     first_pair + 3));
-    reg_expect(REG_CURSOR, 32'(tag_error_pair));
+      fail($sformatf("%s: wrong tag sent on the migration read of pair 0x%0h, expected 0x%0h", what,
+                     tag_error_pair, first_pair + 3));
+    reg_expect(REG_CURSOR, 32'(first_pair + 3));
     if (last_beat_cycle.exists(2 * tag_error_pair))
-      note($sformatf("sc0 half of pair 0x%0h taken %0d cycles after the wrong tag", tag_error_pair,
-                     longint'(last_beat_cycle[2 * tag_error_pair]) - longint'(tag_error_cycle)));
-    expect_count(REG_CORR_COUNT, 8 * (tag_error_pair - first_pair), "migration drained after a wrong tag");
-    expect_irq(IRQ_CORR, 1'b1, "migration drained after a wrong tag");
-    expect_irq(IRQ_PROTO_ERR, 1'b1, "migration drained after a wrong tag");
+      note($sformatf("%s: sc0 half of pair 0x%0h taken in cycle %0d, the wrong tag in cycle %0d", what,
+                     tag_error_pair, last_beat_cycle[2 * tag_error_pair], tag_error_cycle));
+    expect_count(REG_CORR_COUNT, 8 * 3, {"migration drained after a wrong tag, ", what});
+    expect_irq(IRQ_CORR, 1'b1, {"migration drained after a wrong tag, ", what});
+    expect_irq(IRQ_PROTO_ERR, 1'b1, {"migration drained after a wrong tag, ", what});
 
     // Resume and finish: every pair is written back once
     reg_write(REG_IRQ_STATUS, 32'h1F);
     reg_write(REG_CTRL, 32'h3);
     wait_migration_done(100);
-    expect_count(REG_CORR_COUNT, 8 * pairs, "migration finished after a wrong tag");
-    expect_count(REG_UNCORR_COUNT, 0, "migration finished after a wrong tag");
+    expect_count(REG_CORR_COUNT, 8 * pairs, {"migration finished after a wrong tag, ", what});
+    expect_count(REG_UNCORR_COUNT, 0, {"migration finished after a wrong tag, ", what});
   endtask
 
+  // Each skewed case starts from a fresh channel
   task automatic run_corr_count();
+    int round_trips [0:2][0:1];
+
+    round_trips = '{'{120, 120}, '{30, 200}, '{200, 30}};
     enable_requests();
     stalls(1'b0);
     corr_count_failed_reads();
     reg_write(REG_CORR_COUNT, 32'd0);
     reg_write(REG_UNCORR_COUNT, 32'd0);
     reg_write(REG_IRQ_STATUS, 32'h1F);
-    corr_count_discarded_pairs();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0) begin
+        completion_checks();
+        fresh_channel();
+      end
+      corr_count_discarded_pairs(round_trips[i][0], round_trips[i][1]);
+    end
   endtask
 
   // ===========================================================================
@@ -2941,6 +2957,7 @@ module dorab_ddc_tb;
   // ===========================================================================
   initial begin
     int unsigned seed_value;
+    string       parts [$];
     if ($value$plusargs("seed=%d", seed_value))
       seed = seed_value;
     void'($value$plusargs("test=%s", test_name));
@@ -2959,22 +2976,35 @@ module dorab_ddc_tb;
     reset_checks = 1'b1;
     $display("RUN    test=%s seed=%0d mclk %0.3f ns", test_name, seed, period_ns);
 
+    // A run can hold several parts, each after a channel reset
     case (test_name)
-      "workload":        run_workload();
-      "traffic":         run_traffic();
-      "migrate":         run_migrate();
-      "lockstep":        run_lockstep();
-      "tag":             run_tag();
-      "channel_reset":   run_channel_reset();
-      "apb_reset":       run_apb_reset();
-      "codec":           run_codec();
-      "ordering":        run_ordering();
-      "timing_review":   run_timing_review();
-      "stray_burst":     run_stray_burst();
-      "fail_dev_change": run_fail_dev_change();
-      "corr_count":      run_corr_count();
-      default:           fail($sformatf("unknown test %s", test_name));
+      "lockstep": parts = '{"lockstep", "fail_dev_change"};
+      "tag":      parts = '{"tag", "stray_burst", "corr_count"};
+      default:    parts = '{test_name};
     endcase
+    /*verilator unroll_disable*/
+    foreach (parts[i]) begin
+      if (i > 0) begin
+        completion_checks();
+        fresh_channel();
+      end
+      case (parts[i])
+        "workload":        run_workload();
+        "traffic":         run_traffic();
+        "migrate":         run_migrate();
+        "lockstep":        run_lockstep();
+        "tag":             run_tag();
+        "channel_reset":   run_channel_reset();
+        "apb_reset":       run_apb_reset();
+        "codec":           run_codec();
+        "ordering":        run_ordering();
+        "timing_review":   run_timing_review();
+        "stray_burst":     run_stray_burst();
+        "fail_dev_change": run_fail_dev_change();
+        "corr_count":      run_corr_count();
+        default:           fail($sformatf("unknown test %s", parts[i]));
+      endcase
+    end
 
     finish_run();
   end
@@ -2990,7 +3020,9 @@ module dorab_ddc_tb;
     $finish;
   end
 
-  task automatic finish_run();
+  // Made before a channel reset that starts another part, which clears the
+  // bench's records of writes in flight
+  task automatic completion_checks();
     drain();
     wait_cycles(200);
     if (outstanding != 0)
@@ -3004,6 +3036,10 @@ module dorab_ddc_tb;
     /*verilator unroll_disable*/
     foreach (expect_write[address])
       fail($sformatf("expected write of line %0d never arrived", address));
+  endtask
+
+  task automatic finish_run();
+    completion_checks();
     $display("SUMMARY reads %0d (%0d uncorrectable, %0d tolerated after a tag error), writes %0d, old-format writes %0d,",
              reads_done, reads_bad, tolerated, writes_done, old_writes);
     $display("SUMMARY migrated pairs %0d, read-modify-writes %0d, poisoned halves %0d, APB accesses %0d, cycles %0d",

@@ -23,9 +23,6 @@ runs=(
   "+test=codec"
   "+test=ordering"
   "+test=timing_review"
-  "+test=stray_burst"
-  "+test=fail_dev_change"
-  "+test=corr_count"
 )
 
 # Sources: packages first, the SRAM model, then cell models if the RTL uses kit cells
