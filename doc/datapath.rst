@@ -26,8 +26,9 @@ Queue                   Entries  Bits     Content
 ======================= ======== ======== ===================================
 Command register        1        50       The sequencer's command of the
                                           cycle, with its read metadata
-Command queue           4        39       Write, pair, tag, head drives
-                                          scN_cmd
+Command queue           4        50       Write, pair, tag, and a read's
+                                          kind, half and mesh tag; head
+                                          drives scN_cmd
 Expected-tag FIFO       64       18       Kind, half, mesh tag and tag of
                                           every read in flight
 Read skid               2        327      Port register and one skid entry
@@ -44,8 +45,11 @@ Write queue             8        7        Tag of every write not yet done
 ======================= ======== ======== ===================================
 
 The sequencer's command is registered once in the port before it fans out to
-the command queue, the expected-tag FIFO and the write queue, so a command
-reaches them one cycle after it is granted. Each queue has a register as its
+the command queue and the write queue, so a command reaches them one cycle
+after it is granted. A read enters the expected-tag FIFO at the edge after its
+command transfers on scN_cmd. A register follows the read at the head of the
+command queue, and a flop of the transfer pushes it, so scN_cmd_ready drives
+only that flop. Each queue has a register as its
 head, so that the link outputs come straight from flops, and each of its
 entries is behind its own clock gate. The sequencer holds a credit counter
 for the command queue, the write-data queue and the expected-tag FIFO, takes
@@ -372,7 +376,9 @@ command is taken                 takes a write command
 Tag mismatch counts as a beat    Keeps the bursts of later reads aligned, so
 of the head                      one wrong tag fails exactly one read
 Corrected codewords counted from Matches the rule that only used results
-beats whose tag matched          count
+lines returned without a tag     count, because a line with a failed beat
+failure and from migration pairs and a drained or discarded half are never
+when their write-back starts     used
 ================================ =============================================
 
 

@@ -322,8 +322,9 @@ snapshot taken at reservation and gives the same result.
 --------------------------
 
 Each returned half is decoded in the old format by its port and written to
-its migration slot. The slot records, per half, that it is in and whether it
-was uncorrectable. A returned half whose pair is at or above ISSUE belongs to
+its migration slot. The slot records, per half, that it is in, whether it
+was uncorrectable and how many of its codewords the decoders corrected. A
+returned half whose pair is at or above ISSUE belongs to
 a discarded pair and is dropped.
 
 The pair of a migration read is not carried through the port. It is rebuilt
@@ -337,7 +338,9 @@ The write-back of pair WB can start in the cycle after both halves of its
 slot are in (section 7.2), and WB increases by one. The check of the slot is
 registered, which is safe because no buffer write starts in the three cycles
 after a start, when the registered value may be stale. An uncorrectable half is written
-poisoned, and ERR_PAIR and POISON_COUNT are updated. Write-backs therefore
+poisoned, and ERR_PAIR and POISON_COUNT are updated. The corrections of both
+halves are added to CORR_COUNT when the write-back starts, so a pair that is
+discarded unwritten adds none. Write-backs therefore
 start, issue and are accepted in pair order on each port.
 
 6.4 Cursor and finish
@@ -410,8 +413,9 @@ not at all. The scheduler works in this order:
 Oldest is taken from the age matrix. At most one tracker request issues per
 cycle, which matches the rate of at most one accepted request per cycle. Each
 port registers the commands of a cycle once before they enter its queues, so
-a command reaches the command queue and the expected-tag FIFO one cycle after
-its grant, and every credit is taken at the grant.
+a command reaches the command queue one cycle after its grant, and every
+credit is taken at the grant. A read enters the expected-tag FIFO at the edge
+after its command transfers on scN_cmd (section 8).
 
 7.2 Buffer write unit
 ---------------------
@@ -449,8 +453,11 @@ one, so the two never take the same write-data slot.
 8 Expected-tag FIFOs
 ====================
 
-Each port keeps a FIFO of 64 entries, pushed when a read command issues to the
-port and popped by the second beat of the returned burst. An entry holds no
+Each port keeps a FIFO of 64 entries, pushed at the edge after a read command
+transfers on scN_cmd and popped by the second beat of the returned burst. A
+beat takes at least one edge after its command's transfer, so the entry is
+in place before any beat of its burst is checked, and a beat that arrives
+while its command still waits in the command queue finds no read in flight. An entry holds no
 pair address. The requester already holds the address of every read it
 issued, so a failed mesh read is reported by its mesh tag (ERR_TAG), and a
 migration read recovers its pair as in section 6.3. The entry fields are given

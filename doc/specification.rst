@@ -393,7 +393,7 @@ together return one line a cycle. Reads release their tracker when their
 commands issue, and the expected-tag FIFO of each port records the mesh tag
 and kind of every read in flight. Reads in flight are therefore bounded by
 the FIFO and not by the 32 trackers. At half a line a cycle per port, 64
-entries cover 128 cycles from command issue to the last beat, which holds one
+entries cover 128 cycles from command transfer to the last beat, which holds one
 line a cycle at a DRAM round trip of up to about 120 cycles. The bench
 measures the rate with a controller round trip of at least 60 cycles.
 
@@ -960,4 +960,31 @@ scN_rd_ready low, so a complete     returned 9 cycles after its last beat
 half always moves on in the next    against the limit of 6 in the bench's
 cycle.                              test of this case (test=timing_review,
                                     its held-returns part, on sc1).
+Each port pushes a read into its    Failing test (test=tag, its stray-burst
+expected-tag FIFO at the edge after part). A burst returned while its read's
+the read's command transfers on     command still waited in the port was
+scN_cmd, from a register that       taken as that read's data, with status 0
+follows the head of the command     and no PROTO_ERR, and during a migration
+queue. The command queue carries    it was written back as a half of the
+the read's kind, half and mesh tag  waiting pair. The FIFO was pushed when
+(50 bits in place of 39).           the command entered the port, before the
+                                    read was in flight as interface sections
+                                    2.2 and 7.3 count it.
+The lockstep erasure tables are     Failing test (test=lockstep, its FAIL_DEV
+registered for the lane stage that  part). A FAIL_DEV write during lockstep
+reads them, one, three and four     reads, which MODE LOCKSTEP accepts, gave
+cycles after FAIL_DEV, so every     a lane the Forney syndromes of one
+codeword decodes against the value  position and the divisor, mask and erased
+of the cycle in which it entered    symbol of the other. Line 0x800002a8 came
+its lane.                           back with status 0 and wrong bytes 17 and
+                                    18 of codeword 2.
+Corrected codewords count where the Failing test (test=tag, its CORR_COUNT
+decode is used. An old-format line  part). CORR_COUNT and IRQ_STATUS.CORR
+adds the corrections of its two     counted beat 0 of a line whose beat 1
+beats when it returns without a tag failed its tag, drained migration reads
+failure. A migration half's count   and halves of pairs discarded unwritten,
+is kept in its pair's slot, and the against interface section 5.4. With sc0
+pair's total is added when its      device 3 erased and a migration read
+write-back starts.                  failing on sc1, CORR_COUNT read 278 in
+                                    place of 24.
 =================================== ==========================================
