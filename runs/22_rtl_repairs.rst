@@ -1,0 +1,63 @@
+####################################
+22 Port and lockstep decoder repairs
+####################################
+
+Three faults were found at the subchannel ports and in the lockstep decoder:
+a burst taken as a read's data before the read's command had transferred, a
+FAIL_DEV write that reached a lockstep codeword's decode stages at different
+times, and corrections counted for decodes whose result was not used. The
+repairs are the last three rows of the specification's section 14.1, and
+the testbench parts that check them are described in the verification
+document, section 5.3. Run 22 is the layout of the repaired RTL.
+
+Tests before and after
+======================
+
+``tb/run.sh`` on the RTL of 1fba6d9, from before the repairs, and on 7508565,
+which holds them (its RTL is that of 411d970). Only test=tag and test=lockstep hold the new parts, and
+every error that they print on 1fba6d9 comes from those parts:
+
+========================= ============================================ =========
+Part                      1fba6d9                                      7508565
+========================= ============================================ =========
+stray_burst (test=tag)    35 errors: "sc0 mesh read of line 0x2468:    passes
+                          1 mesh reads answered while the read of
+                          pair 0x1234 still waited on sc0_cmd", the
+                          same on sc1, PROTO_ERR not set, MIG_RUN not
+                          cleared, "migration of pair 20502 changed
+                          the data of line 41004"
+fail_dev_change           41 errors, lines with status 0 and wrong     passes
+(test=lockstep)           data, e.g. "read of line 2147484286 ...
+                          returned wrong data"
+corr_count, failed reads  CORR_COUNT 24, expected 0                    passes
+corr_count, 120 and 120   CORR_COUNT 280 once drained, expected 24     passes
+corr_count, 30 and 200    CORR_COUNT 440 once drained, expected 24     passes
+corr_count, 200 and 30    CORR_COUNT 104 once drained, expected 24     passes
+========================= ============================================ =========
+
+A first version of the counting repair (e634e3f) counted a migration half
+when the migration engine took it. The 30 and 200 cycle case still read 360
+for 24 with it, because halves of pairs that a lower pair's failure later
+discarded had already been counted. The repair now counts a pair's
+corrections when its write-back starts (e62e677), which costs a table of
+4 bits per half and slot in the migration engine (512 flops).
+
+On 7508565 all twelve runs of ``tb/run.sh`` pass with the figures of
+release 1.3: 1.000 old-format lines a cycle, 4.000 cycles per lockstep
+codeword, old-format read latency 5 (6 with held returns), lockstep read
+latency 11, and 0.500 old-format writes a cycle. The whole bench took 61.1 s
+on a machine that was also running the layout.
+
+Synthesis
+=========
+
+========================= ============ ============ ============
+Figure                    1fba6d9      411d970      Change
+========================= ============ ============ ============
+Logic cells               93,215       96,064       +2,849
+========================= ============ ============ ============
+
+The 411d970 column is run 22's synthesis.
+Synthesized one at a time, the lane repair added 692 logic cells to
+1fba6d9, the port repair with the first counting version 826, and the
+count table 2,447 more on top of that; flat mapping moves the rest.
