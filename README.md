@@ -32,6 +32,19 @@ runs/signoff.csv). Release 1.2 was run 16, release 1.1 run 15 and release
 1.0 run 14. Since release 1.2 a build repeats (physical design document,
 section 8.2.2).
 
+The RTL at the head holds three repairs made after release 1.3, each a row
+of the specification's section 14.1: a read is in flight only once its
+command has transferred, so a burst that arrives while the command still
+waits is discarded as a failure; every lockstep codeword decodes against
+one FAIL_DEV value through all the stages of its lane; and CORR_COUNT and
+IRQ_STATUS.CORR count only the corrections of decodes whose result is used.
+They add 2,849 logic cells (96,064 at synthesis). The testbench checks each
+in test=tag or test=lockstep, and each check fails on the RTL without its
+repair (runs/22_rtl_repairs.rst). The repaired RTL is not yet laid out to
+the end or signed off: run 22, a clean build of 411d970 with `make
+signoff-build THREADS=8 ROUTE_THREADS=12`, is the layout of it. Every
+figure of the tables below is therefore of the RTL before the repairs.
+
 The flow since release 1.3 maps for area (physical design document,
 section 9): the block's own cell list allows the xp5 and xp67 cells, and
 synthesis leaves out the buffering that placement removes anyway. The same
@@ -220,6 +233,13 @@ Closed:
   write-data entries per port (T3), and migration bursts that wait in their
   port for room in the hold or spare (F1). test=timing_review measures the
   held-returns case at 6 cycles (limit 6).
+- The three repairs at the head, each with its testbench part, which fails
+  on the RTL without the repair (runs/22_rtl_repairs.rst). On 0183568,
+  `make ci-bench` (sign-off's lock, design, bench, coverage and mutants
+  checks) passes: 97.46% of lines and 98.56% of branches, 28 of 30
+  mutants caught and 20 of 20 in control logic. One of the two survivors
+  is new, the reset term of the enable of the erasure tables' stage-4
+  clock gate in `ls_erasure`, and it still needs a better test (open).
 - The testbench with the reset cases of the requirements. In run 17 the
   bench, gate-level runs, equivalence, coverage (97.39% of lines, 98.51% of
   branches) and mutants (29 of 30 caught) checks pass with the locked bench
@@ -257,6 +277,10 @@ Closed:
 
 Open:
 
+- Layout and sign-off of the repaired RTL (specification, section 14.1,
+  last three rows): run 22 is a clean build of 411d970, and until it has
+  passed `SIGNOFF PASS`, the committed views and every figure in the
+  tables above are of the RTL before the repairs.
 - Route entry: +8.1 ps at SS in runs 17 and 18 (run 16: +5.0 ps) against
   the flow's own target of +15 ps, after three different attempts (a 25 ps
   repair margin, threshold swaps at the entry, and useful skew on the
@@ -296,9 +320,12 @@ Open:
   49,100 um (physical design document, section 9.6); at global route its
   entry is -0.1 ps and its power with default activity sits between run
   20's and run 21's, so the power rise is mostly in the route stage's setup
-  repair and is not settled. It has not been run past global routing. The slew misses after the ECO are not yet fixed.
-  Sign-off's full run, committed views, the repeat build and `--release`
-  of release 1.4 are open.
+  repair and is not settled. The ECO now gives the drivers of pins within
+  8% of the slew limit at SS a larger drive before its reroute (physical
+  design document, section 8.1), which has not yet run on a routed
+  database. The area recovery of release 1.4 is deferred until the
+  repairs of the port and lockstep decoder faults are signed off; its
+  sign-off, committed views, repeat build and `--release` are open.
 - One mutant of sign-off's draw survives there, the RS(10,8) decoder's
   output gate enable, which no port shows. The clock-gate checks of
   `tb/run.sh` catch it, but sign-off's bench may not reach inside the
