@@ -78,7 +78,7 @@ package ddc_tb_pkg;
   // Pipeline clock gates
   // ---------------------------------------------------------------------------
   // Eight RS(10,8) decoders and two lockstep decoder lanes
-  localparam int GATE_UNITS = 10;
+  localparam int GATE_UNITS = 11;
 
   int unsigned     gate_units = 0;
   longint unsigned gate_checks = 0;

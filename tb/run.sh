@@ -31,7 +31,7 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cells=${CELL_MODELS:-$(ls tb/cells/*.sv 2>/dev/null || echo "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT_201020.v")}
 bench="tb/ddc_tb_pkg.sv tb/sc_ctrl_model.sv tb/mesh_stop_model.sv tb/apb_master.sv tb/dorab_ddc_tb.sv"
 # White-box checks, which the sign-off's bench leaves out
-gate_checks="tb/pipeline_gate_check.sv tb/gate_binds.sv"
+gate_checks="tb/pipeline_gate_check.sv tb/erasure_gate_check.sv tb/gate_binds.sv"
 datapath_checks="tb/discard_check.sv tb/write_data_check.sv tb/datapath_binds.sv"
 
 mkdir -p "$out"
