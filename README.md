@@ -239,7 +239,10 @@ Closed:
   checks) passes: 97.46% of lines and 98.56% of branches, 28 of 30
   mutants caught and 20 of 20 in control logic. One of the two survivors
   is new, the reset term of the enable of the erasure tables' stage-4
-  clock gate in `ls_erasure`, and it still needs a better test (open).
+  clock gate in `ls_erasure` inverted. A random comparison of `ls_codec`
+  with and without it over 3,000,000 cycles found no output that differed,
+  and a clock-gate check of the erasure tables in `tb/run.sh` now catches
+  it (verification document, sections 1.3 and 8).
 - The testbench with the reset cases of the requirements. In run 17 the
   bench, gate-level runs, equivalence, coverage (97.39% of lines, 98.51% of
   branches) and mutants (29 of 30 caught) checks pass with the locked bench
@@ -326,11 +329,11 @@ Open:
   database. The area recovery of release 1.4 is deferred until the
   repairs of the port and lockstep decoder faults are signed off; its
   sign-off, committed views, repeat build and `--release` are open.
-- One mutant of sign-off's draw survives there, the RS(10,8) decoder's
-  output gate enable, which no port shows. The clock-gate checks of
-  `tb/run.sh` catch it, but sign-off's bench may not reach inside the
-  design (its design check, bench/inside), so it still counts as a
-  survivor in sign-off's figure.
+- Two mutants of sign-off's draw survive there, the RS(10,8) decoder's
+  output gate enable and the erasure tables' stage-4 gate enable, which no
+  port shows. The clock-gate checks of `tb/run.sh` catch both, but
+  sign-off's bench may not reach inside the design (its design check,
+  bench/inside), so they still count as survivors in sign-off's figure.
 - The Murphi model of the pair path (sequencer document, section 10) had to
   assume that the partner-half capture register of `pair_buf` is free in
   time: a buffer write start registered in the cycle that a partner half is
