@@ -61,3 +61,37 @@ The 411d970 column is run 22's synthesis.
 Synthesized one at a time, the lane repair added 692 logic cells to
 1fba6d9, the port repair with the first counting version 826, and the
 count table 2,447 more on top of that; flat mapping moves the rest.
+
+Run 22
+======
+
+``make signoff-build THREADS=8 ROUTE_THREADS=12`` in a clean clone of
+411d970, the head's flow (penalty order of the tree stage's scan chains,
+physical design document, section 9.6; the ECO's drive step, section 8.1)
+on the repaired RTL. Its stages so far::
+
+    build/flow/synth_stat.json: cells 96074, logic_cells 96064, buffers 0, ties 2, flops 26984, srams 8, cell_area_um2 13827.9
+    outline: utilization 51.09% of the fixed core, starting target 52%
+    mclk setup -10.0 ps at scan_out[23], target -45 ps met
+    restitch: 26976 flops in 24 chains, 2165 leaves, hops between leaves 20625 before and 10442 after, scan wire 63310 um before and 66765 um after (flop origins)
+    route entry: setup 15.2 ps at SS (u_mesh_port.awaiting_q[3]$_SDFF_PN0_/D), TNS 0.0 ps, hold -16.1 ps at FF on global-route parasitics, target setup +15 ps met
+    [INFO GRT-0018] Total wirelength: 1365627 um
+
+The floorplan check (``make check-floorplan`` on the placed database)
+passes every target, with 51.47% of the frozen core at the floorplan, taps
+included, against the 52.0% at its top. The tree stage ended at -0.01 ps
+of setup and -4.86 ps of hold, with 6,224 hold cells of 635.2 um2 (3,486
+of them on scan inputs), counted by master and name on ``cts.odb``. Global
+routing had no overflow, with M2 at 45.2% and M3 at 51.7% of their tracks.
+
+============================ ============ ============ ============
+Figure                       Run 20       Run 21       Run 22
+============================ ============ ============ ============
+Logic cells at synthesis     93,215       93,215       96,064
+Utilization at floorplan     50.41%       50.41%       51.47%
+Hold cells after the tree    9,069        2,843        6,224
+Route entry, setup at SS     +24.9 ps     +7.9 ps      +15.2 ps
+Global-route wire            1,324,487 um 1,389,154 um 1,365,627 um
+============================ ============ ============ ============
+
+Run 21 took its placement from run 20, so its first two rows are run 20's.
