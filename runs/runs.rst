@@ -40,7 +40,7 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 19  `Area <19_area.rst>`_                sign-off     +12.6    0        -11.4 0        0      24,520 um2, 59%
 20  `Scan hops <20_scan_hops.rst>`_      global route +24.9    0        +3.3  0        ---    24,889 um2, 59%
 21  `Scan hops <20_scan_hops.rst>`_      final        +11.4    0        +3.2  0        0      24,316 um2, 58%
-22  `Repairs <22_rtl_repairs.rst>`_     global route +15.2    0        -16.1 0        ---    25,131 um2, 60%
+22  `Repairs <22_rtl_repairs.rst>`_      global route +15.2    0        -16.1 0        ---    25,131 um2, 60%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
