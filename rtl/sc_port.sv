@@ -575,7 +575,7 @@ module sc_port
 
   // Corrected codewords of a line returned without a tag failure. A
   // migration half carries its count to the sequencer, which counts it when
-  // it takes the half for a reserved pair.
+  // the write-back of its pair starts.
   logic [3:0] line_corr_q;
 
   always_ff @(posedge clk) begin
