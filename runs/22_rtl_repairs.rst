@@ -95,3 +95,8 @@ Global-route wire            1,324,487 um 1,389,154 um 1,365,627 um
 ============================ ============ ============ ============
 
 Run 21 took its placement from run 20, so its first two rows are run 20's.
+
+Detailed routing ended with 0 router markers after 91.1 minutes at a peak
+of 24.0 GB (run 21: 62.6 minutes, 23.5 GB), beside bench builds for part
+of the time. The ECO, trim, final and view stages and sign-off had not run
+when this record was written, so the run is not signed off.

@@ -40,7 +40,7 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 19  `Area <19_area.rst>`_                sign-off     +12.6    0        -11.4 0        0      24,520 um2, 59%
 20  `Scan hops <20_scan_hops.rst>`_      global route +24.9    0        +3.3  0        ---    24,889 um2, 59%
 21  `Scan hops <20_scan_hops.rst>`_      final        +11.4    0        +3.2  0        0      24,316 um2, 58%
-22  `Repairs <22_rtl_repairs.rst>`_      global route +15.2    0        -16.1 0        ---    25,131 um2, 60%
+22  `Repairs <22_rtl_repairs.rst>`_      routed       +15.2    0        -16.1 0        0      25,131 um2, 60%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
@@ -72,8 +72,9 @@ parasitics. Run 21 adds the scan chains stitched by clock leaf at the tree
 stage; its row gives the final stage's own timing (setup at SS, hold at FF
 with the ECO's extraction), and its trim stage left 22 pins over the slew
 limit, so it is not signed off. Run 22 is the clean build of the RTL with
-the port and lockstep decoder repairs; its row gives the route entry on
-global-route parasitics, where the ECO repairs hold.
+the port and lockstep decoder repairs. It has been routed, and its row
+gives the route entry on global-route parasitics, where the ECO repairs
+hold, and the router's markers.
 
 ``runs/signoff.csv`` holds the figures of run 17 as ``signoff run --record``
 wrote them (``make signoff RECORD=1``); it is not edited by hand. The

@@ -281,9 +281,13 @@ Closed:
 Open:
 
 - Layout and sign-off of the repaired RTL (specification, section 14.1,
-  last three rows): run 22 is a clean build of 411d970, and until it has
-  passed `SIGNOFF PASS`, the committed views and every figure in the
-  tables above are of the RTL before the repairs.
+  last three rows): run 22, a clean build of 411d970, reached the routed
+  database with 51.47% at the floorplan, a route entry of +15.2 ps at SS
+  and 0 router markers (runs/22_rtl_repairs.rst). Its ECO, trim, final and
+  view stages, sign-off, the committed views and the README's tables are
+  open; until it has passed `SIGNOFF PASS`, the committed views and every
+  figure in the tables above are of the RTL before the repairs. The head's
+  RTL differs from 411d970's only in one comment of `sc_port`.
 - Route entry: +8.1 ps at SS in runs 17 and 18 (run 16: +5.0 ps) against
   the flow's own target of +15 ps, after three different attempts (a 25 ps
   repair margin, threshold swaps at the entry, and useful skew on the
