@@ -591,9 +591,10 @@ flavour (BUFx5 by BUFx6f, NAND2xp5 by NAND2x1), in up to four rounds, where
 the driver's hold slack is at least 15 ps. The resized cells then move and
 their nets are routed again with the rest. The margin allows for the full
 reroute and the trim stage's extraction, and the trim stage cannot change a
-size. The step has so far run only on a placed database of 1fba6d9, with
-placement parasitics and the limit lowered to 120 ps to exercise it, where
-four rounds resized 5,780 cells in 15 minutes.
+size. In run 22 the step made 7 drivers stronger and left 10 pins over
+320 ps at SS before the reroute, because most misses lie at the far sinks
+of long nets behind drivers that are already strong or have no larger
+size (``runs/22_rtl_repairs.rst``). Splitting such nets is open.
 
 The full detailed route of the ECO gives the repaired paths new wires, and
 run 12 lost 29 ps of the repair's slack in it (+6.6 ps before, -22.75 ps at

@@ -98,5 +98,24 @@ Run 21 took its placement from run 20, so its first two rows are run 20's.
 
 Detailed routing ended with 0 router markers after 91.1 minutes at a peak
 of 24.0 GB (run 21: 62.6 minutes, 23.5 GB), beside bench builds for part
-of the time. The ECO, trim, final and view stages and sign-off had not run
-when this record was written, so the run is not signed off.
+of the time. The ECO's first part, before its reroute, gave::
+
+    eco: before, setup -27.5 ps, hold -3.3 ps
+    eco: 410 outputs driven from more than 10.0 um
+    eco: 92 pins within 8% of the 320 ps slew limit at SS
+    eco: drive round 1, 74 pins over 294 ps at SS, 7 drivers made stronger
+    eco: drive round 2, 42 pins over 294 ps at SS, 0 drivers made stronger
+    eco: 7 drive steps, 10 pins over 320 ps at SS
+
+The drive step therefore does not clear the slew misses. On the routed
+database with its extraction, the 93 pins over 294 ps at SS hang on 12
+nets. Five are driven by BUFx16f wire buffers of placement repair with 30
+to 49 sinks, whose output slew is only 28 to 47 ps: the slew builds up in
+the wire, so a stronger driver does not help, and BUFx24 is the largest.
+Three are scan-flop QN nets (SDFHx1, with no larger size), three BUFx5
+nets of 21 to 37 sinks and one OAI221xp5 net (no larger size). Such nets
+need their sinks split between two drivers, as the ECO already does for
+slow clock gates, or buffering where the route stage still has its global
+routes; that is the next fix. The ECO, trim, final and view stages and
+sign-off had not finished when this record was written, so the run is not
+signed off.
