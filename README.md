@@ -329,8 +329,9 @@ Open:
   20's and run 21's, so the power rise is mostly in the route stage's setup
   repair and is not settled. The ECO now gives the drivers of pins within
   8% of the slew limit at SS a larger drive before its reroute (physical
-  design document, section 8.1), which has not yet run on a routed
-  database. The area recovery of release 1.4 is deferred until the
+  design document, section 8.1). In run 22 it left 10 pins over 320 ps
+  before the reroute, most at the far sinks of long nets behind drivers
+  that are already strong, which need their sinks split (open). The area recovery of release 1.4 is deferred until the
   repairs of the port and lockstep decoder faults are signed off; its
   sign-off, committed views, repeat build and `--release` are open.
 - Two mutants of sign-off's draw survive there, the RS(10,8) decoder's
