@@ -191,6 +191,123 @@ puts "eco: $index output buffers placed at their ports"
 global_connect
 
 # ------------------------------------------------------------------------------
+# Drive
+# ------------------------------------------------------------------------------
+
+# Drivers of pins within eco_slew_margin of the slow corner's slew limit get
+# the next stronger drive of their function and flavour, a step a round, where
+# the driver's own output is slow. The trim stage's threshold swaps after the
+# ECO cannot cure a weak driver: run 21 ended with 22 pins over 320 ps at SS,
+# six of them on two nets of 27 and 30 sinks behind a BUFx5 and a BUFx3 that
+# placement repair had sized. A driver whose own output stays under half the
+# limit is left as it is, since its slew builds in the wire: in run 22 five
+# BUFx16f wire buffers had 28 to 47 ps at their outputs and up to 343 ps at
+# their far sinks. The resized cells are legalized and their nets routed
+# again below.
+set eco_slew_limit [expr {$trim_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+set driver_limit   [expr {$eco_slew_limit / 2.0}]
+set upsized 0
+for {set round 1} {$round <= 4} {incr round} {
+  set pins [slew_violators $eco_slew_limit]
+  set count 0
+  dict for {name driver} [pin_drivers $pins] {
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    if {[get_property $driver slew_max] < $driver_limit} continue
+    if {[get_property $driver slack_min] < $swap_hold_guard} continue
+    set inst   [$iterm getInst]
+    set master [stronger_master [$inst getMaster]]
+    if {$master eq "NULL"} continue
+    replace_cell [$inst getName] [$master getName]
+    incr count
+  }
+  puts [format "eco: drive round %d, %d pins over %.0f ps at SS, %d drivers made stronger" \
+    $round [llength $pins] $eco_slew_limit $count]
+  incr upsized $count
+  if {!$count} break
+}
+puts "eco: $upsized drive steps, [llength [slew_violators $eco_slew_limit]] pins left over [format %.0f $eco_slew_limit] ps at SS"
+
+# ------------------------------------------------------------------------------
+# Split
+# ------------------------------------------------------------------------------
+
+# The nets still over the limit get buffers. Where the driver's own output is
+# slow and the net has at most split_direct sinks, one buffer beside the
+# driver takes them all: run 22 had scan flops (SDFHx1, which has no stronger
+# drive) with 288 to 342 ps at QN, each driving a wire of up to 80 um. Every
+# other such net has its sinks cut in halves along the longer side of their
+# box until each group's box has a half perimeter of at most split_reach, and
+# each group gets a buffer at its centre, so that the driver's long wire
+# carries only the buffers' inputs. The new nets have no parasitics until the
+# trim stage reads this stage's extraction, so the count after the step is
+# read on the old wires only.
+set split_direct 4
+set split_reach  [ord::microns_to_dbu 40]
+
+proc sink_groups {sinks reach} {
+  if {[llength $sinks] <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $reach} {
+    return [list $sinks]
+  }
+  set keyed [lsort -integer -index [expr {$width > $height ? 0 : 1}] $sinks]
+  set cut   [expr {[llength $keyed] / 2}]
+  return [list {*}[sink_groups [lrange $keyed 0 [expr {$cut - 1}]] $reach] \
+               {*}[sink_groups [lrange $keyed $cut end] $reach]]
+}
+
+set split_nets 0
+set split_buffers 0
+dict for {name driver} [pin_drivers [slew_violators $eco_slew_limit]] {
+  set iterm [sta::sta_to_db_pin $driver]
+  if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+  set inst [$iterm getInst]
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    error "eco: no flavour in the master of [$inst getName]"
+  }
+  set buffer_cell BUFx4f_ASAP7_75t_$flavour
+  set net   [get_nets -of_objects $driver]
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend sinks [list $x $y $pin]
+  }
+  if {![llength $sinks]} continue
+  lassign [$inst getLocation] driver_x driver_y
+  if {[get_property $driver slew_max] >= $driver_limit && [llength $sinks] <= $split_direct} {
+    set groups [list $sinks]
+    set places [list [list $driver_x $driver_y]]
+  } else {
+    set groups [sink_groups $sinks $split_reach]
+    set places [lmap group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+      }
+      list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    }]
+  }
+  foreach group $groups place $places {
+    lassign $place x y
+    insert_buffer -buffer_cell $buffer_cell -load_pins [lmap sink $group {lindex $sink 2}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_split$split_buffers -net_name eco_split_net$split_buffers
+    incr split_buffers
+  }
+  puts "eco: $name, [llength $sinks] sinks on [llength $groups] buffers"
+  incr split_nets
+}
+puts "eco: $split_nets nets split over $split_buffers buffers, [llength [slew_violators $trim_slew_limit]] pins over $trim_slew_limit ps at SS on the old wires"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -241,37 +358,6 @@ for {set round 1} {$round <= 6} {incr round} {
 puts [format "eco: %d delay cells ahead of endpoints, hold now %.1f ps" $mended [worst_slack -min]]
 apply_dont_use
 
-# ------------------------------------------------------------------------------
-# Drive
-# ------------------------------------------------------------------------------
-
-# Drivers of pins within eco_slew_margin of the slow corner's slew limit get
-# the next stronger drive of their function and flavour, a step a round. The
-# trim stage's threshold swaps after the ECO cannot cure a weak driver: run 21
-# ended with 22 pins over 320 ps at SS, six of them on two nets of 27 and 30
-# sinks behind a BUFx5 and a BUFx3 that placement repair had sized. The
-# resized cells are legalized and their nets routed again below.
-set eco_slew_limit [expr {$trim_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
-set upsized 0
-for {set round 1} {$round <= 4} {incr round} {
-  set pins [slew_violators $eco_slew_limit]
-  set count 0
-  dict for {name driver} [pin_drivers $pins] {
-    set iterm [sta::sta_to_db_pin $driver]
-    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-    if {[get_property $driver slack_min] < $swap_hold_guard} continue
-    set inst   [$iterm getInst]
-    set master [stronger_master [$inst getMaster]]
-    if {$master eq "NULL"} continue
-    replace_cell [$inst getName] [$master getName]
-    incr count
-  }
-  puts [format "eco: drive round %d, %d pins over %.0f ps at SS, %d drivers made stronger" \
-    $round [llength $pins] $eco_slew_limit $count]
-  incr upsized $count
-  if {!$count} break
-}
-puts "eco: $upsized drive steps, [llength [slew_violators $trim_slew_limit]] pins over $trim_slew_limit ps at SS"
 flow_digest "eco repair" none
 
 # Cells that repair left as they were stay where they are, so that only new
