@@ -45,50 +45,50 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at FF, g_port[1].u_port.main_data_q[218]$_DFF_P_/CLK,
-# is reached 233.5 ps late and 196.8 ps early. Input delays below add
+# The register nearest the mean mclk arrival at FF, g_port[0].u_port.g_dec[0].u_dec.syn_s0[0]$_DFF_P_/CLK,
+# is reached 242.9 ps late and 204.5 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 598.5 $west_in
-set_input_delay  -clock mclk -min 216.8 $west_in
-set_output_delay -clock mclk -max 131.5 $west_out
-set_output_delay -clock mclk -min -196.8 $west_out
+set_input_delay  -clock mclk -max 607.9 $west_in
+set_input_delay  -clock mclk -min 224.5 $west_in
+set_output_delay -clock mclk -max 122.1 $west_out
+set_output_delay -clock mclk -min -204.5 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 688.5 $east_in
-set_input_delay  -clock mclk -min 216.8 $east_in
-set_output_delay -clock mclk -max 221.5 $east_out
-set_output_delay -clock mclk -min -196.8 $east_out
+set_input_delay  -clock mclk -max 697.9 $east_in
+set_input_delay  -clock mclk -min 224.5 $east_in
+set_output_delay -clock mclk -max 212.1 $east_out
+set_output_delay -clock mclk -min -204.5 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 688.5 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 196.8 [get_ports scan_in*]
-set_output_delay -clock mclk -max 221.5 [get_ports scan_out*]
-set_output_delay -clock mclk -min -196.8 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 697.9 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 204.5 [get_ports scan_in*]
+set_output_delay -clock mclk -max 212.1 [get_ports scan_out*]
+set_output_delay -clock mclk -min -204.5 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean pclk arrival at FF, u_apb_bridge.wdata_hold_q[0]$_SDFF_PN0_/CLK,
-# is reached 225.2 ps late and 197.2 ps early. Input delays below add
+# The register nearest the mean pclk arrival at FF, u_apb_bridge.wdata_hold_q[26]$_SDFF_PN0_/CLK,
+# is reached 222.3 ps late and 194.7 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # APB3 and its interrupt, north end
 set apb_in  [get_ports apb_* -filter "direction == input"]
 set apb_out [get_ports apb_* -filter "direction == output"]
-set_input_delay  -clock pclk -max 5225.2 $apb_in
-set_input_delay  -clock pclk -min 217.2 $apb_in
-set_output_delay -clock pclk -max 4774.8 $apb_out
-set_output_delay -clock pclk -min -197.2 $apb_out
+set_input_delay  -clock pclk -max 5222.3 $apb_in
+set_input_delay  -clock pclk -min 214.7 $apb_in
+set_output_delay -clock pclk -max 4777.7 $apb_out
+set_output_delay -clock pclk -min -194.7 $apb_out
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -45,50 +45,50 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at SS, g_port[0].u_port.u_wd_fifo.g_entry[2].entry_q[60]$_DFF_P_/CLK,
-# is reached 369.4 ps late and 309.2 ps early. Input delays below add
+# The register nearest the mean mclk arrival at SS, u_seq.u_trk_table.older_q[7][11]$_SDFFCE_PP0P_/CLK,
+# is reached 380.5 ps late and 319.7 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 734.4 $west_in
-set_input_delay  -clock mclk -min 329.2 $west_in
-set_output_delay -clock mclk -max -4.4 $west_out
-set_output_delay -clock mclk -min -309.2 $west_out
+set_input_delay  -clock mclk -max 745.5 $west_in
+set_input_delay  -clock mclk -min 339.7 $west_in
+set_output_delay -clock mclk -max -15.5 $west_out
+set_output_delay -clock mclk -min -319.7 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 824.4 $east_in
-set_input_delay  -clock mclk -min 329.2 $east_in
-set_output_delay -clock mclk -max 85.6 $east_out
-set_output_delay -clock mclk -min -309.2 $east_out
+set_input_delay  -clock mclk -max 835.5 $east_in
+set_input_delay  -clock mclk -min 339.7 $east_in
+set_output_delay -clock mclk -max 74.5 $east_out
+set_output_delay -clock mclk -min -319.7 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 824.4 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 309.2 [get_ports scan_in*]
-set_output_delay -clock mclk -max 85.6 [get_ports scan_out*]
-set_output_delay -clock mclk -min -309.2 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 835.5 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 319.7 [get_ports scan_in*]
+set_output_delay -clock mclk -max 74.5 [get_ports scan_out*]
+set_output_delay -clock mclk -min -319.7 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean pclk arrival at SS, u_apb_bridge.prdata_q[29]$_SDFF_PP0_/CLK,
-# is reached 386.6 ps late and 337.1 ps early. Input delays below add
+# The register nearest the mean pclk arrival at SS, u_apb_bridge.prdata_q[27]$_SDFF_PP0_/CLK,
+# is reached 381.1 ps late and 332.2 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # APB3 and its interrupt, north end
 set apb_in  [get_ports apb_* -filter "direction == input"]
 set apb_out [get_ports apb_* -filter "direction == output"]
-set_input_delay  -clock pclk -max 5386.6 $apb_in
-set_input_delay  -clock pclk -min 357.1 $apb_in
-set_output_delay -clock pclk -max 4613.4 $apb_out
-set_output_delay -clock pclk -min -337.1 $apb_out
+set_input_delay  -clock pclk -max 5381.1 $apb_in
+set_input_delay  -clock pclk -min 352.2 $apb_in
+set_output_delay -clock pclk -max 4618.9 $apb_out
+set_output_delay -clock pclk -min -332.2 $apb_out
 
 # ------------------------------------------------------------------------------
 # Resets

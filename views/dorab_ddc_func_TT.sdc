@@ -45,50 +45,50 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at TT, g_port[0].u_port.u_wd_fifo.g_entry[1].entry_q[149]$_DFF_P_/CLK,
-# is reached 282.4 ps late and 237.8 ps early. Input delays below add
+# The register nearest the mean mclk arrival at TT, u_pair_buf.rmw_line_q[148]$_DFF_P_/CLK,
+# is reached 292.8 ps late and 246.1 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 647.4 $west_in
-set_input_delay  -clock mclk -min 257.8 $west_in
-set_output_delay -clock mclk -max 82.6 $west_out
-set_output_delay -clock mclk -min -237.8 $west_out
+set_input_delay  -clock mclk -max 657.8 $west_in
+set_input_delay  -clock mclk -min 266.1 $west_in
+set_output_delay -clock mclk -max 72.2 $west_out
+set_output_delay -clock mclk -min -246.1 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 737.4 $east_in
-set_input_delay  -clock mclk -min 257.8 $east_in
-set_output_delay -clock mclk -max 172.6 $east_out
-set_output_delay -clock mclk -min -237.8 $east_out
+set_input_delay  -clock mclk -max 747.8 $east_in
+set_input_delay  -clock mclk -min 266.1 $east_in
+set_output_delay -clock mclk -max 162.2 $east_out
+set_output_delay -clock mclk -min -246.1 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 737.4 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 237.8 [get_ports scan_in*]
-set_output_delay -clock mclk -max 172.6 [get_ports scan_out*]
-set_output_delay -clock mclk -min -237.8 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 747.8 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 246.1 [get_ports scan_in*]
+set_output_delay -clock mclk -max 162.2 [get_ports scan_out*]
+set_output_delay -clock mclk -min -246.1 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean pclk arrival at TT, u_apb_bridge.prdata_q[25]$_SDFF_PP0_/CLK,
-# is reached 285.0 ps late and 249.1 ps early. Input delays below add
+# The register nearest the mean pclk arrival at TT, u_apb_bridge.prdata_q[27]$_SDFF_PP0_/CLK,
+# is reached 281.1 ps late and 245.7 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # APB3 and its interrupt, north end
 set apb_in  [get_ports apb_* -filter "direction == input"]
 set apb_out [get_ports apb_* -filter "direction == output"]
-set_input_delay  -clock pclk -max 5285.0 $apb_in
-set_input_delay  -clock pclk -min 269.1 $apb_in
-set_output_delay -clock pclk -max 4715.0 $apb_out
-set_output_delay -clock pclk -min -249.1 $apb_out
+set_input_delay  -clock pclk -max 5281.1 $apb_in
+set_input_delay  -clock pclk -min 265.7 $apb_in
+set_output_delay -clock pclk -max 4718.9 $apb_out
+set_output_delay -clock pclk -min -245.7 $apb_out
 
 # ------------------------------------------------------------------------------
 # Resets
