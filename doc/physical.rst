@@ -223,7 +223,11 @@ The tree is balanced in four steps after it is built.
 #. The root is delayed until the mean arrival at the port-path registers
    reaches 340 ps at SS. The BUFx4 chain ahead of it grows in rounds, as on
    tclk (section 5.2), to at most 32 buffers. The tree is never made
-   shorter.
+   shorter, and no buffer is taken out again. The first buffer drives the
+   trunk's wire and can add more than the gap: in run 22 one BUFx4 took
+   the port-path registers from at most 335 ps to 364.0 ps on placement
+   parasitics, and the final layout read 354.0 ps, over the target (an
+   open item).
 #. A port-path register more than 12 ps from that mean moves to a leaf of
    its own kind within 30 um that is nearer the mean, either a copy of its
    own gate or another ungated leaf, while that leaf holds at most 26
@@ -582,19 +586,33 @@ neighbours rerouted too, and once with the padding, where rerouting the failing
 cell's nets moved the stop to two other flops. The ECO therefore removes every
 signal net's wires after the incremental global route and routes them all
 again on their guides, as the routing stage did; that costs the pin access
-and a full detailed route, about 40 minutes at 12 threads.
+and a full detailed route, about 40 minutes at 12 threads in run 17 and
+108 minutes for the whole ECO of run 22.
 
-Before its legalization the ECO also strengthens weak drivers. A pin within
-8% of the 320 ps slew limit at SS on the routed extraction (294 ps) has its
-net's driver replaced by the next larger drive of the same function and
-flavour (BUFx5 by BUFx6f, NAND2xp5 by NAND2x1), in up to four rounds, where
-the driver's hold slack is at least 15 ps. The resized cells then move and
-their nets are routed again with the rest. The margin allows for the full
-reroute and the trim stage's extraction, and the trim stage cannot change a
-size. In run 22 the step made 7 drivers stronger and left 10 pins over
-320 ps at SS before the reroute, because most misses lie at the far sinks
-of long nets behind drivers that are already strong or have no larger
-size (``runs/22_rtl_repairs.rst``). Splitting such nets is open.
+Before its repair the ECO also mends slew, on the routed extraction. A
+pin within 8% of the 320 ps slew limit at SS (294 ps) has its net's driver
+replaced by the next larger drive of the same function and flavour (BUFx5
+by BUFx6f, NAND2xp5 by NAND2x1), in up to four rounds, where the driver's
+own output is at least half that figure (147 ps) and its hold slack at
+least 15 ps. A driver with a fast output keeps its size, since its net's
+slew builds in the wire: in run 22 five BUFx16f wire buffers of placement
+repair had 28 to 47 ps at their outputs and up to 343 ps at their far
+sinks, with 29 to 48 sinks spread over up to 101 um. The nets still over
+294 ps then get BUFx4f buffers of the driver's flavour. A slow driver with
+at most four sinks gets one beside it that takes them all, as for the scan
+flops whose QN (SDFHx1, with no larger drive) ran up to 77 um to a far sink.
+Every other such net has its sinks cut in halves along the longer side of
+their box until each group spans at most 40 um of half perimeter, and each
+group gets a buffer at its centre, so that the driver's long wire carries
+only the buffers' inputs. Setup and hold repair then see the new cells, on
+nets without parasitics until the trim stage reads the ECO's extraction;
+the new and resized cells move and their nets are routed again with the
+rest. The margin allows for the full reroute and the trim stage's
+extraction, and the trim stage can change neither a size nor a net.
+In run 22 the drive step made 3 drivers stronger and the split step put
+32 buffers on 9 nets (4 to 7 on each of the five wire-buffer nets, one on
+each of the others); after the reroute the trim stage read no pin over
+320 ps at SS on the ECO's extraction (``runs/22_rtl_repairs.rst``).
 
 The full detailed route of the ECO gives the repaired paths new wires, and
 run 12 lost 29 ps of the repair's slack in it (+6.6 ps before, -22.75 ps at

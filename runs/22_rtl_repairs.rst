@@ -113,9 +113,125 @@ nets. Five are driven by BUFx16f wire buffers of placement repair with 30
 to 49 sinks, whose output slew is only 28 to 47 ps: the slew builds up in
 the wire, so a stronger driver does not help, and BUFx24 is the largest.
 Three are scan-flop QN nets (SDFHx1, with no larger size), three BUFx5
-nets of 21 to 37 sinks and one OAI221xp5 net (no larger size). Such nets
-need their sinks split between two drivers, as the ECO already does for
-slow clock gates, or buffering where the route stage still has its global
-routes; that is the next fix. The ECO, trim, final and view stages and
-sign-off had not finished when this record was written, so the run is not
-signed off.
+nets of 21 to 37 sinks and one OAI221xp5 net (no larger size). That ECO
+stopped with the session, before its reroute.
+
+The ECO with the split step
+===========================
+
+Commit 3b50dcf gives the ECO a split step and runs drive and split ahead of
+repair (physical design document, section 8.1): a driver is made stronger
+only where its own output is slow, and a net still over 294 ps gets BUFx4f
+buffers, one beside a slow driver of at most four sinks, else one at the
+centre of each group of sinks cut in halves to 40 um of half perimeter.
+
+Run 22's folder was brought to 3b50dcf. The RTL of 3b50dcf differs from
+411d970's only in one comment of ``sc_port``; ``make synth THREADS=4`` of
+3b50dcf in a clean clone gave a netlist equal byte for byte to run 22's
+(sha256 ba61acf4...), which was copied into the folder with its stamp and
+logs. The input hashes of every stage up to the extraction then equalled
+run 22's, and ``make gds THREADS=8 ROUTE_THREADS=12`` in the folder started
+at the ECO. A clean build of 3b50dcf would run the same stages on the same
+inputs; no such build was run. The ECO gave::
+
+    eco: before, setup -27.5 ps, hold -3.3 ps
+    eco: 410 outputs driven from more than 10.0 um
+    eco: 0 clock gates with register clock pins over 67 ps at SS
+    eco: 92 pins within 8% of the 320 ps slew limit at SS
+    eco: 410 output buffers placed at their ports
+    eco: drive round 1, 92 pins over 294 ps at SS, 3 drivers made stronger
+    eco: drive round 2, 54 pins over 294 ps at SS, 0 drivers made stronger
+    eco: 3 drive steps, 54 pins left over 294 ps at SS
+    eco: u_pair_buf.g_bank[0].wdata_q[114]$_DFF_P_/QN, 2 sinks on 1 buffers
+    eco: wire31813/Y, 29 sinks on 4 buffers
+    eco: _119594_/Y, 1 sinks on 1 buffers
+    eco: wire31868/Y, 48 sinks on 4 buffers
+    eco: wire31812/Y, 36 sinks on 6 buffers
+    eco: wire31871/Y, 42 sinks on 7 buffers
+    eco: wire31796/Y, 30 sinks on 7 buffers
+    eco: g_port[0].u_port.spare_low_q[6]$_DFF_P_/QN, 2 sinks on 1 buffers
+    eco: u_pair_buf.g_bank[0].wdata_q[185]$_DFF_P_/QN, 2 sinks on 1 buffers
+    eco: 9 nets split over 32 buffers, 2 pins over 320 ps at SS on the old wires
+    eco: 0 delay cells ahead of endpoints, hold now 5.0 ps
+    eco: 735 new or resized cells to legalize
+
+The three drivers made stronger were those of the three BUFx5 nets. The
+two pins "on the old wires" are read with the split nets' old parasitics,
+which the new cells' nets lack until the reroute; which two they were was
+not printed. The ECO's detailed route ended with 0 markers, and the whole
+stage took 107.7 minutes at a peak of 26.9 GB. The trim stage, on the
+ECO's own extraction::
+
+    trim: before, setup -16.6 ps, TNS -49.4 ps at SS in func, hold at FF func 2.6 ps, shift 6.3 ps, capture 2.6 ps, 0 pins over 320 ps slew at SS, 0 clock pins over 67 ps at SS
+    swap: round 1, 17 paths under +10 ps, 101 cells swapped, setup now 10.5 ps
+    trim: after, setup 10.5 ps, TNS 0.0 ps at SS in func, hold at FF func 2.6 ps, shift 6.3 ps, capture 2.6 ps, 0 pins over 320 ps slew at SS, 0 clock pins over 67 ps at SS, 101 cells swapped
+
+``runs/22_final.png`` is the final layout (``make picture-final``), which
+``runs/layout.png`` repeats for the README. The final stage read::
+
+    Design area 25181 um^2 60% utilization.
+    antenna violations 0
+    router markers     0
+    worst slack max 10.51
+    worst slack min 2.55
+
+Views and sign-off
+==================
+
+``make -j 4 views THREADS=2`` and ``make hold-report`` in the same folder,
+then ``make views-commit``; 99ca127 holds those views on top of 3b50dcf.
+``make signoff-checks THREADS=8 ROUTE_THREADS=12 RECORD=1`` then ran on
+99ca127 in the folder (the lock item is not applicable there, outside the
+project's own checkout). Its own scripts gave::
+
+    MISS  SS func: insertion 354.0 ps outside 330 to 350 ps
+    FAIL  1 misses
+    PASS  hold buffers and delay cells 3.54% of standard-cell area, limit 8%, worst hold slack of their endpoints 4.0 ps
+    PASS  SLVT share 1.99% of cells, limit 35%
+    PASS  24 chains, 26976 scan flops
+    check_floorplan: all targets met
+    v1 pairs: 0 in build/flow/final.odb (4372662 V1 cuts)
+
+The clock report's figures::
+
+    Corner Mode     Clock  Registers     Skew  Port regs  Insertion   Port dev   Clock slew  Test skew
+    SS     func     mclk       26888     70.8       3714      354.0       24.5         66.9        ---
+    TT     func     mclk       26888     59.9       3714      272.8       22.4         55.2        ---
+    FF     func     mclk       26888     55.6       3714      226.8       21.5         51.0        ---
+
+(shift and capture read the same skew, port spread and slew, with a test
+skew equal to the skew). The insertion at SS misses the specification's 330
+to 350 ps by 4.0 ps. The tree stage's log gives the cause::
+
+    port-path registers -24.0 ps short of 340 ps
+
+The root's delay chain adds buffers only where the gap is at least 5 ps, so
+the port-path registers read at most 335 ps before its first BUFx4, and
+364.0 ps after it: that buffer drives the trunk's wire from beside the spine
+driver, and its delay there (37.1 ps at SS on the final layout, with 41.2 ps
+of output slew into the first trunk buffer) exceeds the gap. No step takes
+it out again. On the final database with the views' SS and FF parasitics,
+an OpenSTA trial replaced that buffer (``clk_delay31333``) and read the
+mean late arrival at the 3,714 port-path registers' clock pins, 385.3 ps
+as built: 378.1 ps with BUFx4 of SLVT, 368.9 ps with BUFx4f of SLVT and
+367.8 ps with BUFx6f of LVT, worst setup and hold unchanged (+10.5 ps,
++2.55 ps on the flow's constraints). The clock report takes the mean of
+the early and late arrivals, so these shifts are indicative only. None of
+them is a flow stage yet.
+
+The sign-off command's run in the same ``make signoff-checks`` gave
+``SIGNOFF FAIL``: 24 checks passed, and clocks, sdc, constrained and
+exceptions ended in errors, because its constraint audit of func at SS had
+not finished after 60 minutes, the time-out at the default patience of 3.
+Its audits of capture and shift at SS ran longer than 45 minutes each as
+well. They ran single-threaded beside the other checks at ``-j 8``, the
+project's scripts, and two OpenSTA sessions of two threads for the
+insertion trial above. The checks that finished gave setup +10.5 ps at SS
+in func, hold +1.6 ps at FF (func, shift and capture alike; +13.8 ps at TT,
++22.5 ps at SS), 19 of 19 electrical items, 91.66 mW in the TT workload,
+0.65% of static IR drop (VSS), 97.46% of lines and 98.56% of branches
+covered, and 28 of 30 mutants caught (the two survivors of ``make
+ci-bench``). The run therefore is not signed off. ``--record`` rewrote
+``runs/signoff.csv`` in the run's folder; that file was not taken into the
+repository, which keeps run 17's. ``runs/22_reports.txt`` holds the
+command's output.

@@ -40,7 +40,7 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 19  `Area <19_area.rst>`_                sign-off     +12.6    0        -11.4 0        0      24,520 um2, 59%
 20  `Scan hops <20_scan_hops.rst>`_      global route +24.9    0        +3.3  0        ---    24,889 um2, 59%
 21  `Scan hops <20_scan_hops.rst>`_      final        +11.4    0        +3.2  0        0      24,316 um2, 58%
-22  `Repairs <22_rtl_repairs.rst>`_      routed       +15.2    0        -16.1 0        0      25,131 um2, 60%
+22  `Repairs <22_rtl_repairs.rst>`_      sign-off     +10.5    0        +1.6  0        0      25,181 um2, 60%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
@@ -71,10 +71,13 @@ detailed routing; its row gives the route entry on global-route
 parasitics. Run 21 adds the scan chains stitched by clock leaf at the tree
 stage; its row gives the final stage's own timing (setup at SS, hold at FF
 with the ECO's extraction), and its trim stage left 22 pins over the slew
-limit, so it is not signed off. Run 22 is the clean build of the RTL with
-the port and lockstep decoder repairs. It has been routed, and its row
-gives the route entry on global-route parasitics, where the ECO repairs
-hold, and the router's markers.
+limit, so it is not signed off. Run 22 is the build of the RTL with the
+port and lockstep decoder repairs: a clean build of 411d970 to its routed
+database, restarted at the ECO at 3b50dcf, which adds the ECO's split step.
+Its row gives sign-off's setup at SS and hold at FF, the final stage's
+design area and the final router markers. It is not signed off: sign-off's
+constraint audit timed out, so four of its checks did not finish, and the
+project's clock check fails on the mclk arrival at the port registers.
 
 ``runs/signoff.csv`` holds the figures of run 17 as ``signoff run --record``
 wrote them (``make signoff RECORD=1``); it is not edited by hand. The

@@ -15,100 +15,101 @@ SRAMs, planned at about 50,000 cells.
 ## Targets and results
 
 The targets come from the requirements and the specification's limits in
-`signoff/dorab_ddc.limits.toml`. Every figure below comes from run 17,
-release 1.3 (its record is runs/17_repeat.rst, with runs/17_reports.txt).
-Run 17 is `make signoff-build THREADS=8 ROUTE_THREADS=12` from an empty
-build folder in a clean clone of commit 6ac425b, then `make signoff-checks
-THREADS=8 ROUTE_THREADS=12 RECORD=1` on 776dc4a, which adds its views and
-no flow input. It gave `SIGNOFF PASS`, 28 checks passed, and every one of
-the project's scripts and `make views-check` passed with it. Run 18, a
-second clean clone of the same commit built with the same command line,
-repeats it: `make repeat-check` found 114 items equal, every stage exiting
-0, and the final DEF, netlist and views equal byte for byte. `signoff run
-signoff/dorab_ddc.toml --release` on run 17's build at commit 11acb67,
-whose flow inputs are those of 6ac425b, then gave `SIGNOFF PASS` with 29
-passed, the record check among them (20 of 20 figures within 2% of
-runs/signoff.csv). Release 1.2 was run 16, release 1.1 run 15 and release
-1.0 run 14. Since release 1.2 a build repeats (physical design document,
-section 8.2.2).
-
-The RTL at the head holds three repairs made after release 1.3, each a row
-of the specification's section 14.1: a read is in flight only once its
+`signoff/dorab_ddc.limits.toml`. Every figure below comes from run 22 (its
+record is runs/22_rtl_repairs.rst, with runs/22_reports.txt), the layout of
+the head's RTL. That RTL holds three repairs made after release 1.3, each a
+row of the specification's section 14.1: a read is in flight only once its
 command has transferred, so a burst that arrives while the command still
 waits is discarded as a failure; every lockstep codeword decodes against
 one FAIL_DEV value through all the stages of its lane; and CORR_COUNT and
 IRQ_STATUS.CORR count only the corrections of decodes whose result is used.
 They add 2,849 logic cells (96,064 at synthesis). The testbench checks each
 in test=tag or test=lockstep, and each check fails on the RTL without its
-repair (runs/22_rtl_repairs.rst). The repaired RTL is not yet laid out to
-the end or signed off: run 22, a clean build of 411d970 with `make
-signoff-build THREADS=8 ROUTE_THREADS=12`, is the layout of it. Every
-figure of the tables below is therefore of the RTL before the repairs.
+repair (runs/22_rtl_repairs.rst).
+
+Run 22 is `make signoff-build THREADS=8 ROUTE_THREADS=12` in a clean clone
+of 411d970 up to its routed database, then `make gds THREADS=8
+ROUTE_THREADS=12` and the views in the same build folder at 3b50dcf, which
+adds the ECO's split step (physical design document, section 8.1). The RTL
+of 3b50dcf differs from 411d970's in one comment; its synthesis gave a
+netlist equal byte for byte to run 22's, so every stage before the ECO kept
+its input hash and only the ECO and the stages after it ran again. `make
+signoff-checks THREADS=8 ROUTE_THREADS=12 RECORD=1` on 99ca127, which adds
+the run's views and no flow input, gave `SIGNOFF FAIL`: 24 checks passed,
+and clocks, sdc, constrained and exceptions could not run to their end,
+because sign-off's constraint audit of func at SS had not finished after
+60 minutes (its time-out at the default patience of 3), on a machine that
+also ran the other checks and the project's scripts. Run 22 is therefore
+not signed off. Of the project's scripts that `make signoff-checks` runs
+with it, the clock check failed on the mclk arrival at the port registers
+(354.0 ps against the specification's 330 to 350 ps, open below) and
+every other one passed; `make views-check` was not run, since it reads a
+finished sign-off report.
+No ECO script or metal patch outside the flow was used: the ECO is the
+flow's own stage (`flow/eco.tcl`), which every build runs. Run 22 has not
+been repeated by a second build, and no clean build of 3b50dcf or a later
+commit has been run.
+
+Release 1.3 is run 17 (runs/17_repeat.rst, with runs/17_reports.txt):
+`make signoff-build THREADS=8 ROUTE_THREADS=12` from an empty build folder
+in a clean clone of 6ac425b, `SIGNOFF PASS`, repeated byte for byte by run
+18 (`make repeat-check`), and `signoff run --release` on run 17's build at
+11acb67 passed with the record check (20 of 20 figures within 2% of
+runs/signoff.csv). Release 1.2 was run 16, release 1.1
+run 15 and release 1.0 run 14.
 
 The flow since release 1.3 maps for area (physical design document,
 section 9): the block's own cell list allows the xp5 and xp67 cells, and
-synthesis leaves out the buffering that placement removes anyway. The same
-RTL then fills 50.41% of the frozen core at the floorplan, against 55.29%
-in run 17. Run 19, the first full build of that flow (`make signoff-build
-THREADS=8 ROUTE_THREADS=12` from an empty build folder in a clean clone of
-4d55bac, runs/19_area.rst), failed sign-off's slack and electrical checks.
-The tree stage has since halved clock-gate groups at 40 um instead of 60
-(run 20, a clean build of 0d33d7d stopped in detailed routing) and stitches
-the scan chains again along the clock leaves (run 21, a41036c, built in a
-clean clone from run 20's placed stages with `make gds THREADS=8
-ROUTE_THREADS=12` and the views; runs/20_scan_hops.rst). The head's flow
-has since changed that order to a nearest-neighbour one with a penalty
-for a step to another leaf, judged at the tree stage only. Run 21 is not
-signed off either: `signoff run --only slack,electrical,power,size` on
-its build passes slack (69 of 69) but fails electrical, with 22 pins over
-the 320 ps slew limit at SS, and its power is 90.0 mW. The table below therefore stays at run 17, and the committed
-views are still run 17's, which a build of the head's flow does not
-reproduce. The following table puts runs 19 and 21 beside release 1.3;
-run 21's hold cells are counted on its final database and its SLVT share
-is `make signoff-vt`'s.
+synthesis leaves out the buffering that placement removes anyway. The tree
+stage halves clock-gate groups at 40 um and orders each scan chain's flops
+by nearest neighbour with a penalty for a step to another clock leaf
+(section 9.6), and the ECO makes slow drivers stronger and buffers nets
+whose slew builds in the wire (section 8.1). Runs 19 and 21 of that flow on
+the RTL before the repairs failed sign-off's electrical check (11 and 22
+pins over the slew limit at SS) and were not signed off.
 
-| Figure                                  | Release 1.3 (run 17) | Run 19 (not signed off) | Run 21 (head's flow, not signed off) |
-|-----------------------------------------|----------------------|-------------------------|--------------------------------------|
-| Logic cells at synthesis                | 94,443               | 93,215                  | 93,215                               |
-| Standard-cell area at synthesis         | 15,478.0 um2         | 13,436.4 um2            | 13,436.4 um2                         |
-| Utilization at the floorplan, taps included | 55.29%           | 50.41%                  | 50.41%                               |
-| Design area at the end, SRAMs included  | 25,611 um2, 61%      | 24,520 um2, 59%         | 24,316 um2, 58%                      |
-| Setup at SS                             | +9.9 ps (sign-off)   | +12.6 ps (sign-off)     | +11.4 ps (sign-off)                  |
-| Hold, worst of all modes and corners    | +1.9 ps at FF (sign-off) | -11.4 ps at FF in shift and capture, -2.0 ps in func (sign-off) | +4.5 ps at FF in shift and capture, +4.8 ps in func (sign-off) |
-| Slew                                    | met (sign-off)       | 11 pins over 320 ps at SS (sign-off) | 22 pins over 320 ps at SS, 4 at TT, 7 at FF (sign-off) |
-| Power, workload at TT                   | 87.3 mW              | 86.1 mW                 | 90.0 mW (sign-off), over release 1.2's 87.3 mW |
-| Hold buffers and delay cells            | 742.0 um2, 3.74%     | 954.7 um2, 5.09%        | 316.5 um2, 1.71% (3,106 cells)       |
-| SLVT share of cells                     | 1.54%                | 2.25%                   | 2.23%                                |
+| Figure                                  | Release 1.3 (run 17) | Run 21 (RTL before the repairs, not signed off) | Run 22 (repaired RTL, not signed off) |
+|-----------------------------------------|----------------------|-------------------------------------------------|-----------------------|
+| Logic cells at synthesis                | 94,443               | 93,215                  | 96,064                |
+| Standard-cell area at synthesis         | 15,478.0 um2         | 13,436.4 um2            | 13,827.9 um2          |
+| Utilization at the floorplan, taps included | 55.29%           | 50.41%                  | 51.47%                |
+| Design area at the end, SRAMs included  | 25,611 um2, 61%      | 24,316 um2, 58%         | 25,181 um2, 60%       |
+| Setup at SS                             | +9.9 ps (sign-off)   | +11.4 ps (sign-off)     | +10.5 ps (sign-off)   |
+| Hold, worst of all modes and corners    | +1.9 ps at FF (sign-off) | +4.5 ps at FF in shift and capture, +4.8 ps in func (sign-off) | +1.6 ps at FF in func, shift and capture (sign-off) |
+| Slew                                    | met (sign-off)       | 22 pins over 320 ps at SS, 4 at TT, 7 at FF (sign-off) | met (sign-off) |
+| Power, workload at TT                   | 87.3 mW              | 90.0 mW (sign-off)      | 91.7 mW (sign-off)    |
+| Hold buffers and delay cells            | 742.0 um2, 3.74%     | 316.5 um2, 1.71% (3,106 cells) | 687.8 um2, 3.54% (6,741 cells) |
+| SLVT share of cells                     | 1.54%                | 2.23%                   | 1.99%                 |
 
-| Target                                   | Specification                             | Measured (run 17) |
+| Target                                   | Specification                             | Measured (run 22, sign-off's checks that finished) |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
-| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup slack >= 0                  | met: +9.9 ps at SS in func                 |
-| Hold, SS, TT and FF                      | clean in func, shift and capture          | met: +8.6 ps at SS, +11.0 TT, +1.9 FF (worst of the three modes) |
+| mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup slack >= 0                  | met: +10.5 ps at SS in func                |
+| Hold, SS, TT and FF                      | clean in func, shift and capture          | met: +22.5 ps at SS, +13.8 TT, +1.6 FF (worst of the three modes) |
 | Old-format read rate                     | >= 1.0 line per cycle                     | 1.0                                        |
 | Lockstep decode rate                     | <= 4.0 cycles per lockstep codeword       | 4.0                                        |
 | Old-format read latency                  | <= 6 cycles                               | 5 in the workload, at most 6 with held returns (review F1, fixed) |
 | Lockstep read latency                    | <= 14 cycles                              | 11                                         |
 | Old-format write rate to one subchannel  | one line every two cycles (review T3)     | 0.500 lines a cycle                        |
-| Cells                                    | planned 90,300 (requirements: about 50,000; limit 100,000) | 94,443 logic cells          |
+| Cells                                    | planned 90,300 (requirements: about 50,000; limit 100,000) | 96,064 logic cells          |
 | Die area                                 | <= 44,141 um2, outline frozen             | 44,140.3 um2                               |
-| Starting utilization                     | 52% for the outline at RTL freeze         | 55.29% of the frozen core at the floorplan, taps included (54.91% without) |
-| mclk skew (tclk in the test modes)       | <= 80 ps                                  | 64.2 ps at SS, 54.0 TT, 48.8 FF; tclk over all trees in shift and capture alike |
-| mclk arrival at port registers, SS       | 330 to 350 ps                             | 340.8 ps                                   |
-| Port-path registers                      | within 25 ps of the mean, every corner    | 22.0 ps at SS, 18.5 TT, 16.4 FF            |
-| Clock-pin slew at TT                     | <= 60 ps                                  | 54.0 ps                                    |
-| Port budgets                             | half the period on every port in func     | passes (sdc, 34 of 34)                     |
+| Starting utilization                     | 52% for the outline at RTL freeze         | 51.47% of the frozen core at the floorplan, taps included |
+| mclk skew (tclk in the test modes)       | <= 80 ps                                  | 70.8 ps at SS, 59.9 TT, 55.6 FF; tclk over all trees in shift and capture alike |
+| mclk arrival at port registers, SS       | 330 to 350 ps                             | **missed: 354.0 ps** (own check `make signoff-clock`; open, see below) |
+| Port-path registers                      | within 25 ps of the mean, every corner    | 24.5 ps at SS, 22.4 TT, 21.5 FF            |
+| Clock-pin slew at TT                     | <= 60 ps                                  | 55.2 ps                                    |
+| Port budgets                             | half the period on every port in func     | **not judged**: sign-off's sdc check timed out on run 22 (run 17: passes, 34 of 34) |
 | Electrical (slew, capacitance)           | within Liberty's and the SDC's limits     | met (19 of 19)                             |
-| SLVT cells                               | <= 35% of cells                           | 1.54%                                      |
-| Hold buffers and delay cells             | <= 8% of standard-cell area               | 3.74%                                      |
-| Static IR drop, 3 mW per SRAM            | <= 3% per rail                            | 0.54% on the worst rail                    |
-| Power, workload at TT                    | no target                                 | 87.3 mW                                    |
-| Scan                                     | 24 chains, every chain flushed            | 24 chains of 1,094 or 1,095, all flushed   |
+| SLVT cells                               | <= 35% of cells                           | 1.99%                                      |
+| Hold buffers and delay cells             | <= 8% of standard-cell area               | 3.54%                                      |
+| Static IR drop, 3 mW per SRAM            | <= 3% per rail                            | 0.65% on the worst rail (VSS)              |
+| Power, workload at TT                    | no target                                 | 91.7 mW                                    |
+| Scan                                     | 24 chains, every chain flushed            | 24 chains of 1,124 flops, all flushed      |
 | Routing                                  | no overflow, no router marker             | no overflow, 0 markers                     |
 | DRC                                      | no class of error beyond a stock block's  | clean on the 93 sampled windows; no V1.S.2 pair over the whole die by the project's count |
 | LVS                                      | connections traced                        | passes                                     |
 | RTL against netlist                      | proved, or held by random runs            | passes                                     |
-| Coverage and mutants                     | 90% of lines and branches; every mutant caught or explained | 97.39% and 98.51%; 29 of 30 mutants caught; the survivor is caught by the clock-gate checks of `tb/run.sh` |
-| Hand-off timing models                   | within 1 ps of flat timing (own check, `make views-check`) | 0.88 ps at worst (sc0_rd_ready clock to output, in each mode) |
+| Coverage and mutants                     | 90% of lines and branches; every mutant caught or explained | 97.46% and 98.56%; 28 of 30 mutants caught; both survivors are caught by the clock-gate checks of `tb/run.sh` |
+| Hand-off timing models                   | within 1 ps of flat timing (own check, `make views-check`) | not run on run 22 (needs a finished sign-off report); run 17: 0.88 ps at worst |
 
 ## Tools
 
@@ -193,6 +194,14 @@ verdict `SIGNOFF PASS` of the `signoff` command signs the block off.
 
 Closed:
 
+- Layout of the repaired RTL: run 22 routed and finished with setup met
+  in every mode and corner (+10.5 ps at SS in func), hold met in func,
+  shift and capture at SS, TT and FF (+1.6 ps at FF), no slew miss and
+  0 router markers, by sign-off's checks that finished; the committed views
+  are its own (`make views-commit`, 99ca127). The ECO's new split step
+  buffered the nets whose slew builds in the wire or behind a driver
+  without a larger size (9 nets, 32 buffers), and the trim stage then
+  found no pin over 320 ps at SS. Its sign-off is open (below).
 - Sign-off from an empty build folder: `SIGNOFF PASS` in run 17, with
   setup met in every mode and corner (+9.9 ps at SS in func), hold met in
   func, shift and capture at SS, TT and FF (+1.9 ps at FF), every project
@@ -234,7 +243,9 @@ Closed:
   port for room in the hold or spare (F1). test=timing_review measures the
   held-returns case at 6 cycles (limit 6).
 - The three repairs at the head, each with its testbench part, which fails
-  on the RTL without the repair (runs/22_rtl_repairs.rst). On 0183568,
+  on the RTL without the repair (runs/22_rtl_repairs.rst). Run 22's
+  sign-off passes the bench, gate-level runs, equivalence, coverage and
+  mutants checks on them. On 0183568,
   `make ci-bench` (sign-off's lock, design, bench, coverage and mutants
   checks) passes: 97.46% of lines and 98.56% of branches, 28 of 30
   mutants caught and 20 of 20 in control logic. One of the two survivors
@@ -254,23 +265,25 @@ Closed:
   discard and write-data checks of review findings A1 and F2. The release
   run on 5327e66 passed the bench, gate-level runs, coverage and mutants
   with the bench of e96374f, with the same figures.
-- The clock tree: skew of 64.2 ps at SS, also for tclk over the registers
-  of all three trees in shift and capture, a mean port-register arrival of
-  340.8 ps, port-path registers within 22.0 ps and clock-pin slew of
-  54.0 ps at TT (run 17).
+- The clock tree's skew and slew: 70.8 ps of skew at SS, also for tclk
+  over the registers of all three trees in shift and capture, port-path
+  registers within 24.5 ps of their mean and clock-pin slew of 55.2 ps at
+  TT (run 22). Its insertion is open (below).
 - V1 corner pairs (V1.S.2): the ECO's detailed route keeps its cuts 23 nm
   from the clock gates' own CLK cuts, and scripts/v1_pairs.tcl counts none
-  over the whole die of runs 16 and 17 (physical design document, section
+  over the whole die of runs 16, 17 and 22 (physical design document, section
   8.5).
 - The final stage's report reads its extraction before the constraints and
-  agrees with sign-off (run 17: setup +10.16 ps against sign-off's +9.92
-  ps, hold +1.88 ps against +1.88 ps).
+  agrees with sign-off on setup (run 22: +10.51 ps against sign-off's
+  +10.5 ps). Its hold figure, +2.55 ps, lies 0.9 ps above sign-off's
+  +1.6 ps at FF in run 22 (run 17: +1.88 ps against +1.88 ps); why is not
+  established.
 - The frozen outline, a 2.16 um space between the two SRAMs of each bank
   column, and 0 router markers.
 - Stand-alone hand-off SDCs per mode and corner, Liberty models written one
   corner a session, the committed views held by the rebuilt check, and the
-  hold-buffer report by class with its mode and corner (3.74% of the
-  standard-cell area against 8%, run 17).
+  hold-buffer report by class with its mode and corner (3.54% of the
+  standard-cell area against 8%, run 22).
 - The planned size corrected to the measured 90,300 logic cells, checked
   within 10% after synthesis.
 - The Murphi models: a third model, of one port's read path, holds the line
@@ -280,60 +293,57 @@ Closed:
 
 Open:
 
-- Layout and sign-off of the repaired RTL (specification, section 14.1,
-  last three rows): run 22, a clean build of 411d970, reached the routed
-  database with 51.47% at the floorplan, a route entry of +15.2 ps at SS
-  and 0 router markers (runs/22_rtl_repairs.rst). Its ECO, trim, final and
-  view stages, sign-off, the committed views and the README's tables are
-  open; until it has passed `SIGNOFF PASS`, the committed views and every
-  figure in the tables above are of the RTL before the repairs. The head's
-  RTL differs from 411d970's only in one comment of `sc_port`.
-- Route entry: +8.1 ps at SS in runs 17 and 18 (run 16: +5.0 ps) against
-  the flow's own target of +15 ps, after three different attempts (a 25 ps
+- Sign-off of run 22: `SIGNOFF FAIL`, 24 checks passed, and clocks, sdc,
+  constrained and exceptions unfinished, because sign-off's constraint
+  audit of func at SS timed out after 60 minutes (in run 17 those checks
+  passed within the default time-outs). The audit ran single-threaded
+  beside the other checks and the project's scripts. Next: run those
+  checks again with the machine otherwise idle and, since the design is
+  large, a higher `patience` in `signoff/dorab_ddc.toml`, then the whole
+  sign-off to `SIGNOFF PASS` with `--record`. Until then runs/signoff.csv
+  stays run 17's.
+- mclk arrival at the port registers: 354.0 ps at SS in func on run 22,
+  against the specification's 330 to 350 ps, so `make signoff-clock`
+  fails and with it `make signoff-checks` (the target is the
+  specification's and the project's own check; the sign-off command does
+  not judge it). The tree stage delays the
+  trunk until the port-path registers reach 340 ps, and its first delay
+  buffer (a BUFx4 of LVT) drives the trunk's wire and adds more than the gap
+  that it closes: run 22's tree stage read the port-path registers 24.0 ps
+  late after it, and nothing takes a delay buffer out again. A trial in
+  OpenSTA on run 22's final database, with no flow stage behind it, read
+  the port-path registers' late arrivals 7.2 ps earlier with that buffer
+  as SLVT, 16.4 ps with a BUFx4f of SLVT and 17.5 ps with a BUFx6f of LVT,
+  with setup and hold unchanged. Neither a threshold swap in the trim stage
+  nor a tree stage that undoes an overshooting first buffer is written
+  yet; the second would need a new build. In signoff/pending.
+- Run 22 is not repeated by a second build, no clean build of 3b50dcf or a
+  later commit has been run, and `signoff run --release` has not been run
+  on it.
+- Route entry: the flow's own target of +15 ps at SS before detailed
+  routing was met in run 22 by 0.2 ps (+15.2 ps). Runs 17 and 18 gave
+  +8.1 ps (run 16: +5.0 ps), after three different attempts (a 25 ps
   repair margin, threshold swaps at the entry, and useful skew on the
-  capture registers, which gave -4.7 ps). Only the mesh line clock-gate
-  enables fed by the ms_wd_valid input lie under +25 ps at the entry, a
-  port path that skew cannot move (physical design document, section
-  8.2.1); an RTL or placement change would be needed. The ECO and trim
-  stage carry the rest; in signoff/pending.
-- Hold at FF is met by +1.9 ps in run 17 (run 16: +0.6 ps). The ECO's full
+  capture registers, which gave -4.7 ps); there the mesh line clock-gate
+  enables fed by the ms_wd_valid input lay under +25 ps, a port path that
+  skew cannot move (physical design document, section 8.2.1). The ECO and
+  trim stage carry the rest. The row stays in signoff/pending until the
+  margin holds in more than one run.
+- Hold at FF is met by +1.6 ps in run 22 (run 17: +1.9 ps). The ECO's full
   detailed route takes some of the repaired hold, and a hold repair after
   that route is not written.
 - The buffers at far output ports cost those outputs time: sc0_rd_ready's
-  clock to output is 806.3 ps at SS without derates in run 17's flat
-  timing, about 37 ps inside its budget.
-- Starting utilization and release 1.4: release 1.3 (run 17) fills 55.29%
-  of the frozen core at the floorplan, taps included, against the
-  requirements' 52%. The area-recovery flow at the head brings the same RTL
-  to 50.41%, and the floorplan check now misses above 52.0%. Its first full
-  run (run 19) missed hold and slew and spent 954.7 um2 on hold cells
-  against the 749.7 um2 that the recovery may spend (physical design
-  document, section 9.5). The tree stage now halves clock-gate groups at
-  40 um and stitches the scan chains again leaf by leaf, since a scan hop
-  between the leaves of two clock gates needed a hold cell in a third of
-  cases and one on a single leaf never did (section 9.6). In run 21 the
-  hold cells take 316.5 um2, hold is +3.2 ps and setup +11.4 ps at the
-  final stage, and the ECO halved 2 gates (run 19: 18), but the trim stage
-  leaves 22 pins over the 320 ps slew limit at SS (18 logic inputs on
-  buffered functional nets, 4 clock-gate SE pins), which it cannot fix by
-  threshold swaps, and the route entry fell to +7.9 ps. Its power in the
-  TT workload is 90.0 mW against release 1.2's 87.3 mW, which the
-  recovery may not exceed; where the 3.9 mW over run 19 comes from is not
-  yet established (the restitched chains add about 49,000 um of scan wire
-  on data-carrying QN nets, but see below). The head's flow therefore keeps each chain's
-  flops and orders them by nearest neighbour with a 5 um penalty for a
-  step to another leaf: at the tree stage on run 20's placement this gave
-  5,974 hold cells of 609.7 um2 for 4,100 um more scan wire instead of
-  49,100 um (physical design document, section 9.6); at global route its
-  entry is -0.1 ps and its power with default activity sits between run
-  20's and run 21's, so the power rise is mostly in the route stage's setup
-  repair and is not settled. The ECO now gives the drivers of pins within
-  8% of the slew limit at SS a larger drive before its reroute (physical
-  design document, section 8.1). In run 22 it left 10 pins over 320 ps
-  before the reroute, most at the far sinks of long nets behind drivers
-  that are already strong, which need their sinks split (open). The area recovery of release 1.4 is deferred until the
-  repairs of the port and lockstep decoder faults are signed off; its
-  sign-off, committed views, repeat build and `--release` are open.
+  clock to output was 806.3 ps at SS without derates in run 17's flat
+  timing, about 37 ps inside its budget; it was not measured on run 22.
+- Release 1.4 (area recovery): run 22, on the area-recovery flow, fills
+  51.47% of the frozen core at the floorplan (taps included), within the
+  requirements' 52% (release 1.3, run 17: 55.29%), and spends 687.8 um2 on
+  hold cells, within the 749.7 um2 that the recovery may spend (physical
+  design document, section 9.5). Its power in the TT workload is 91.7 mW
+  (sign-off's power check), over the 87.3 mW of release 1.2 that the
+  recovery may not exceed; where the rise comes from is not settled. Its RTL holds the three repairs, so
+  its figures are not those of release 1.3's RTL. The release itself (a
+  repeat build, `--release`) is deferred and open.
 - Two mutants of sign-off's draw survive there, the RS(10,8) decoder's
   output gate enable and the erasure tables' stage-4 gate enable, which no
   port shows. The clock-gate checks of `tb/run.sh` catch both, but
