@@ -83,6 +83,150 @@ set trim_first [format "trim: before, setup %.1f ps, TNS %.1f ps at SS in func, 
 puts $trim_first
 
 # ------------------------------------------------------------------------------
+# Insertion
+# ------------------------------------------------------------------------------
+
+# The tree stage delays the whole mclk tree at its root until the port-path
+# registers' mean arrival at SS is insertion_target, on placement parasitics.
+# Its first delay buffer drives the trunk's wire and may overshoot, and no
+# later stage takes a delay out. Here the cells of the trunk, from the mclk
+# port down to the first cell that drives more than one load, get a faster
+# flavour one at a time, delay buffers first, while that mean lies above the
+# target. The trunk is common to every register of the tree, so paths between
+# registers keep their timing and only the port paths move; a swap that takes
+# a mode's hold at FF below the worse of zero and its slack before goes back.
+
+# Arrival of mclk's rising edge at a pin at the slow corner in ps, midway
+# between the early and the late arrival, as the tree stage and the clock
+# report take it
+proc insertion_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ mclk \^ \(clock prop\)} [$path tag]]} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc insertion_mean {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set time [insertion_arrival $pin]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "insertion: no port-path register has an mclk arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Clock pins of the registers on the subchannel and mesh-stop port paths
+proc port_clock_pins {} {
+  set names {}
+  foreach pin [get_fanout -from [get_ports {sc0_* sc1_* ms_*} -filter "direction == input"] \
+                 -flat -endpoints_only -trace_arcs all] {
+    if {![$pin is_top_level_port]} {
+      dict set names [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach pin [get_fanin -to [get_ports {sc0_* sc1_* ms_*} -filter "direction == output"] \
+                 -flat -startpoints_only -trace_arcs all] {
+    if {![$pin is_top_level_port]} {
+      dict set names [get_full_name [$pin instance]] 1
+    }
+  }
+  set pins {}
+  foreach name [dict keys $names] {
+    set pin [sta::find_pin $name/CLK]
+    if {$pin ne "NULL" && ![string match ICG* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Cells of the trunk below a clock port, from the root down
+proc trunk_cells {port} {
+  set net [[$::block findBTerm $port] getNet]
+  set cells {}
+  while {1} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1} break
+    set inst   [[lindex $sinks 0] getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} break
+    lappend cells $inst
+    set next NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} break
+    set net $next
+  }
+  return $cells
+}
+
+set port_pins [port_clock_pins]
+set insertion_before [insertion_mean $port_pins]
+set trunk [trunk_cells mclk]
+set ordered [concat \
+  [lmap inst $trunk {expr {[string match clk_delay* [$inst getName]] ? $inst : [continue]}}] \
+  [lmap inst $trunk {expr {[string match clk_delay* [$inst getName]] ? [continue] : $inst}}]]
+set insertion_now $insertion_before
+set insertion_swaps {}
+foreach inst $ordered {
+  if {$insertion_now <= $insertion_target} break
+  set old    [$inst getMaster]
+  set master [faster_master $old]
+  if {$master eq "NULL"} continue
+  set had [dict exists $swaps [$inst getName]]
+  swap_cell $inst $master
+  set hold_now [hold_by_mode]
+  set worse {}
+  foreach mode [dict keys $trim_modes] {
+    if {[dict get $hold_now $mode] < min([dict get $hold_before $mode], 0.0)} {
+      lappend worse $mode
+    }
+  }
+  if {[llength $worse]} {
+    replace_cell [$inst getName] [$old getName]
+    if {!$had} {
+      dict unset swaps [$inst getName]
+    }
+    puts [format "trim: insertion, %s back to %s, hold at FF %s" [$inst getName] [$old getName] [hold_text $hold_now]]
+    break
+  }
+  set insertion_now [insertion_mean $port_pins]
+  lappend insertion_swaps "[$inst getName] [$old getName] [$master getName]"
+  puts [format "trim: insertion, %s %s to %s, port-path registers %.1f ps" [$inst getName] [$old getName] [$master getName] $insertion_now]
+}
+set insertion_line [format "trim: insertion at SS in func, %d port-path registers, %.1f ps before, %.1f ps after (target %.0f ps), %d of %d trunk cells swapped" \
+  [llength $port_pins] $insertion_before $insertion_now $insertion_target [llength $insertion_swaps] [llength $trunk]]
+puts $insertion_line
+
+# ------------------------------------------------------------------------------
 # Clock pins
 # ------------------------------------------------------------------------------
 
@@ -198,6 +342,7 @@ puts $trim_line
 set summary [open $build/trim_summary.rpt w]
 puts $summary $trim_first
 puts $summary $trim_line
+puts $summary $insertion_line
 dict for {name old} $swaps {
   puts $summary "swap $name $old [[[$block findInst $name] getMaster] getName]"
 }

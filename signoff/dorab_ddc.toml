@@ -5,6 +5,10 @@
 include = "signoff/dorab_ddc.limits.toml"
 design  = "design.json"
 
+# The constraint audit of func at SS runs single-threaded for over an hour on
+# this design (run 22: 1,639 of 2,601 ports after 60 minutes at patience 3).
+patience = 6
+
 [vars]
 flow = "build/flow"
 
