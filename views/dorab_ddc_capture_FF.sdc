@@ -44,13 +44,13 @@ set_load 5 [all_outputs]
 # tclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean tclk arrival at FF, g_port[0].u_port.main_data_q[0]$_DFF_P_/CLK,
-# is reached 349.3 ps late and 298.8 ps early. Input delays below add
+# The register nearest the mean tclk arrival at FF, g_port[0].u_port.g_slot[0].second_q[218]$_DFF_P_/CLK,
+# is reached 343.4 ps late and 294.0 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Every port, scan ports and resets included
-set_input_delay  -clock tclk -max 5349.3 [all_inputs -no_clocks]
-set_input_delay  -clock tclk -min 298.8 [all_inputs -no_clocks]
-set_output_delay -clock tclk -max 4650.7 [all_outputs]
-set_output_delay -clock tclk -min -298.8 [all_outputs]
+set_input_delay  -clock tclk -max 5343.4 [all_inputs -no_clocks]
+set_input_delay  -clock tclk -min 294.0 [all_inputs -no_clocks]
+set_output_delay -clock tclk -max 4656.6 [all_outputs]
+set_output_delay -clock tclk -min -294.0 [all_outputs]

@@ -44,13 +44,13 @@ set_load 5 [all_outputs]
 # tclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean tclk arrival at SS, g_port[0].u_port.g_dec[3].u_dec.out_data[26]$_DFF_P_/CLK,
-# is reached 560.8 ps late and 478.1 ps early. Input delays below add
+# The register nearest the mean tclk arrival at SS, g_port[1].u_port.hold_high_q[30]$_DFF_P_/CLK,
+# is reached 541.5 ps late and 462.9 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Every port, scan ports and resets included
-set_input_delay  -clock tclk -max 5560.8 [all_inputs -no_clocks]
-set_input_delay  -clock tclk -min 478.1 [all_inputs -no_clocks]
-set_output_delay -clock tclk -max 4439.2 [all_outputs]
-set_output_delay -clock tclk -min -478.1 [all_outputs]
+set_input_delay  -clock tclk -max 5541.5 [all_inputs -no_clocks]
+set_input_delay  -clock tclk -min 462.9 [all_inputs -no_clocks]
+set_output_delay -clock tclk -max 4458.5 [all_outputs]
+set_output_delay -clock tclk -min -462.9 [all_outputs]

@@ -44,13 +44,13 @@ set_load 5 [all_outputs]
 # tclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean tclk arrival at TT, g_port[1].u_port.stage_q[152]$_DFF_P_/CLK,
-# is reached 424.8 ps late and 362.6 ps early. Input delays below add
+# The register nearest the mean tclk arrival at TT, g_port[0].u_port.skid_data_q[252]$_DFF_P_/CLK,
+# is reached 413.1 ps late and 353.2 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Every port, scan ports and resets included
-set_input_delay  -clock tclk -max 5424.8 [all_inputs -no_clocks]
-set_input_delay  -clock tclk -min 362.6 [all_inputs -no_clocks]
-set_output_delay -clock tclk -max 4575.2 [all_outputs]
-set_output_delay -clock tclk -min -362.6 [all_outputs]
+set_input_delay  -clock tclk -max 5413.1 [all_inputs -no_clocks]
+set_input_delay  -clock tclk -min 353.2 [all_inputs -no_clocks]
+set_output_delay -clock tclk -max 4586.9 [all_outputs]
+set_output_delay -clock tclk -min -353.2 [all_outputs]

@@ -45,33 +45,33 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at FF, g_port[0].u_port.g_dec[0].u_dec.syn_s0[0]$_DFF_P_/CLK,
-# is reached 242.9 ps late and 204.5 ps early. Input delays below add
+# The register nearest the mean mclk arrival at FF, u_ls_codec.g_lane[0].g_tagged.u_lane.out_data[95]$_DFF_P_/CLK,
+# is reached 238.2 ps late and 200.4 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 607.9 $west_in
-set_input_delay  -clock mclk -min 224.5 $west_in
-set_output_delay -clock mclk -max 122.1 $west_out
-set_output_delay -clock mclk -min -204.5 $west_out
+set_input_delay  -clock mclk -max 603.2 $west_in
+set_input_delay  -clock mclk -min 220.4 $west_in
+set_output_delay -clock mclk -max 126.8 $west_out
+set_output_delay -clock mclk -min -200.4 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 697.9 $east_in
-set_input_delay  -clock mclk -min 224.5 $east_in
-set_output_delay -clock mclk -max 212.1 $east_out
-set_output_delay -clock mclk -min -204.5 $east_out
+set_input_delay  -clock mclk -max 693.2 $east_in
+set_input_delay  -clock mclk -min 220.4 $east_in
+set_output_delay -clock mclk -max 216.8 $east_out
+set_output_delay -clock mclk -min -200.4 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 697.9 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 204.5 [get_ports scan_in*]
-set_output_delay -clock mclk -max 212.1 [get_ports scan_out*]
-set_output_delay -clock mclk -min -204.5 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 693.2 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 200.4 [get_ports scan_in*]
+set_output_delay -clock mclk -max 216.8 [get_ports scan_out*]
+set_output_delay -clock mclk -min -200.4 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface

@@ -45,33 +45,33 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at SS, u_seq.u_trk_table.older_q[7][11]$_SDFFCE_PP0P_/CLK,
-# is reached 380.5 ps late and 319.7 ps early. Input delays below add
+# The register nearest the mean mclk arrival at SS, g_port[1].u_port.u_wd_fifo.head_q[111]$_DFF_P_/CLK,
+# is reached 365.1 ps late and 304.4 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 745.5 $west_in
-set_input_delay  -clock mclk -min 339.7 $west_in
-set_output_delay -clock mclk -max -15.5 $west_out
-set_output_delay -clock mclk -min -319.7 $west_out
+set_input_delay  -clock mclk -max 730.1 $west_in
+set_input_delay  -clock mclk -min 324.4 $west_in
+set_output_delay -clock mclk -max -0.1 $west_out
+set_output_delay -clock mclk -min -304.4 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 835.5 $east_in
-set_input_delay  -clock mclk -min 339.7 $east_in
-set_output_delay -clock mclk -max 74.5 $east_out
-set_output_delay -clock mclk -min -319.7 $east_out
+set_input_delay  -clock mclk -max 820.1 $east_in
+set_input_delay  -clock mclk -min 324.4 $east_in
+set_output_delay -clock mclk -max 89.9 $east_out
+set_output_delay -clock mclk -min -304.4 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 835.5 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 319.7 [get_ports scan_in*]
-set_output_delay -clock mclk -max 74.5 [get_ports scan_out*]
-set_output_delay -clock mclk -min -319.7 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 820.1 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 304.4 [get_ports scan_in*]
+set_output_delay -clock mclk -max 89.9 [get_ports scan_out*]
+set_output_delay -clock mclk -min -304.4 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface

@@ -45,33 +45,33 @@ set_load 5 [all_outputs]
 # mclk interfaces
 # ------------------------------------------------------------------------------
 
-# The register nearest the mean mclk arrival at TT, u_pair_buf.rmw_line_q[148]$_DFF_P_/CLK,
-# is reached 292.8 ps late and 246.1 ps early. Input delays below add
+# The register nearest the mean mclk arrival at TT, u_resp_mux.rd_data_q[32]$_DFF_P_/CLK,
+# is reached 283.4 ps late and 237.9 ps early. Input delays below add
 # that arrival to the budget and output delays subtract it, the late one
 # for -max and the early one for -min.
 
 # Subchannel links, west edge
 set west_in  [get_ports {sc0_* sc1_*} -filter "direction == input"]
 set west_out [get_ports {sc0_* sc1_*} -filter "direction == output"]
-set_input_delay  -clock mclk -max 657.8 $west_in
-set_input_delay  -clock mclk -min 266.1 $west_in
-set_output_delay -clock mclk -max 72.2 $west_out
-set_output_delay -clock mclk -min -246.1 $west_out
+set_input_delay  -clock mclk -max 648.4 $west_in
+set_input_delay  -clock mclk -min 257.9 $west_in
+set_output_delay -clock mclk -max 81.6 $west_out
+set_output_delay -clock mclk -min -237.9 $west_out
 
 # Mesh-stop links, east edge
 set east_in  [get_ports ms_* -filter "direction == input"]
 set east_out [get_ports ms_* -filter "direction == output"]
-set_input_delay  -clock mclk -max 747.8 $east_in
-set_input_delay  -clock mclk -min 266.1 $east_in
-set_output_delay -clock mclk -max 162.2 $east_out
-set_output_delay -clock mclk -min -246.1 $east_out
+set_input_delay  -clock mclk -max 738.4 $east_in
+set_input_delay  -clock mclk -min 257.9 $east_in
+set_output_delay -clock mclk -max 171.6 $east_out
+set_output_delay -clock mclk -min -237.9 $east_out
 
 # Scan ports, static in this mode but held to half the period like every
 # other port
-set_input_delay  -clock mclk -max 747.8 [get_ports scan_in*]
-set_input_delay  -clock mclk -min 246.1 [get_ports scan_in*]
-set_output_delay -clock mclk -max 162.2 [get_ports scan_out*]
-set_output_delay -clock mclk -min -246.1 [get_ports scan_out*]
+set_input_delay  -clock mclk -max 738.4 [get_ports scan_in*]
+set_input_delay  -clock mclk -min 237.9 [get_ports scan_in*]
+set_output_delay -clock mclk -max 171.6 [get_ports scan_out*]
+set_output_delay -clock mclk -min -237.9 [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # pclk interface
