@@ -226,8 +226,9 @@ The tree is balanced in four steps after it is built.
    shorter, and no buffer is taken out again. The first buffer drives the
    trunk's wire and can add more than the gap: in run 22 one BUFx4 took
    the port-path registers from at most 335 ps to 364.0 ps on placement
-   parasitics, and the final layout read 354.0 ps, over the target (an
-   open item).
+   parasitics, and the routed layout read 354.0 ps. The trim stage brings
+   the mean back under the target by threshold swaps on the trunk
+   (section 8.1).
 #. A port-path register more than 12 ps from that mean moves to a leaf of
    its own kind within 30 um that is nearer the mean, either a copy of its
    own gate or another ungated leaf, while that leaf holds at most 26
@@ -636,6 +637,20 @@ that database, finished by the final stage, read the same +10.8 ps at SS in
 func, +0.27 ps of hold at FF, and no slew miss. The session calls OpenSTA's
 replace_cell, which ran without the crash that a threshold swap inside
 repair_timing met on the extracted database of run 09.
+
+Ahead of those swaps, the trim stage measures the port-path registers' mean
+mclk arrival at SS in func on the ECO's extraction, midway between the early
+and the late arrival as the tree stage and the clock report take it. While
+the mean lies above the tree stage's target of 340 ps, the cells of the
+trunk, from the mclk port down to the first cell that drives more than one
+load (the root mux, the spine driver, the delay buffers and the tree's first
+buffer), are swapped to the next faster flavour one at a time, delay buffers
+first. The trunk is common to every register of the tree, so only the port
+paths move; a swap that takes a mode's hold at FF below the worse of zero
+and its slack before goes back. In run 23 the mean read 354.0 ps, and the
+delay buffer, the root mux and the spine driver, each LVT to SLVT, took it
+to 338.6 ps, with setup at SS (+10.5 ps) and hold at FF (+2.6 ps) as before
+(``runs/23_insertion.rst``).
 
 In run 13 the stage took setup at SS from -24.2 ps to -2.1 ps with its
 path swaps and stopped on six paths from the input ms_wd_data to the enables

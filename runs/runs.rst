@@ -41,6 +41,7 @@ Run Record                               Stage        WNS (ps) TNS (ns) Hold  Ov
 20  `Scan hops <20_scan_hops.rst>`_      global route +24.9    0        +3.3  0        ---    24,889 um2, 59%
 21  `Scan hops <20_scan_hops.rst>`_      final        +11.4    0        +3.2  0        0      24,316 um2, 58%
 22  `Repairs <22_rtl_repairs.rst>`_      sign-off     +10.5    0        +1.6  0        0      25,181 um2, 60%
+23  `Insertion <23_insertion.rst>`_      sign-off     +10.5    0        +1.6  0        0      25,181 um2, 60%
 === ==================================== ============ ======== ======== ===== ======== ====== ==========================
 
 Rows 02 and 03 gave the standard and tap cells without the SRAMs when they
@@ -78,7 +79,15 @@ Its row gives sign-off's setup at SS and hold at FF, the final stage's
 design area and the final router markers. It is not signed off: sign-off's
 constraint audit timed out, so four of its checks did not finish, and the
 project's clock check fails on the mclk arrival at the port registers.
+Run 23 is run 22's ECO database finished again at 87d4e54, whose trim
+stage swaps the clock trunk's cells to a faster flavour while the
+port-path registers' mean mclk arrival at SS lies above 340 ps; only the
+trim stage and the stages after it ran. Its row gives sign-off's setup at
+SS and hold at FF, the final stage's design area and the final router
+markers. It has the verdict SIGNOFF PASS (``make signoff-checks RECORD=1``
+on d70e424), every project script passes, and its trim stage took the
+mean arrival from 354.0 ps to 338.6 ps.
 
-``runs/signoff.csv`` holds the figures of run 17 as ``signoff run --record``
-wrote them (``make signoff RECORD=1``); it is not edited by hand. The
+``runs/signoff.csv`` holds the figures of run 23 as ``signoff run --record``
+wrote them (``make signoff-checks RECORD=1``); it is not edited by hand. The
 sign-off command's record check compares later runs with it.

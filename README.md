@@ -15,8 +15,8 @@ SRAMs, planned at about 50,000 cells.
 ## Targets and results
 
 The targets come from the requirements and the specification's limits in
-`signoff/dorab_ddc.limits.toml`. Every figure below comes from run 22 (its
-record is runs/22_rtl_repairs.rst, with runs/22_reports.txt), the layout of
+`signoff/dorab_ddc.limits.toml`. Every figure below comes from run 23 (its
+record is runs/23_insertion.rst, with runs/23_reports.txt), the layout of
 the head's RTL. That RTL holds three repairs made after release 1.3, each a
 row of the specification's section 14.1: a read is in flight only once its
 command has transferred, so a burst that arrives while the command still
@@ -28,26 +28,29 @@ in test=tag or test=lockstep, and each check fails on the RTL without its
 repair (runs/22_rtl_repairs.rst).
 
 Run 22 is `make signoff-build THREADS=8 ROUTE_THREADS=12` in a clean clone
-of 411d970 up to its routed database, then `make gds THREADS=8
-ROUTE_THREADS=12` and the views in the same build folder at 3b50dcf, which
-adds the ECO's split step (physical design document, section 8.1). The RTL
-of 3b50dcf differs from 411d970's in one comment; its synthesis gave a
-netlist equal byte for byte to run 22's, so every stage before the ECO kept
-its input hash and only the ECO and the stages after it ran again. `make
-signoff-checks THREADS=8 ROUTE_THREADS=12 RECORD=1` on 99ca127, which adds
-the run's views and no flow input, gave `SIGNOFF FAIL`: 24 checks passed,
-and clocks, sdc, constrained and exceptions could not run to their end,
-because sign-off's constraint audit of func at SS had not finished after
-60 minutes (its time-out at the default patience of 3), on a machine that
-also ran the other checks and the project's scripts. Run 22 is therefore
-not signed off. Of the project's scripts that `make signoff-checks` runs
-with it, the clock check failed on the mclk arrival at the port registers
-(354.0 ps against the specification's 330 to 350 ps, open below) and
-every other one passed; `make views-check` was not run, since it reads a
-finished sign-off report.
+of 411d970 up to its routed database, then the ECO and the stages after it
+in the same build folder at 3b50dcf, which adds the ECO's split step
+(physical design document, section 8.1); the synthesis of 3b50dcf gave a
+netlist equal byte for byte to 411d970's, so every stage before the ECO
+kept its input hash. Run 23 is run 22's build folder at 87d4e54, whose trim
+stage also swaps the clock trunk's cells to a faster flavour while the
+port-path registers' mean mclk arrival lies above the tree stage's target:
+make ran the trim stage and the stages after it only (`make trim`,
+`make gds`, `make views`, `make hold-report`), and the trim stage took that
+arrival from run 22's 354.0 ps to 338.6 ps with three swaps. The
+RTL, netlist, placement, tree, routing and ECO of run 23 are run 22's.
+`make signoff-checks THREADS=8 ROUTE_THREADS=12 RECORD=1` on d70e424,
+which adds run 23's views, gave `SIGNOFF PASS` with 28 checks passed in
+169 minutes on an otherwise idle machine, and every project script that it
+runs passed; `make views-check` then passed (0.40 ps at worst). The
+sign-off command's `patience` is 6 in `signoff/dorab_ddc.toml`, because
+its constraint audit of one mode takes over an hour on this design (run
+22's timed out at the default of 3). runs/signoff.csv holds run 23's
+figures. Run 23 is signed off.
 No ECO script or metal patch outside the flow was used: the ECO is the
-flow's own stage (`flow/eco.tcl`), which every build runs. Run 22 has not
-been repeated by a second build, and no clean build of 3b50dcf or a later
+flow's own stage (`flow/eco.tcl`) and the trunk swaps are the trim stage's
+(`flow/trim.tcl`), which every build runs. Runs 22 and 23 have not been
+repeated by a second build, and no clean build of 87d4e54 or a later
 commit has been run.
 
 Release 1.3 is run 17 (runs/17_repeat.rst, with runs/17_reports.txt):
@@ -55,7 +58,7 @@ Release 1.3 is run 17 (runs/17_repeat.rst, with runs/17_reports.txt):
 in a clean clone of 6ac425b, `SIGNOFF PASS`, repeated byte for byte by run
 18 (`make repeat-check`), and `signoff run --release` on run 17's build at
 11acb67 passed with the record check (20 of 20 figures within 2% of
-runs/signoff.csv). Release 1.2 was run 16, release 1.1
+runs/signoff.csv, which then held run 17's figures). Release 1.2 was run 16, release 1.1
 run 15 and release 1.0 run 14.
 
 The flow since release 1.3 maps for area (physical design document,
@@ -68,7 +71,7 @@ whose slew builds in the wire (section 8.1). Runs 19 and 21 of that flow on
 the RTL before the repairs failed sign-off's electrical check (11 and 22
 pins over the slew limit at SS) and were not signed off.
 
-| Figure                                  | Release 1.3 (run 17) | Run 21 (RTL before the repairs, not signed off) | Run 22 (repaired RTL, not signed off) |
+| Figure                                  | Release 1.3 (run 17) | Run 21 (RTL before the repairs, not signed off) | Run 23 (repaired RTL, signed off) |
 |-----------------------------------------|----------------------|-------------------------------------------------|-----------------------|
 | Logic cells at synthesis                | 94,443               | 93,215                  | 96,064                |
 | Standard-cell area at synthesis         | 15,478.0 um2         | 13,436.4 um2            | 13,827.9 um2          |
@@ -81,10 +84,10 @@ pins over the slew limit at SS) and were not signed off.
 | Hold buffers and delay cells            | 742.0 um2, 3.74%     | 316.5 um2, 1.71% (3,106 cells) | 687.8 um2, 3.54% (6,741 cells) |
 | SLVT share of cells                     | 1.54%                | 2.23%                   | 1.99%                 |
 
-| Target                                   | Specification                             | Measured (run 22, sign-off's checks that finished) |
+| Target                                   | Specification                             | Measured (run 23, `SIGNOFF PASS`)          |
 |------------------------------------------|-------------------------------------------|--------------------------------------------|
 | mclk period, SS 0.63 V 100 C, 5% OCV     | 909 ps, setup slack >= 0                  | met: +10.5 ps at SS in func                |
-| Hold, SS, TT and FF                      | clean in func, shift and capture          | met: +22.5 ps at SS, +13.8 TT, +1.6 FF (worst of the three modes) |
+| Hold, SS, TT and FF                      | clean in func, shift and capture          | met: +14.5 ps at SS, +13.6 TT, +1.6 FF (worst of the three modes) |
 | Old-format read rate                     | >= 1.0 line per cycle                     | 1.0                                        |
 | Lockstep decode rate                     | <= 4.0 cycles per lockstep codeword       | 4.0                                        |
 | Old-format read latency                  | <= 6 cycles                               | 5 in the workload, at most 6 with held returns (review F1, fixed) |
@@ -94,10 +97,10 @@ pins over the slew limit at SS) and were not signed off.
 | Die area                                 | <= 44,141 um2, outline frozen             | 44,140.3 um2                               |
 | Starting utilization                     | 52% for the outline at RTL freeze         | 51.47% of the frozen core at the floorplan, taps included |
 | mclk skew (tclk in the test modes)       | <= 80 ps                                  | 70.8 ps at SS, 59.9 TT, 55.6 FF; tclk over all trees in shift and capture alike |
-| mclk arrival at port registers, SS       | 330 to 350 ps                             | **missed: 354.0 ps** (own check `make signoff-clock`; open, see below) |
+| mclk arrival at port registers, SS       | 330 to 350 ps                             | met: 338.6 ps (own check `make signoff-clock`) |
 | Port-path registers                      | within 25 ps of the mean, every corner    | 24.5 ps at SS, 22.4 TT, 21.5 FF            |
 | Clock-pin slew at TT                     | <= 60 ps                                  | 55.2 ps                                    |
-| Port budgets                             | half the period on every port in func     | **not judged**: sign-off's sdc check timed out on run 22 (run 17: passes, 34 of 34) |
+| Port budgets                             | half the period on every port in func     | met: sign-off's sdc check passes (34 of 34) |
 | Electrical (slew, capacitance)           | within Liberty's and the SDC's limits     | met (19 of 19)                             |
 | SLVT cells                               | <= 35% of cells                           | 1.99%                                      |
 | Hold buffers and delay cells             | <= 8% of standard-cell area               | 3.54%                                      |
@@ -109,7 +112,7 @@ pins over the slew limit at SS) and were not signed off.
 | LVS                                      | connections traced                        | passes                                     |
 | RTL against netlist                      | proved, or held by random runs            | passes                                     |
 | Coverage and mutants                     | 90% of lines and branches; every mutant caught or explained | 97.46% and 98.56%; 28 of 30 mutants caught; both survivors are caught by the clock-gate checks of `tb/run.sh` |
-| Hand-off timing models                   | within 1 ps of flat timing (own check, `make views-check`) | not run on run 22 (needs a finished sign-off report); run 17: 0.88 ps at worst |
+| Hand-off timing models                   | within 1 ps of flat timing (own check, `make views-check`) | 0.40 ps at worst (sc0_cmd_valid clock to output, shift and capture at SS) |
 
 ## Tools
 
@@ -194,14 +197,16 @@ verdict `SIGNOFF PASS` of the `signoff` command signs the block off.
 
 Closed:
 
-- Layout of the repaired RTL: run 22 routed and finished with setup met
-  in every mode and corner (+10.5 ps at SS in func), hold met in func,
-  shift and capture at SS, TT and FF (+1.6 ps at FF), no slew miss and
-  0 router markers, by sign-off's checks that finished; the committed views
-  are its own (`make views-commit`, 99ca127). The ECO's new split step
-  buffered the nets whose slew builds in the wire or behind a driver
-  without a larger size (9 nets, 32 buffers), and the trim stage then
-  found no pin over 320 ps at SS. Its sign-off is open (below).
+- Layout and sign-off of the repaired RTL: run 23, `SIGNOFF PASS` with
+  28 checks passed (`make signoff-checks RECORD=1` on d70e424), every
+  project script passing and `make views-check` passing (0.40 ps at
+  worst). Setup is met in every mode and corner (+10.5 ps at SS in func),
+  hold in func, shift and capture at SS, TT and FF (+1.6 ps at FF), with
+  no slew miss and 0 router markers; the committed views are its own
+  (`make views-commit`, d70e424). The ECO's split step buffered the nets
+  whose slew builds in the wire or behind a driver without a larger size
+  (9 nets, 32 buffers, run 22), and the trim stage found no pin over
+  320 ps at SS.
 - Sign-off from an empty build folder: `SIGNOFF PASS` in run 17, with
   setup met in every mode and corner (+9.9 ps at SS in func), hold met in
   func, shift and capture at SS, TT and FF (+1.9 ps at FF), every project
@@ -243,7 +248,7 @@ Closed:
   port for room in the hold or spare (F1). test=timing_review measures the
   held-returns case at 6 cycles (limit 6).
 - The three repairs at the head, each with its testbench part, which fails
-  on the RTL without the repair (runs/22_rtl_repairs.rst). Run 22's
+  on the RTL without the repair (runs/22_rtl_repairs.rst). Run 23's
   sign-off passes the bench, gate-level runs, equivalence, coverage and
   mutants checks on them. On 0183568,
   `make ci-bench` (sign-off's lock, design, bench, coverage and mutants
@@ -265,25 +270,30 @@ Closed:
   discard and write-data checks of review findings A1 and F2. The release
   run on 5327e66 passed the bench, gate-level runs, coverage and mutants
   with the bench of e96374f, with the same figures.
-- The clock tree's skew and slew: 70.8 ps of skew at SS, also for tclk
-  over the registers of all three trees in shift and capture, port-path
-  registers within 24.5 ps of their mean and clock-pin slew of 55.2 ps at
-  TT (run 22). Its insertion is open (below).
+- The clock tree's skew, insertion and slew: 70.8 ps of skew at SS, also
+  for tclk over the registers of all three trees in shift and capture, a
+  mean mclk arrival of 338.6 ps at the port-path registers at SS in func
+  (330 to 350 ps), port-path registers within 24.5 ps of their mean and
+  clock-pin slew of 55.2 ps at TT (run 23). The tree stage's first delay
+  buffer at the root overshoots the gap that it closes (run 22: 354.0 ps),
+  and the trim stage now swaps the trunk's cells to a faster flavour,
+  delay buffers first, while that mean lies above 340 ps (physical design
+  document, sections 5.1 and 8.1).
 - V1 corner pairs (V1.S.2): the ECO's detailed route keeps its cuts 23 nm
   from the clock gates' own CLK cuts, and scripts/v1_pairs.tcl counts none
-  over the whole die of runs 16, 17 and 22 (physical design document, section
+  over the whole die of runs 16, 17, 22 and 23 (physical design document, section
   8.5).
 - The final stage's report reads its extraction before the constraints and
-  agrees with sign-off on setup (run 22: +10.51 ps against sign-off's
+  agrees with sign-off on setup (run 23: +10.52 ps against sign-off's
   +10.5 ps). Its hold figure, +2.55 ps, lies 0.9 ps above sign-off's
-  +1.6 ps at FF in run 22 (run 17: +1.88 ps against +1.88 ps); why is not
+  +1.6 ps at FF in run 23 (run 17: +1.88 ps against +1.88 ps); why is not
   established.
 - The frozen outline, a 2.16 um space between the two SRAMs of each bank
   column, and 0 router markers.
 - Stand-alone hand-off SDCs per mode and corner, Liberty models written one
   corner a session, the committed views held by the rebuilt check, and the
   hold-buffer report by class with its mode and corner (3.54% of the
-  standard-cell area against 8%, run 22).
+  standard-cell area against 8%, run 23).
 - The planned size corrected to the measured 90,300 logic cells, checked
   within 10% after synthesis.
 - The Murphi models: a third model, of one port's read path, holds the line
@@ -293,33 +303,9 @@ Closed:
 
 Open:
 
-- Sign-off of run 22: `SIGNOFF FAIL`, 24 checks passed, and clocks, sdc,
-  constrained and exceptions unfinished, because sign-off's constraint
-  audit of func at SS timed out after 60 minutes (in run 17 those checks
-  passed within the default time-outs). The audit ran single-threaded
-  beside the other checks and the project's scripts. Next: run those
-  checks again with the machine otherwise idle and, since the design is
-  large, a higher `patience` in `signoff/dorab_ddc.toml`, then the whole
-  sign-off to `SIGNOFF PASS` with `--record`. Until then runs/signoff.csv
-  stays run 17's.
-- mclk arrival at the port registers: 354.0 ps at SS in func on run 22,
-  against the specification's 330 to 350 ps, so `make signoff-clock`
-  fails and with it `make signoff-checks` (the target is the
-  specification's and the project's own check; the sign-off command does
-  not judge it). The tree stage delays the
-  trunk until the port-path registers reach 340 ps, and its first delay
-  buffer (a BUFx4 of LVT) drives the trunk's wire and adds more than the gap
-  that it closes: run 22's tree stage read the port-path registers 24.0 ps
-  late after it, and nothing takes a delay buffer out again. A trial in
-  OpenSTA on run 22's final database, with no flow stage behind it, read
-  the port-path registers' late arrivals 7.2 ps earlier with that buffer
-  as SLVT, 16.4 ps with a BUFx4f of SLVT and 17.5 ps with a BUFx6f of LVT,
-  with setup and hold unchanged. Neither a threshold swap in the trim stage
-  nor a tree stage that undoes an overshooting first buffer is written
-  yet; the second would need a new build. In signoff/pending.
-- Run 22 is not repeated by a second build, no clean build of 3b50dcf or a
-  later commit has been run, and `signoff run --release` has not been run
-  on it.
+- Runs 22 and 23 are not repeated by a second build, no clean build of
+  87d4e54 or a later commit has been run, and `signoff run --release` has
+  not been run on run 23.
 - Route entry: the flow's own target of +15 ps at SS before detailed
   routing was met in run 22 by 0.2 ps (+15.2 ps). Runs 17 and 18 gave
   +8.1 ps (run 16: +5.0 ps), after three different attempts (a 25 ps
@@ -329,13 +315,13 @@ Open:
   skew cannot move (physical design document, section 8.2.1). The ECO and
   trim stage carry the rest. The row stays in signoff/pending until the
   margin holds in more than one run.
-- Hold at FF is met by +1.6 ps in run 22 (run 17: +1.9 ps). The ECO's full
+- Hold at FF is met by +1.6 ps in run 23 (run 17: +1.9 ps). The ECO's full
   detailed route takes some of the repaired hold, and a hold repair after
   that route is not written.
 - The buffers at far output ports cost those outputs time: sc0_rd_ready's
   clock to output was 806.3 ps at SS without derates in run 17's flat
-  timing, about 37 ps inside its budget; it was not measured on run 22.
-- Release 1.4 (area recovery): run 22, on the area-recovery flow, fills
+  timing, about 37 ps inside its budget; it was not measured on run 23.
+- Release 1.4 (area recovery): run 23, on the area-recovery flow, fills
   51.47% of the frozen core at the floorplan (taps included), within the
   requirements' 52% (release 1.3, run 17: 55.29%), and spends 687.8 um2 on
   hold cells, within the 749.7 um2 that the recovery may spend (physical
